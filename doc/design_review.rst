@@ -1,0 +1,174 @@
+==========================================
+Ovada-TDFE design review
+==========================================
+
+1  Findings on the plan
+=======================
+
+The plan was reviewed before any design work, by working concrete cases
+through it and recomputing its budgets. Every finding below is a fault shown
+by such a case. The plan was fixed as listed, and each fix is covered by a
+testbench run (+test=NAME) or a flow run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 27 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With two head slots per port, a DSP that sends whenever ready allows
+       reaches the head of symbol k+2 while the suffix of symbol k is still
+       unsent, and overwrites it about 72 us too early.
+     - serious
+     - Three head slots of 96 words and a body ring of 4,992 samples. The
+       writer also waits for a slot whose suffix has been sent.
+     - +test=dsp_greedy
+   * - R2
+     - The overlap product overflows 16 bits. With a = +30,000 and
+       b = -30,000, a - b wraps, and w = 1.0 needs a 17th bit as well.
+     - serious
+     - 17x17 window multiplier, followed by the model.
+     - +test=overlap_fullscale
+   * - R3
+     - A line reset that clears one FIFO side alone makes the other side
+       see a false fill level, and a Gray pointer jump can be caught wrongly.
+     - serious
+     - The line reset holds both sides of both FIFOs through a request and
+       acknowledge pair, and dsp_tx_ready stays low until the acknowledge
+       returns.
+     - +test=reset_line
+   * - R4
+     - A soft reset of one port stalls the other through the FIFOs that both use,
+       and a 16-pair FIFO overflows within 0.36 us.
+     - serious
+     - The FIFOs always serve both slots. A port in reset has its received
+       samples dropped and its transmit slot sent as 0.
+     - +test=reset_port
+   * - R5
+     - An sck-clocked reset synchronizer loses the first bits of the first
+       frame after reset, because spi_sck only runs inside a frame.
+     - serious
+     - The frame logic is cleared asynchronously while spi_csn is high or
+       rst_n is low, timed as recovery against spi_sck.
+     - +test=reset_spi
+   * - R6
+     - MBIST started in traffic can access a macro within one cycle of an
+       A_BIST_EN change, and March patterns reach the line.
+     - serious
+     - MBIST is a mode change: ready low on both ports, training stopped,
+       A_MEN held low around each A_BIST_EN edge, datapath reset at the end,
+       memory contents lost.
+     - +test=mbist, also on the final netlist
+   * - R7
+     - spi_miso launched on the falling edge has 4.3 ns, and the output pad
+       alone takes 4.1 to 4.3 ns. A read also had no turnaround.
+     - serious
+     - Rising-edge launch (29.3 ns path) and 8 turnaround bits before the
+       read data.
+     - sign-off timing of spi_miso, +test=regs
+   * - R8
+     - The middle column was 264 to 281 um wide for about 0.52 mm2 of logic,
+       near 90% local density in the IR hot spot. Pin edges faced 20 um
+       channels, and the AFE receive registers had no room.
+     - serious
+     - Region budgets at 54%, a middle column of at least 400 um, pin
+       channels of at least 80 um, an AFE receive band and a 60 um east
+       channel.
+     - the placement run, the floorplan check
+   * - R9
+     - 27 pad slots per edge do not fit a 2.6 mm die once the bond pads and
+       the seal-ring offset are counted.
+     - serious
+     - Die of 2.8 mm.
+     - the placement run, the floorplan check
+   * - R10
+     - A 20,000-cycle workload is shorter than one symbol period (29,375
+       cycles) and can neither average a symbol nor load the reference.
+     - serious
+     - The workload runs about four symbol periods and marks a 20,000-cycle
+       power window inside the LMS phase.
+     - +test=workload
+   * - R11
+     - A truncating average settles up to 63 LSB below a constant input at
+       k = 6 and needs about 295 symbols to come within 1%.
+     - minor
+     - Rounded update, first symbol written as A = x, shift raised by one
+       per symbol, precision stated in the specification.
+     - +test=train
+   * - R12
+     - Eight taps per phase give only about 12 dB of image and alias
+       rejection near 8.5 MHz.
+     - minor
+     - None, to keep the cell budget. The rejection of the shipped set is
+       measured by the model, and the integration notes state what the AFE
+       must add.
+     - the model's measurement
+   * - R13
+     - The LMS step takes 10 cycles under the plan's own pipeline rules,
+       not 8, and L = 16 may need 12.
+     - minor
+     - Schedule restated as 10 cycles with 2 to spare.
+     - +test=workload (FIGURE lms_step_cycles), a run at L = 16
+   * - R14
+     - The unit table added to 32,200 cells, not the stated total, and left
+       out the delay cells that about 140 inputs per macro need for hold at
+       the fast corner.
+     - minor
+     - Total corrected and hold repair listed.
+     - first synthesis, the placement run
+   * - R15
+     - An east column flush with the east edge left the DSP transmit pads
+       facing macro blockage.
+     - minor
+     - Column set back by a 60 um channel for the DSP input registers.
+     - the floorplan check, the placement run
+
+2  Second reading
+=================
+
+A second reading of the fixed plan worked the mode changes and resets
+through the symbol streams. It found the cases below, which were settled in
+the plan and the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 40 15
+
+   * - No.
+     - Failing case
+     - Settled by
+     - Covered by
+   * - 1
+     - Nothing told the receive path where a symbol body starts, so the
+       DSP could not remove the extension.
+     - RX_START per port, counted from the first decimator output after
+       each reset. After a line reset the DSP rewrites RX_START to realign.
+     - +test=reset_line, +test=rx_path
+   * - 2
+     - A port reset in mid-symbol left every later symbol rotated, because
+       the DSP resumed inside its old symbol.
+     - After a port reset or MBIST the DSP restarts at sample 0 of a new
+       symbol. dsp_tx_ready stays low for 8 DSP cycles after the release,
+       so samples in flight are dropped.
+     - +test=reset_port, +test=mbist
+   * - 3
+     - The transmit output was undefined when the next symbol was
+       incomplete at a period boundary.
+     - The underrun rule: a zero period is sent and a sticky status bit is
+       set.
+     - +test=tx_path with a starved DSP
+   * - 4
+     - Scan capture paths were timed in no signed-off mode.
+     - The shift mode fixes only test_mode and leaves scan_en free, so
+       shift and capture paths are both timed at 25 MHz.
+     - sign-off timing of mode shift
+   * - 5
+     - Reference writes had no ready and were lost across a training
+       reset.
+     - Tag 2'b10 obeys the training port's ready, and the reference address
+       restarts at 0 after every training reset.
+     - +test=reset_port

@@ -1,0 +1,422 @@
+==========================================
+Ovada-TDFE plan
+==========================================
+
+1  Design
+=========
+
+Ovada-TDFE is a two-port VDSL2 time-domain front end for profile 8b in IHP
+SG13G2. What it does at its ports is given in the Ovada-TDFE interface
+specification. The chip is one flat level, ovada_tdfe, which holds the pad
+ring and one instance of tdfe_core. Every unit runs on the 117.5 MHz core
+clock (8.511 ns), except the AFE capture and launch registers on the
+44.16 MHz line clock, the SPI shift logic on the 20 MHz SPI clock and the DSP
+bus registers on a third of the core clock.
+
+The transmit chain is pulled by the line clock. The transmit FIFO asks the
+interpolator for samples, the interpolator asks the transmit extension unit,
+and that unit reads the symbol buffers, which the DSP fills under flow
+control. The receive chain is pushed by the line clock: AFE samples pass the
+receive FIFO, the decimator, the alignment, the equalizer and the extension
+removal, and leave toward the DSP.
+
+2  Units
+========
+
+The core is divided into the units below, one module per file, each
+pipelined for 8.511 ns at the slow corner. The cell counts are estimates at
+the planned equalizer length of 12 taps. The first synthesis sets the length
+within 8 to 16 to come nearest 32,000 cells, and its figures replace these.
+
+====================  ===========  =========  ==================================================  ===========  ==========
+Unit                  Module       Instances  Function                                            Multipliers  Est. cells
+====================  ===========  =========  ==================================================  ===========  ==========
+SPI and registers     spi_regs     1          SPI mode 0 slave, register file in the core domain  0            1,800
+Coefficients          coef_bank    1          40 interpolator and 32 decimator coefficients       0            2,600
+Transmit extension    tx_ext       2          symbol ring, period sequencing, overlap window      1 (17x17)    3,200
+Interpolator          interp       2          polyphase 4:5, 5 phases of 8 taps                   2 each       5,200
+Decimator             decim        2          polyphase 5:4, 4 phases of 8 taps                   2 each       4,800
+Alignment             rx_align     2          position counter, body window and index             0            (in rx_eq)
+Equalizer             rx_eq        2          L-tap FIR, a sample every 3 cycles at most          ceil(L/3)    7,200
+Training              train        1          averaging, sign-error LMS, tap store                ceil(L/3)    4,200
+AFE interface         afe_if       1          line-clock capture and launch, both FIFOs           0            800
+DSP interface         dsp_if       1          DSP bus registers, tag decode, ready, RX merge      0            900
+Memory BIST           mbist_ctrl   1          March C- over the eleven collars                    0            1,300
+Clocks and resets     clk_rst      1          test clock muxes, divider, reset synchronizers      0            200
+Total at synthesis                                                                                22           32,200
+Hold repair                                   delay cells on SRAM inputs, after synthesis                      1,500 to 3,000
+====================  ===========  =========  ==================================================  ===========  ==========
+
+Each equalizer holds L taps and ceil(L/3) multipliers, so that it takes a
+sample every three cycles. The LMS engine has its own ceil(L/3) multipliers,
+so that training runs while both equalizers carry traffic. Every multiplier
+is 16x16 bits except the window multiplier, which needs 17 bits for a - b
+and for w = 1.0. Each multiplier is registered at both ends, and the adder
+tree after it is a stage of its own.
+
+3  Memories
+===========
+
+All eleven memories are the kit's single-port macros behind wrappers that
+also hold the BIST collar and the read capture register. A_CLK and
+A_BIST_CLK come from the same net, and A_DLY is tied high. The memories
+follow.
+
+====================  ================================  =====  ================  ==============================
+Memory                Macro                             Count  Size (um)         Use
+====================  ================================  =====  ================  ==============================
+TX symbol buffers     RM_IHPSG13_1P_512x64_c2_bm_bist   6      784.48 x 191.34   ring and head slots, 3 a port
+Average store         RM_IHPSG13_1P_512x64_c2_bm_bist   2      784.48 x 191.34   4,096 averaged samples
+Reference store       RM_IHPSG13_1P_512x64_c2_bm_bist   2      784.48 x 191.34   4,096 reference samples
+Tap store             RM_IHPSG13_1P_64x64_c2_bm_bist    1      784.48 x 64.36    16 tap sets
+====================  ================================  =====  ================  ==============================
+
+The macros give read data 6.4 to 6.6 ns after the clock at the slow corner.
+Every read data bus therefore goes straight into a register at the macro's
+pin edge, with nothing else in that cycle. At the fast corner the address,
+data and mask inputs need 0.28 to 0.41 ns of hold, so about 140 inputs per
+macro get delay cells. The pins lie on one long edge on Metal2, the supplies
+on Metal4, and the macros block Metal1 to Metal4.
+
+4  Clocks, resets and modes
+===========================
+
+4.1  Clocks
+-----------
+
+The clocks below carry the names that the constraints and the sign-off
+limits use.
+
+===========  ============================  =========  ==============  ==================================
+SDC clock    Source                        Period     Setup / hold    Domain
+===========  ============================  =========  ==============  ==================================
+clk_core     pad clk_core                  8.511 ns   0.26 / 0.05 ns  core
+dsp_clk      clk_core divided by 3         25.532 ns  0.26 / 0.05 ns  DSP bus registers
+dsp_clk_out  generated on port dsp_clk     25.532 ns  0.26 / 0.05 ns  forwarded to the DSP
+afe_clk      pad afe_rx_clk                22.645 ns  0.7 / 0.05 ns   AFE capture and launch, FIFO sides
+afe_tx_clk   generated on port afe_tx_clk  22.645 ns  0.7 / 0.05 ns   forwarded to the AFE
+spi_sck      pad spi_sck                   50 ns      0.7 / 0.05 ns   SPI shift logic
+===========  ============================  =========  ==============  ==================================
+
+clk_core, afe_clk and spi_sck are mutually asynchronous. Data crosses between
+them only through the two FIFOs (Gray pointers, two-flop synchronizers), the
+SPI request and acknowledge toggles, and the line reset request and
+acknowledge. dsp_clk is made from the core clock on the output of a cell
+after the divider flop, so it is timed with the core clock. In the shift
+mode the core clock period is 40 ns.
+
+4.2  Resets
+-----------
+
+rst_n is asynchronous and active low. Every domain leaves reset through its
+own two-flop synchronizer (core, dsp and line), except the SPI frame logic,
+which is cleared asynchronously while spi_csn is high or rst_n is low. An
+sck-clocked synchronizer would lose the first bits of the first frame,
+because spi_sck only runs inside a frame, so the clear is timed as recovery
+against spi_sck. The register file holds a line soft reset and a soft reset
+per port. What each reset does alone is fixed in the interface
+specification, section 13.
+
+4.3  Modes
+----------
+
+Three modes are signed off, each with its own constraints. The modes follow.
+
+=======  ==================================================  ================================
+Mode     Clocks                                              Held by case analysis
+=======  ==================================================  ================================
+func     all clocks of section 4.1                           test_mode = 0, scan_en = 0
+shift    clk_core at 25 MHz drives every flop                test_mode = 1
+mbist    as func, at speed                                   test_mode = 0, scan_en = 0
+=======  ==================================================  ================================
+
+The shift mode leaves scan_en free, so both the shift paths and the capture
+paths are timed at 25 MHz.
+
+5  Ports
+========
+
+The 80 signal pads are grouped by interface below, with the sides that the
+floorplan gives them.
+
+===================  ====================================================  ======  =============  ========
+Interface            Ports                                                 Dir     Timed against  Side
+===================  ====================================================  ======  =============  ========
+Core clock           clk_core                                              in                     N (mid)
+Reset                rst_n                                                 in      async          W
+SPI                  spi_sck, spi_csn, spi_mosi, spi_miso                  in/out  spi_sck        N (mid)
+Test                 test_mode, scan_en                                    in      static         N (mid)
+AFE receive          afe_rx_clk, afe_rx_data[13:0], afe_rx_sel             in      afe_clk        W
+AFE transmit         afe_tx_clk, afe_tx_data[13:0], afe_tx_sel             out     afe_tx_clk     S
+DSP clock            dsp_clk                                               out                    E
+DSP transmit         dsp_tx_data[15:0], dsp_tx_valid, dsp_tx_tag[1:0]      in      dsp_clk_out    E
+DSP ready            dsp_tx_ready[1:0]                                     out     dsp_clk_out    E
+DSP receive          dsp_rx_data[15:0], dsp_rx_valid, dsp_rx_port          out     dsp_clk_out    N
+===================  ====================================================  ======  =============  ========
+
+6  Floorplan
+============
+
+6.1  Die and pad ring
+---------------------
+
+The die carries 96 pads: 80 signals, six VDD, six VSS, two IOVDD and two
+IOVSS. The pads per edge are listed below.
+
+=====  ========================================================================  =====
+Edge   Pads                                                                      Count
+=====  ========================================================================  =====
+North  clk_core, SPI (4) and test (2) at mid-north, DSP receive (18), VDD, VSS   27
+East   dsp_clk, DSP transmit and ready (21), VDD, VSS, IOVDD, IOVSS              26
+West   AFE receive (16) beside the corner, rst_n, 2 VDD, 2 VSS, IOVDD            22
+South  AFE transmit (16) beside the corner, 2 VDD, 2 VSS, IOVSS                  21
+=====  ========================================================================  =====
+
+The north edge needs 27 pads, so every edge has 27 slots of 80 um between
+corner cells of 180 um, which gives a pad ring of 2 x 180 + 27 x 80 =
+2,520 um. The bond pads reach 70 um outside the pad cells and the seal ring
+is offset by another 70 um, so 140 um is added on each side and the die is
+2,800 um square. The pad cells are 180 um deep, so the inner edge of the pad
+ring is 2,160 um square.
+
+6.2  Core outline
+-----------------
+
+The core is L-shaped. Its southwest corner, 30% of the core's width and
+height, is empty on all layers and is held for the next revision's analog
+reference and line-driver bias. The core ring follows the L outline, and at
+least 60 um is kept between the core and the pad ring for the ring and the
+pad wiring, so the core can be at most 2,040 um wide.
+
+The width follows from the two macro columns. The west column (784.48 um),
+a middle column of at least 400 um, the east column (784.48 um) and the
+60 um east channel add up to 2,029 um, so the core is 2,030 um wide. The
+height follows from the east column, which stacks three back-to-back pairs
+of 382.68 um with two 80 um channels between them (1,308 um), over a south
+band of about 400 um and under a north band of about 92 um. The core is then
+about 2,030 by 1,800 um (3.65 mm2), and the corner is about 610 by 540 um.
+
+The area for standard cells is the core less the corner (0.33 mm2) and the
+macros with their 10 um halos (1.77 mm2), about 1.55 mm2. The region budgets
+of section 6.3 add up to 1.54 mm2 at 54%, so the utilization is about 54%.
+These figures rest on the planned cell counts. The outline is frozen at RTL
+freeze from the synthesized area. If the regions do not fit at 54%, the
+aspect ratio or the macro stacking changes, never the utilization.
+
+6.3  Regions
+------------
+
+The macros form two columns, and the logic fills the regions between and
+around them. Macros are paired back to back, so each pair shows its pins on
+its two outer edges, and every pin edge faces a channel of at least 80 um
+with standard-cell rows. The west column's pins face north and south, and
+its data reaches the middle column through those channels. Every region has
+an area budget at 54%, listed below, and its placed density is reported by
+the project's own script.
+
+==================  ==============================================  ============================================  ==========  ==========
+Region              Place                                           Contents                                      Est. cells  mm2 at 54%
+==================  ==============================================  ============================================  ==========  ==========
+AFE receive band    above the corner along the west edge, 140 um    afe_if receive side, receive FIFO             500         0.02
+West column         above that band, x 0 to 784 um                  average, reference and tap stores             macros      macros
+East column         60 um from the east edge, above the south band  six TX buffers, port 0 low, port 1 high       macros      macros
+East channel        between the east column and the east edge       DSP input registers, dsp_tx_ready             300         0.01
+Middle column       between the columns, at least 400 um wide       rx_eq of both ports, train                    11,400      0.52
+South band          east of the corner, below the east column       interp, decim, coef_bank, afe_if transmit     13,100      0.60
+North band          above both columns                              spi_regs, mbist_ctrl, clk_rst, clock root,    4,100       0.19
+                                                                    DSP receive side
+Pin channels        between macro pairs, at least 80 um             capture registers, collars, tx_ext, hold      4,300       0.20
+                                                                    delay cells
+==================  ==============================================  ============================================  ==========  ==========
+
+The west column stacks, from the AFE receive band upward, the average pair,
+an 80 um channel, the reference pair, an 80 um channel and the tap store with
+its pins facing that channel. With the band it needs 1,130 um above the
+corner's 540 um, which leaves about 38 um below the north band.
+The AFE transmit launch registers sit at the south edge just east of the
+corner, beside their pads.
+
+6.4  Power grid
+---------------
+
+The grid uses TopMetal1 (vertical) and TopMetal2 (horizontal) straps over
+the whole core, and a ring on both layers around the L outline, fed from the
+twelve core supply pads. Metal5 straps run over every macro to reach its
+Metal4 supply pins, and Metal1 rails feed the rows. Signals use Metal1 to
+Metal5, and Metal5 is the only signal layer across the macros.
+
+7  Budgets
+==========
+
+7.1  Core clock
+---------------
+
+At the slow corner (1.08 V, 125 C) the core clock leaves 8.511 - 0.26 =
+8.25 ns after uncertainty. With a 5% derate on cells and nets this is about
+7.86 ns of path before derating, from which the launching register's
+clock-to-output and the capturing register's setup are taken. A scan flop
+costs about 0.18 ns more than a plain one. A 16x16 multiply fills most of a
+cycle, so it has a stage of its own.
+
+The SRAM read path is 6.6 ns derated to about 6.9 ns, plus the capture
+register's setup and the uncertainty. It leaves about 1 ns, which is only
+enough for the wire to a register at the pin edge.
+
+7.2  LMS step
+-------------
+
+One LMS step may take 12 core cycles at L = 12, from operand fetch to
+updated taps. The schedule below takes 10 and leaves 2 to spare.
+
+================================================  ======
+Stage                                             Cycles
+================================================  ======
+SRAM read into its capture register               1
+Window shift and transport from the west column   1
+Multiplier input registers                        1
+Products in three groups of four                  3
+Adder tree                                        2
+Error and its sign                                1
+Tap update                                        1
+Total                                             10
+================================================  ======
+
+At L = 16 the groups hold six products and may need a third adder-tree
+cycle, so the step is also measured there.
+
+7.3  SPI
+--------
+
+spi_miso is launched on the rising edge of spi_sck, one bit time before the
+master samples it. The 20 ns output delay then leaves a full-period path of
+50 - 20 - 0.7 = 29.3 ns for the clock input, the register and the output
+pad. A falling-edge launch would leave 25 - 20 - 0.7 = 4.3 ns, while the
+16 mA output pad alone takes 4.1 to 4.3 ns into 10 pF at the slow corner.
+spi_mosi and spi_csn have the same 29.3 ns against the rising edge. A read
+returns its data after a turnaround of 8 bit times (400 ns at 20 MHz), in
+which the core domain fetches the value and hands it back by the acknowledge
+toggle.
+
+7.4  AFE and DSP ports
+----------------------
+
+The AFE and DSP budgets are taken at the pins against the clock that travels
+with the data, so the output pad delays into 10 pF largely cancel between
+clock and data.
+
+* AFE receive: an input delay of 9.0 ns leaves 22.645 - 9.0 - 0.7 =
+  12.9 ns to the capture register. The data may change right at the edge,
+  so hold is the tight side. The capture registers sit in the AFE receive
+  band beside their pads with a short clock branch, and the rest of the hold
+  is repaired on the data side.
+* AFE transmit: the AFE needs the data 9.0 ns before the next edge of
+  afe_tx_clk and holds for 0 ns. The launch registers and the forwarded
+  clock's buffer share one branch of the line clock tree, so the data trails
+  the clock by the registers' clock-to-output.
+* DSP inputs: 11 ns after the edge at the dsp_clk pin, with 2 ns of hold.
+  The pin edge lags the internal dsp_clk by the output path of the clock
+  (about 5 ns at the slow corner, estimated), which moves the window later
+  and costs setup but gives hold margin.
+* DSP outputs: a clock-to-out of 12 ns into 10 pF is an output delay of
+  25.532 - 12 = 13.53 ns. The forwarded clock and the output registers are
+  both timed from the divider flop, and the data path adds the dsp_clk tree
+  and the register, so the data trails the clock at the pins and meets the
+  0 ns minimum.
+
+7.5  Static IR drop
+-------------------
+
+The limit is 2% (24 mV at 1.2 V) per rail at 1.25 times the power of the
+workload. IR drop scales with current, so at the workload's own power the
+drop must stay within 2% / 1.25 = 1.6% (19.2 mV). Because the design is one
+flat level, the limit is not divided between levels. The expected hot
+spots are the multipliers and adder trees in the middle column, whose only
+extra strap layer across the neighbouring macros is Metal5, and the clock
+root at mid-north.
+
+7.6  Clock tree
+---------------
+
+Skew on clk_core is held to 0.6 ns. The root sits at mid-north beside the
+clk_core pad. Its buffers are spread to relieve the IR hot spot only as far
+as the skew limit allows.
+
+8  Scan
+=======
+
+The design is full scan with 8 chains, stitched by location after global
+placement so that each chain runs through neighbouring flops. While
+test_mode is 1, scan_in[7:0] come from the pads afe_rx_data[7:0] on the west
+edge and scan_out[7:0] leave on dsp_rx_data[7:0] on the north edge. Clock
+gates are the kit's sg13g2_slgcp_1 behind a wrapper, with the test enable
+tied to scan_en. scan_en gets its own buffer tree.
+
+9  Verification and sign-off
+============================
+
+9.1  Testbench
+--------------
+
+The interface specification and a bit-accurate Python model come before the
+RTL. The top-level testbench is self-checking, written from the
+specification, and runs in Verilator. Its runs are listed below, and
+together they must finish within 40 seconds.
+
+=======================  ============================================================================
+Run                      Covers
+=======================  ============================================================================
++test=regs               every register's reset value, access type and read-back, auto-increments
++test=tx_path            transmit periods against the model at several Lcp, Lcs and beta, underrun
+                         with a starved DSP
++test=rx_path            receive path against the model, RX_START and body windows, tap apply
++test=train              averaging and LMS against the model, end conditions, tap save and load
++test=mbist              MBIST on every memory started in mid-traffic, traffic restarted after it
++test=reset_line         line soft reset in mid-traffic, realignment, an AFE sample in the first
+                         line cycle after the reset
++test=reset_port         port soft reset in mid-traffic with the other port checked sample by
+                         sample, reference writes around a training reset
++test=reset_spi          an SPI write and read-back in the first frame after each reset
++test=dsp_greedy         a DSP that sends whenever the ready rule allows, every suffix and overlap
+                         checked
++test=overlap_fullscale  full-scale samples of opposite sign across the overlap at beta = 64
++test=workload           the power workload and the throughput figures
+=======================  ============================================================================
+
+The workload carries full-scale uncorrelated data on both ports in both
+directions, trains one port with LMS stepping without pause, and keeps every
+memory in use, the tap store through set saves and loads. It runs for about
+four symbol periods: the reference load, the transmit prefill, one averaged
+symbol, and LMS stepping through one whole symbol period. It prints
+FIGURE afe_msps, FIGURE dsp_msps and FIGURE lms_step_cycles, measured over
+that symbol period, and marks a 20,000-cycle power window inside the LMS
+phase with two FIGURE lines.
+
+9.2  Sign-off
+-------------
+
+Sign-off is the installed signoff command on the level ovada_tdfe. Its
+configuration includes the locked limits of the specification. The design
+is one flat level, so flat timing across a hierarchy does not apply. The
+project's own scripts cover what the command does not:
+
+* a scan shift simulation through every chain,
+* a short four-state simulation in which no control output is unknown after
+  reset,
+* utilization and the density of each region of section 6.3,
+* skew on clk_core, and the floorplan rules (keep-outs, the empty corner,
+  pin sides, macro orientation, chains and routing layers).
+
+Every landing runs the design and testbench checks of the command, the flow
+through global placement, the equivalence of that netlist with the RTL, the
+command's early check on the placed design and the floorplan check. The
+full rebuild to GDS with the complete sign-off runs outside that, and each
+miss stands in the pending list with its figure until it is closed.
+
+10  Resampler rejection
+=======================
+
+The resamplers have 8 taps per phase. The review of this plan estimated
+about 12 dB of image and alias rejection near the top of the 8b band
+(8.5 MHz). The model's measurement of the shipped coefficient set has not
+been run yet. Its figures will be entered here, and the integration notes
+take from them what the AFE's analog filters must add.
