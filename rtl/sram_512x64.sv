@@ -1,0 +1,79 @@
+// ============================================================================
+// sram_512x64.sv  512x64 SRAM with read capture and BIST collar
+// ============================================================================
+
+module sram_512x64 (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Functional port
+  input  logic        mem_en,
+  input  logic        mem_we,
+  input  logic [8:0]  mem_addr,
+  input  logic [63:0] mem_wdata,
+  input  logic [63:0] mem_wmask,
+  output logic [63:0] mem_rdata,
+
+  // BIST port
+  input  logic        bist_hold,
+  input  logic        bist_en,
+  input  logic        bist_men,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic [8:0]  bist_addr,
+  input  logic        bist_wdata,
+  input  logic        bist_cmp,
+  input  logic        bist_expect,
+  input  logic        bist_clear,
+  output logic        bist_fail
+);
+
+  logic [63:0] macro_dout;
+  logic [63:0] rdata_reg;
+  logic        mismatch;
+  logic        fail_reg;
+
+  // Macro
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (mem_en & ~bist_hold),
+    .A_WEN       (mem_we),
+    .A_REN       (~mem_we),
+    .A_ADDR      (mem_addr),
+    .A_DIN       (mem_wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_dout),
+    .A_BM        (mem_wmask),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_en),
+    .A_BIST_MEN  (bist_men),
+    .A_BIST_WEN  (bist_wen),
+    .A_BIST_REN  (bist_ren),
+    .A_BIST_ADDR (bist_addr),
+    .A_BIST_DIN  ({64{bist_wdata}}),
+    .A_BIST_BM   ({64{1'b1}})
+  );
+
+  // Read capture
+  always_ff @(posedge clk) begin
+    rdata_reg <= macro_dout;
+  end
+
+  assign mem_rdata = rdata_reg;
+
+  // Compare and sticky fail
+  assign mismatch = |(rdata_reg ^ {64{bist_expect}});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fail_reg <= 1'b0;
+    end else if (bist_clear) begin
+      fail_reg <= 1'b0;
+    end else if (bist_cmp && mismatch) begin
+      fail_reg <= 1'b1;
+    end
+  end
+
+  assign bist_fail = fail_reg;
+
+endmodule
