@@ -1,0 +1,198 @@
+// ============================================================================
+// decim.sv  Polyphase 5:4 decimator
+// ============================================================================
+
+module decim
+  import tdfe_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,
+
+  // Input stream
+  input  logic        in_valid,
+  input  logic [15:0] in_data,
+  output logic        in_ready,
+
+  // Output stream
+  output logic        out_valid,
+  output logic [15:0] out_data,
+
+  // Coefficient port
+  output logic [3:0]  coef_addr,
+  input  logic [31:0] coef_data
+);
+
+  localparam int                 PAIRS = RESAMP_TAPS / 2;
+  localparam logic signed [34:0] ROUND = 35'sd16384;
+
+  logic               accept;
+  logic               start;
+  logic               busy_reg;
+  logic [1:0]         pair_reg;
+  logic [2:0]         slot_reg;
+  logic signed [15:0] history_reg [RESAMP_TAPS];
+
+  logic               op_valid_reg;
+  logic               op_first_reg;
+  logic               op_last_reg;
+  logic [1:0]         op_pair_reg;
+  logic               mult_valid_reg;
+  logic               mult_first_reg;
+  logic               mult_last_reg;
+  logic               product_valid_reg;
+  logic               product_first_reg;
+  logic               product_last_reg;
+  logic signed [31:0] product_even;
+  logic signed [31:0] product_odd;
+  logic signed [34:0] acc_reg;
+  logic               result_valid_reg;
+  logic signed [19:0] scaled;
+  logic [15:0]        result;
+  logic               out_valid_reg;
+  logic [15:0]        out_data_reg;
+
+  // ---------------------------------------------------------------------------
+  // Input slots
+  // ---------------------------------------------------------------------------
+  // Of every five inputs the first four each start an output with phase
+  // equal to the slot number, and the fifth is only shifted in. The phase
+  // is read from the slot register while the job runs, so the slot advances
+  // after the last issue.
+  assign in_ready  = !clear && !busy_reg;
+  assign accept    = in_valid && in_ready;
+  assign start     = accept && (slot_reg != 3'd4);
+  assign coef_addr = {slot_reg[1:0], pair_reg};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_reg <= 1'b0;
+      pair_reg <= 2'd0;
+      slot_reg <= 3'd0;
+    end else if (clear) begin
+      busy_reg <= 1'b0;
+      pair_reg <= 2'd0;
+      slot_reg <= 3'd0;
+    end else if (start) begin
+      busy_reg <= 1'b1;
+      pair_reg <= 2'd1;
+    end else if (accept) begin
+      slot_reg <= 3'd0;
+    end else if (busy_reg) begin
+      pair_reg <= pair_reg + 2'd1;
+      if (pair_reg == 2'(PAIRS - 1)) begin
+        busy_reg <= 1'b0;
+        slot_reg <= slot_reg + 3'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Input history
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < RESAMP_TAPS; i++) begin
+        history_reg[i] <= 16'sd0;
+      end
+    end else if (clear) begin
+      for (int i = 0; i < RESAMP_TAPS; i++) begin
+        history_reg[i] <= 16'sd0;
+      end
+    end else if (accept) begin
+      history_reg[0] <= in_data;
+      for (int i = 1; i < RESAMP_TAPS; i++) begin
+        history_reg[i] <= history_reg[i - 1];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Multiply and accumulate
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_valid_reg <= 1'b0;
+      op_first_reg <= 1'b0;
+      op_last_reg  <= 1'b0;
+      op_pair_reg  <= 2'd0;
+    end else begin
+      op_valid_reg <= !clear && (start || busy_reg);
+      op_first_reg <= start;
+      op_last_reg  <= busy_reg && (pair_reg == 2'(PAIRS - 1));
+      op_pair_reg  <= pair_reg;
+    end
+  end
+
+  mult_reg #(
+    .A_WIDTH (16),
+    .B_WIDTH (16)
+  ) u_mult_even (
+    .clk     (clk),
+    .enable  (1'b1),
+    .a       (coef_data[15:0]),
+    .b       (history_reg[{op_pair_reg, 1'b0}]),
+    .product (product_even)
+  );
+
+  mult_reg #(
+    .A_WIDTH (16),
+    .B_WIDTH (16)
+  ) u_mult_odd (
+    .clk     (clk),
+    .enable  (1'b1),
+    .a       (coef_data[31:16]),
+    .b       (history_reg[{op_pair_reg, 1'b1}]),
+    .product (product_odd)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mult_valid_reg    <= 1'b0;
+      mult_first_reg    <= 1'b0;
+      mult_last_reg     <= 1'b0;
+      product_valid_reg <= 1'b0;
+      product_first_reg <= 1'b0;
+      product_last_reg  <= 1'b0;
+      result_valid_reg  <= 1'b0;
+    end else begin
+      mult_valid_reg    <= !clear && op_valid_reg;
+      mult_first_reg    <= op_first_reg;
+      mult_last_reg     <= op_last_reg;
+      product_valid_reg <= !clear && mult_valid_reg;
+      product_first_reg <= mult_first_reg;
+      product_last_reg  <= mult_last_reg;
+      result_valid_reg  <= !clear && product_valid_reg && product_last_reg;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_reg <= 35'sd0;
+    end else if (product_valid_reg) begin
+      acc_reg <= (product_first_reg ? ROUND : acc_reg) + 35'(product_even) + 35'(product_odd);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Scale, saturate and push
+  // ---------------------------------------------------------------------------
+  assign scaled = acc_reg[34:15];
+  assign result = (scaled[19:15] == {5{scaled[15]}}) ? scaled[15:0] : {scaled[19], {15{!scaled[19]}}};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid_reg <= 1'b0;
+      out_data_reg  <= 16'h0;
+    end else begin
+      out_valid_reg <= !clear && result_valid_reg;
+      if (result_valid_reg) begin
+        out_data_reg <= result;
+      end
+    end
+  end
+
+  assign out_valid = out_valid_reg && !clear;
+  assign out_data  = out_data_reg;
+
+endmodule
