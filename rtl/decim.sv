@@ -58,7 +58,7 @@ module decim
   // Of every five inputs the first four each start an output with phase
   // equal to the slot number, and the fifth is only shifted in. The phase
   // is read from the slot register while the job runs, so the slot advances
-  // after the last issue.
+  // after the last operand pair is sent.
   assign in_ready  = !clear && !busy_reg;
   assign accept    = in_valid && in_ready;
   assign start     = accept && (slot_reg != 3'd4);

@@ -106,7 +106,7 @@ module interp
   // Input history
   // ---------------------------------------------------------------------------
   // The shift lands on the same edge that captures the last operand pair of
-  // the previous job, so a new job may start right after the last issue.
+  // the previous job, so a new job may start right after its last operand pair.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < RESAMP_TAPS; i++) begin
