@@ -5,7 +5,7 @@
 package tdfe_pkg;
 
   // Sizes
-  localparam int EQ_TAPS     = 12;
+  localparam int EQ_TAPS     = 8;
   localparam int EQ_MULTS    = (EQ_TAPS + 2) / 3;
   localparam int SYM_LEN     = 4096;
   localparam int PERIOD_LEN  = 4416;

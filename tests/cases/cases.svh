@@ -3,7 +3,7 @@
 // cases.svh  Settings and lengths of the generated cases
 // ============================================================================
 
-localparam int CASE_EQ_TAPS               = 12;
+localparam int CASE_EQ_TAPS               = 8;
 localparam int CASE_TX_LCP0               = 320;
 localparam int CASE_TX_LCS0               = 0;
 localparam int CASE_TX_BETA0              = 0;
@@ -38,5 +38,5 @@ localparam int CASE_TRAIN_AVG_SYMBOLS     = 3;
 localparam int CASE_TRAIN_PASSES          = 4;
 localparam int CASE_TRAIN_AFE_LEN         = 16575;
 localparam int CASE_TRAIN_DECIM_LEN       = 13260;
-localparam int CASE_TRAIN_THRESH          = 151;
+localparam int CASE_TRAIN_THRESH          = 194;
 localparam int CASE_TRAIN_THRESH_PASSES   = 3;
