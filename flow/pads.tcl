@@ -1,0 +1,101 @@
+# ============================================================================
+# pads.tcl  Pad ring, bond pads and port terminals
+# ============================================================================
+
+# Slots run west to east on the north and south edges and south to north on
+# the east and west edges. A signal pad is named by its port, a supply pad by
+# its instance, and "-" leaves a slot to the fillers.
+set north_slots {
+  dsp_rx_data[0] dsp_rx_data[1] dsp_rx_data[2] dsp_rx_data[3] dsp_rx_data[4]
+  dsp_rx_data[5] dsp_rx_data[6] dsp_rx_data[7] dsp_rx_data[8] u_pad_vdd_n0
+  spi_sck spi_csn spi_mosi clk_core spi_miso test_mode scan_en u_pad_vss_n0
+  dsp_rx_data[9] dsp_rx_data[10] dsp_rx_data[11] dsp_rx_data[12] dsp_rx_data[13]
+  dsp_rx_data[14] dsp_rx_data[15] dsp_rx_valid dsp_rx_port
+}
+set east_slots {
+  u_pad_iovdd_e0 dsp_tx_ready[0] dsp_tx_ready[1]
+  dsp_tx_data[0] dsp_tx_data[1] dsp_tx_data[2] dsp_tx_data[3]
+  dsp_tx_data[4] dsp_tx_data[5] dsp_tx_data[6] dsp_tx_data[7] u_pad_vdd_e0
+  dsp_tx_valid dsp_clk dsp_tx_tag[0] dsp_tx_tag[1] u_pad_vss_e0
+  dsp_tx_data[8] dsp_tx_data[9] dsp_tx_data[10] dsp_tx_data[11]
+  dsp_tx_data[12] dsp_tx_data[13] dsp_tx_data[14] dsp_tx_data[15] - u_pad_iovss_e0
+}
+set west_slots {
+  afe_rx_data[0] afe_rx_data[1] afe_rx_data[2] afe_rx_data[3] afe_rx_data[4]
+  afe_rx_data[5] afe_rx_data[6] afe_rx_clk afe_rx_data[7] afe_rx_data[8]
+  afe_rx_data[9] afe_rx_data[10] afe_rx_data[11] afe_rx_data[12] afe_rx_data[13]
+  afe_rx_sel - u_pad_vdd_w0 - u_pad_vss_w0 - rst_n u_pad_vdd_w1 - u_pad_vss_w1 -
+  u_pad_iovdd_w0
+}
+set south_slots {
+  afe_tx_data[0] afe_tx_data[1] afe_tx_data[2] afe_tx_data[3] afe_tx_data[4]
+  afe_tx_data[5] afe_tx_data[6] afe_tx_clk afe_tx_data[7] afe_tx_data[8]
+  afe_tx_data[9] afe_tx_data[10] afe_tx_data[11] afe_tx_data[12] afe_tx_data[13]
+  afe_tx_sel - u_pad_vdd_s0 - u_pad_vss_s0 - u_pad_iovss_s0 - u_pad_vdd_s1 -
+  u_pad_vss_s1 -
+}
+
+# A port's pad is the I/O cell on the port's net.
+proc find_pad {name} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $name]
+  if {$port eq "NULL"} {
+    set inst [$block findInst $name]
+  } else {
+    set inst NULL
+    foreach iterm [[$port getNet] getITerms] {
+      if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+        set inst [$iterm getInst]
+      }
+    }
+  }
+  if {$inst eq "NULL"} {
+    error "no pad found for $name"
+  }
+  return [$inst getName]
+}
+
+# Filler slots of a larger die are shared out at both ends of each edge, so
+# that the mid-north pads stay at mid-north.
+proc place_side {row slots start} {
+  global pad_pitch edge_slots
+  set slot [expr {($edge_slots - [llength $slots]) / 2}]
+  foreach name $slots {
+    if {$name ne "-"} {
+      place_pad -row $row -location [expr {$start + $slot * $pad_pitch}] [find_pad $name]
+    }
+    incr slot
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Ring rows and pads
+# ----------------------------------------------------------------------------
+make_fake_io_site -name pad_site    -width 1 -height $pad_corner
+make_fake_io_site -name corner_site -width $pad_corner -height $pad_corner
+make_io_sites -horizontal_site pad_site -vertical_site pad_site \
+  -corner_site corner_site -offset $ring_depth
+
+place_side IO_NORTH $north_slots $pad_inner
+place_side IO_SOUTH $south_slots $pad_inner
+place_side IO_EAST  $east_slots  $pad_inner
+place_side IO_WEST  $west_slots  $pad_inner
+
+place_corners sg13g2_Corner
+foreach row {IO_NORTH IO_SOUTH IO_EAST IO_WEST} {
+  place_io_fill -row $row {*}$pad_fillers
+}
+
+# ----------------------------------------------------------------------------
+# Bond pads and terminals
+# ----------------------------------------------------------------------------
+set pad_instances {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+    lappend pad_instances [$inst getName]
+  }
+}
+place_bondpad -bond bondpad_70x70 \
+  -offset [list [expr {($pad_pitch - $bondpad_size) / 2}] [expr {-$bondpad_size}]] $pad_instances
+place_io_terminals */pad
+remove_io_rows

@@ -1,0 +1,97 @@
+# ============================================================================
+# place.tcl  Timing-driven global placement
+# ============================================================================
+
+source flow/settings.tcl
+source flow/views.tcl
+
+set stage_dir $::env(STAGE_DIR)
+read_db $::env(DATABASE)
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+
+# ----------------------------------------------------------------------------
+# Routing resources
+# ----------------------------------------------------------------------------
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+global_placement -timing_driven -density $place_density
+
+# The global placer treats the keep-out and the halos as density only, so the
+# cells are legalized onto the rows before any check reads the result.
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Timing at the slow corner
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+check_setup -verbose
+puts "ci: check_setup done"
+report_checks -unconstrained -path_delay max -group_path_count 1 -format end
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout}
+report_checks -path_delay min -group_path_count 3
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+report_design_area
+
+set block [ord::get_db_block]
+set cells 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isCore]} {
+    incr cells
+  }
+}
+puts [format "place: %d standard cells, worst setup slack %.3f ns, total negative slack %.3f ns" \
+  $cells [sta::worst_slack -max] [sta::total_negative_slack -max]]
+
+# ----------------------------------------------------------------------------
+# Integration checks
+# ----------------------------------------------------------------------------
+# Macros must be fixed, inside the core, on the manufacturing grid and apart.
+# Every supply pin of every instance must be on a net.
+set core [$block getCoreArea]
+set grid [expr {round(0.005 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set macros {}
+set illegal 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
+    incr illegal
+  } elseif {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+            || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    incr illegal
+  } elseif {[$box xMin] % $grid || [$box yMin] % $grid} {
+    incr illegal
+  }
+  foreach other $macros {
+    if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax]
+        && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+      incr illegal
+    }
+  }
+  lappend macros $box
+}
+puts "ci: illegal macros $illegal"
+
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+puts "ci: unconnected supply pins $open_supplies"
+
+write_db  $stage_dir/ovada_tdfe.odb
+write_def $stage_dir/ovada_tdfe.def
+write_verilog -remove_cells {bondpad_70x70 sg13g2_Corner sg13g2_Filler*} $stage_dir/ovada_tdfe.v

@@ -1,0 +1,50 @@
+# ============================================================================
+# settings.tcl  Layout values by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Pad ring
+# ----------------------------------------------------------------------------
+set pad_slots          27
+set pad_pitch          80.0
+set pad_corner         180.0
+set bondpad_size       70.0
+set sealring_offset    70.0
+set pad_core_margin    60.0
+set pad_fillers        {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
+                        sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set utilization        0.54
+set cell_growth        1.30
+set keepout_share      0.30
+set keepout_band       30.24
+set macro_halo         10.0
+set pin_channel        80.0
+set middle_column_min  400.0
+set east_channel       60.0
+set afe_band           140.0
+set north_band_min     100.0
+set south_band_min     350.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set ring_width         10.0
+set ring_spacing       4.0
+set ring_offset        4.0
+set rail_width         0.44
+set strap_width        6.0
+set strap_pitch        100.0
+set strap_offset       25.0
+set sram_strap_width   2.0
+set sram_strap_pitch   20.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set signal_layers      Metal1-Metal5
+set place_density      0.62
+set layer_adjustments  {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
