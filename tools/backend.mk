@@ -1,0 +1,111 @@
+# ============================================================================
+# backend.mk  Scan, clock tree, routing, GDS and scan and reset checks
+# ============================================================================
+
+BACKEND_THREADS ?= 4
+BACKEND_CPUS    ?= 0-$(shell expr $(BACKEND_THREADS) - 1)
+BACKEND_PIN     := taskset -c $(BACKEND_CPUS)
+BACKEND_LAYOUT   = $(BACKEND_PIN) laypnr -threads $(BACKEND_THREADS) -exit
+SIMULATE         = $(BACKEND_PIN) poppy sim -nospecify --threads $(BACKEND_THREADS)
+KLAYOUT_PYTHON  ?= $(PYTHON_EXE)
+
+STITCH_DIR := $(BUILD)/stitch
+CTS_DIR    := $(BUILD)/cts
+ROUTE_DIR  := $(BUILD)/route
+FINAL_DIR  := $(BUILD)/final
+GDS_DIR    := $(BUILD)/gds
+CHECK_DIR  := $(BUILD)/checks
+
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+.PHONY: scan-stitch cts route finish gds skew scan-sim reset-xcheck test-scan-sim test-reset-xcheck
+
+# ----------------------------------------------------------------------------
+# Scan stitching after the first global placement
+# ----------------------------------------------------------------------------
+scan-stitch: $(STITCH_DIR)/ovada_tdfe.odb
+
+$(STITCH_DIR)/ovada_tdfe.odb: $(PLACE_DIR)/ovada_tdfe.odb flow/scan_stitch.tcl
+	@mkdir -p $(@D)
+	STAGE_DIR=$(@D) DATABASE=$< \
+	  $(BACKEND_LAYOUT) flow/scan_stitch.tcl > $(@D)/stitch.log 2>&1 || { tail -20 $(@D)/stitch.log; exit 1; }
+	@grep -h "^scan: [0-9]" $(@D)/stitch.log
+
+# ----------------------------------------------------------------------------
+# Clock trees and timing repair
+# ----------------------------------------------------------------------------
+cts: $(CTS_DIR)/ovada_tdfe.odb
+
+$(CTS_DIR)/ovada_tdfe.odb: $(STITCH_DIR)/ovada_tdfe.odb flow/cts.tcl $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	STAGE_DIR=$(@D) DATABASE=$< \
+	  $(BACKEND_LAYOUT) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
+	@grep -h "^cts:" $(@D)/cts.log
+
+# ----------------------------------------------------------------------------
+# Routing and final views
+# ----------------------------------------------------------------------------
+# GLOBAL_ROUTE_ONLY=1 stops after the global route for a trial. ROUTE_THREADS
+# may be raised to 8 for the detailed route alone.
+route: $(ROUTE_DIR)/ovada_tdfe.odb
+
+$(ROUTE_DIR)/ovada_tdfe.odb: $(CTS_DIR)/ovada_tdfe.odb flow/route.tcl tools/route_hook.tcl $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	STAGE_DIR=$(@D) DATABASE=$< ROUTE_HOOK=tools/route_hook.tcl \
+	  $(BACKEND_LAYOUT) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
+	@grep -h "^\(global_route\|repaired\|route\):" $(@D)/route.log
+
+finish: $(FINAL_DIR)/ovada_tdfe_fast.lib
+
+$(FINAL_DIR)/ovada_tdfe_slow.lib: $(ROUTE_DIR)/ovada_tdfe.odb flow/finish.tcl
+	@mkdir -p $(@D)
+	STAGE_DIR=$(@D) DATABASE=$< CORNER=slow \
+	  $(BACKEND_LAYOUT) flow/finish.tcl > $(@D)/finish_slow.log 2>&1 || { tail -20 $(@D)/finish_slow.log; exit 1; }
+
+$(FINAL_DIR)/ovada_tdfe_fast.lib: $(FINAL_DIR)/ovada_tdfe_slow.lib
+	STAGE_DIR=$(@D) DATABASE=$(ROUTE_DIR)/ovada_tdfe.odb CORNER=fast \
+	  $(BACKEND_LAYOUT) flow/finish.tcl > $(@D)/finish_fast.log 2>&1 || { tail -20 $(@D)/finish_fast.log; exit 1; }
+
+skew: $(FINAL_DIR)/ovada_tdfe_slow.lib scripts/skew_report.tcl
+	for corner in slow fast; do \
+	  DATABASE=$(ROUTE_DIR)/ovada_tdfe.odb SPEF=$(FINAL_DIR)/ovada_tdfe_$$corner.spef CORNER=$$corner \
+	    REPORT=$(FINAL_DIR)/skew_$$corner.rpt $(BACKEND_LAYOUT) scripts/skew_report.tcl \
+	    > $(FINAL_DIR)/skew_$$corner.log 2>&1 || { tail -20 $(FINAL_DIR)/skew_$$corner.log; exit 1; }; \
+	  cat $(FINAL_DIR)/skew_$$corner.rpt; \
+	done
+
+# ----------------------------------------------------------------------------
+# Chip GDS with seal ring and fill
+# ----------------------------------------------------------------------------
+gds: $(GDS_DIR)/ovada_tdfe.gds
+
+$(GDS_DIR)/ovada_tdfe.gds: $(FINAL_DIR)/ovada_tdfe_slow.lib scripts/gds_merge.py
+	@mkdir -p $(@D)
+	$(BACKEND_PIN) $(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(FINAL_DIR)/ovada_tdfe.def \
+	  --work $(@D) --output $@ > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	@tail -3 $(@D)/gds.log
+
+# ----------------------------------------------------------------------------
+# Scan shift and reset simulations on the final netlist
+# ----------------------------------------------------------------------------
+scan-sim: $(FINAL_DIR)/ovada_tdfe_slow.lib
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(FINAL_DIR)/ovada_tdfe.v \
+	  --chains $(STITCH_DIR)/scan_chains.txt --models $(KIT_MODELS) \
+	  --simulator "$(SIMULATE)" --work $(CHECK_DIR)/scan_sim
+
+reset-xcheck: $(FINAL_DIR)/ovada_tdfe_slow.lib
+	$(PYTHON) scripts/reset_xcheck.py --files $(KIT_MODELS) $(FINAL_DIR)/ovada_tdfe.v \
+	  --simulator "$(SIMULATE)" --work $(CHECK_DIR)/reset_xcheck
+
+test-scan-sim: $(FINAL_DIR)/ovada_tdfe_slow.lib
+	$(PYTHON) tests/scan_shift_sim_test.py --netlist $(FINAL_DIR)/ovada_tdfe.v \
+	  --chains $(STITCH_DIR)/scan_chains.txt --models $(KIT_MODELS) \
+	  --simulator "$(SIMULATE)" --work $(CHECK_DIR)/scan_sim_test
+
+test-reset-xcheck:
+	$(PYTHON) tests/reset_xcheck_test.py --simulator "$(SIMULATE)" --work $(CHECK_DIR)/reset_xcheck_test
