@@ -17,7 +17,7 @@ RTL_SOURCES   := $(shell sed -e 's/[\#].*//' -e '/^ *\/\//d' $(RTL_LIST) 2>/dev/
 CONSTRAINTS   := $(wildcard constraints/*.sdc)
 LAYOUT_COMMON := flow/settings.tcl flow/views.tcl
 
-.PHONY: all synth floorplan place check-floorplan test-check-floorplan picture ci-flow clean FORCE
+.PHONY: all synth floorplan place check-floorplan test-check-floorplan picture ci ci-function ci-flow ci-early clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -88,6 +88,17 @@ test-check-floorplan: $(PLACE_DIR)/ovada_tdfe.odb
 ci-flow: place check-floorplan
 	$(PYTHON) scripts/check_place_log.py $(PLACE_DIR)/place.log
 	$(MAKE) --no-print-directory equiv
+
+SIGNOFF_CONFIG := signoff/ovada_tdfe.toml
+SIGNOFF_DIR    := $(BUILD)/signoff
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/function
+
+ci-early: place
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACE_DIR)/ovada_tdfe.def --out $(SIGNOFF_DIR)/early
+
+ci: ci-function ci-flow ci-early test-check-floorplan
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIV_DIR)
