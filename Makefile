@@ -12,6 +12,7 @@ PLACE_DIR     := $(BUILD)/place
 EQUIV_DIR     := $(BUILD)/equiv
 
 include tools/tools.mk
+include tools/backend.mk
 
 RTL_SOURCES   := $(shell sed -e 's/[\#].*//' -e '/^ *\/\//d' $(RTL_LIST) 2>/dev/null)
 CONSTRAINTS   := $(wildcard constraints/*.sdc)
