@@ -23,7 +23,8 @@ KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: scan-stitch cts route finish gds skew scan-sim reset-xcheck test-scan-sim test-reset-xcheck
+.PHONY: scan-stitch cts route finish gds skew scan-sim reset-xcheck reset-xcheck-rtl test-scan-sim \
+        test-reset-xcheck
 
 # ----------------------------------------------------------------------------
 # Scan stitching after the first global placement
@@ -50,8 +51,12 @@ $(CTS_DIR)/ovada_tdfe.odb: $(STITCH_DIR)/ovada_tdfe.odb flow/cts.tcl $(CONSTRAIN
 # ----------------------------------------------------------------------------
 # Routing and final views
 # ----------------------------------------------------------------------------
-# GLOBAL_ROUTE_ONLY=1 stops after the global route for a trial. ROUTE_THREADS
-# may be raised to 8 for the detailed route alone.
+# GLOBAL_ROUTE_ONLY=1 stops after the global route for a trial. The port nets
+# between the pads and their bond pads are open to the extractor, which then
+# keeps no parasitics unless told to go on.
+EXTRACT_OPTIONS := -allow_connection_faults
+export EXTRACT_OPTIONS
+
 route: $(ROUTE_DIR)/ovada_tdfe.odb
 
 $(ROUTE_DIR)/ovada_tdfe.odb: $(CTS_DIR)/ovada_tdfe.odb flow/route.tcl tools/route_hook.tcl $(CONSTRAINTS)
@@ -101,6 +106,10 @@ scan-sim: $(FINAL_DIR)/ovada_tdfe_slow.lib
 reset-xcheck: $(FINAL_DIR)/ovada_tdfe_slow.lib
 	$(PYTHON) scripts/reset_xcheck.py --files $(KIT_MODELS) $(FINAL_DIR)/ovada_tdfe.v \
 	  --simulator "$(SIMULATE)" --work $(CHECK_DIR)/reset_xcheck
+
+reset-xcheck-rtl:
+	$(PYTHON) scripts/reset_xcheck.py --files $(KIT_MODELS) $(RTL_SOURCES) \
+	  --simulator "$(SIMULATE)" --work $(CHECK_DIR)/reset_xcheck_rtl
 
 test-scan-sim: $(FINAL_DIR)/ovada_tdfe_slow.lib
 	$(PYTHON) tests/scan_shift_sim_test.py --netlist $(FINAL_DIR)/ovada_tdfe.v \

@@ -1,5 +1,12 @@
 # ============================================================================
-# route_hook.tcl  Router clean-up of markers left by the detailed route
+# route_hook.tcl  Router clean-up and repair on extracted routes
 # ============================================================================
 
 finish_route
+
+# Hold into the SRAM inputs reads a few ps worse after extraction than on
+# global routes, so hold is mended once more on the routed design. The
+# repair of limits inside this command stopped laypnr 0.25.0 with LPN-0009
+# (index out of bounds in buf/sites.rs), so it is left out.
+repair_routed_timing -rounds 2 -hold_margin 0.05 -skip_design \
+  -extract_args "-ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules"
