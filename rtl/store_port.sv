@@ -1,0 +1,74 @@
+// ============================================================================
+// store_port.sv  Request and capture registers of a two-bank store
+// ============================================================================
+
+module store_port (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,
+
+  input  logic        req_en,
+  input  logic        req_we,
+  input  logic [9:0]  req_word,
+  input  logic [63:0] req_wdata,
+
+  output logic [63:0] rd_data,
+
+  output logic [1:0]  mem_en,
+  output logic        mem_we,
+  output logic [8:0]  mem_addr,
+  output logic [63:0] mem_wdata,
+  input  logic [63:0] mem_rdata0,
+  input  logic [63:0] mem_rdata1
+);
+
+  logic [2:1] read_stage;
+  logic [2:1] bank_stage;
+
+  // ---------------------------------------------------------------------------
+  // Request registers
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_en   <= '0;
+      mem_we   <= 1'b0;
+      mem_addr <= '0;
+    end else begin
+      mem_en[0] <= req_en && !clear && !req_word[9];
+      mem_en[1] <= req_en && !clear && req_word[9];
+      if (req_en) begin
+        mem_we   <= req_we;
+        mem_addr <= req_word[8:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (req_en && req_we) begin
+      mem_wdata <= req_wdata;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read capture
+  // ---------------------------------------------------------------------------
+  // Read data appears two cycles after the request registers and is taken
+  // into rd_data with only the bank select in front, four cycles after
+  // req_en.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_stage <= '0;
+      bank_stage <= '0;
+    end else begin
+      read_stage <= {read_stage[1], |mem_en && !mem_we};
+      bank_stage <= {bank_stage[1], mem_en[1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_stage[2]) begin
+      rd_data <= bank_stage[2] ? mem_rdata1 : mem_rdata0;
+    end
+  end
+
+endmodule
