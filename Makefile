@@ -11,15 +11,9 @@ FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR     := $(BUILD)/place
 EQUIV_DIR     := $(BUILD)/equiv
 
-include tools/tools.mk
-include tools/backend.mk
-
 RTL_SOURCES   := $(shell sed -e 's/[\#].*//' -e '/^ *\/\//d' $(RTL_LIST) 2>/dev/null)
 CONSTRAINTS   := $(wildcard constraints/*.sdc)
 LAYOUT_COMMON := flow/settings.tcl flow/views.tcl
-
-.PHONY: all synth floorplan place check-floorplan test-check-floorplan picture ci ci-function ci-flow ci-early clean FORCE
-all: place
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -32,6 +26,16 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+include tools/backend.mk
+include tools/tools.mk
+
+# A stage that fails leaves no database behind, so that it runs again.
+.DELETE_ON_ERROR:
+
+.PHONY: all synth floorplan place check-floorplan test-check-floorplan region-density picture picture-route \
+        ci ci-function ci-flow ci-early signoff signoff-run clean FORCE
+all: place
+
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call stamp,$(RTL_LIST) $(RTL_SOURCES) $(CONSTRAINTS) tools/synth.tcl)
 
@@ -39,7 +43,7 @@ $(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_DIR)/ovada_tdfe.v FORCE
 	$(call stamp,$< $(CONSTRAINTS) $(LAYOUT_COMMON) flow/floorplan.tcl flow/pads.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl)
 
 $(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DIR)/ovada_tdfe.odb FORCE
-	$(call stamp,$< $(CONSTRAINTS) $(LAYOUT_COMMON) flow/place.tcl)
+	$(call stamp,$< $(CONSTRAINTS) $(LAYOUT_COMMON) flow/place.tcl flow/integration.tcl)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -69,39 +73,72 @@ $(PLACE_DIR)/ovada_tdfe.odb: $(PLACE_DIR)/inputs.sha256
 	  $(LAYOUT) flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 || { tail -20 $(PLACE_DIR)/place.log; exit 1; }
 	@grep -h "^place:" $(PLACE_DIR)/place.log || true
 
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
 picture: $(PLACE_DIR)/ovada_tdfe.png
+picture-route: $(ROUTE_DIR)/ovada_tdfe.png
 
-$(PLACE_DIR)/ovada_tdfe.png: $(PLACE_DIR)/ovada_tdfe.odb scripts/layout_picture.tcl
-	DEF=$(PLACE_DIR)/ovada_tdfe.def IMAGE=$@ $(PICTURE) scripts/layout_picture.tcl > $(PLACE_DIR)/picture.log 2>&1 || { tail -20 $(PLACE_DIR)/picture.log; exit 1; }
+$(PLACE_DIR)/ovada_tdfe.png $(ROUTE_DIR)/ovada_tdfe.png: %.png: %.odb scripts/layout_picture.tcl
+	DEF=$*.def IMAGE=$@ $(PICTURE) scripts/layout_picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
 
 # ----------------------------------------------------------------------------
-# Floorplan and scan check
+# Floorplan, scan and region checks
 # ----------------------------------------------------------------------------
-check-floorplan: $(PLACE_DIR)/ovada_tdfe.odb
-	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/ovada_tdfe.def --settings flow/settings.tcl
+# Both checks read the stitched DEF, the first with every chain in place.
+FLOORPLAN_DEF ?= $(STITCH_DIR)/ovada_tdfe.def
+SCAN_CHAINS   := 8
 
-test-check-floorplan: $(PLACE_DIR)/ovada_tdfe.odb
-	tests/check_floorplan_bad.sh $(PLACE_DIR)/ovada_tdfe.def
+check-floorplan: $(STITCH_DIR)/ovada_tdfe.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --settings flow/settings.tcl --chains $(SCAN_CHAINS)
+
+test-check-floorplan: $(STITCH_DIR)/ovada_tdfe.odb
+	tests/check_floorplan_bad.sh $(STITCH_DIR)/ovada_tdfe.def $(SCAN_CHAINS)
+
+region-density: $(STITCH_DIR)/ovada_tdfe.odb
+	$(PYTHON) scripts/region_density.py --def $(FLOORPLAN_DEF) --settings flow/settings.tcl
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci-flow: place check-floorplan
-	$(PYTHON) scripts/check_place_log.py $(PLACE_DIR)/place.log
+# The flow runs through global placement and scan stitching. The stitched
+# stage's log must show every endpoint constrained, every constraint matched,
+# legal macros and connected supplies, and the stitched netlist must equal
+# the RTL.
+ci-flow: scan-stitch check-floorplan
+	$(PYTHON) scripts/check_place_log.py $(STITCH_DIR)/stitch.log
 	$(MAKE) --no-print-directory equiv
 
 SIGNOFF_CONFIG := signoff/ovada_tdfe.toml
 SIGNOFF_DIR    := $(BUILD)/signoff
+EARLY_DEF      := $(STITCH_DIR)/ovada_tdfe.def
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/function
 
-ci-early: place
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACE_DIR)/ovada_tdfe.def --out $(SIGNOFF_DIR)/early
+ci-early: scan-stitch
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(EARLY_DEF) --out $(SIGNOFF_DIR)/early
 
 ci: ci-function ci-flow ci-early test-check-floorplan
 
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The configuration names its files under build/, so sign-off runs only with
+# the default BUILD. Every check runs, even after one has failed, and the
+# target fails if any did.
+SIGNOFF_CHECKS := scan-sim reset-xcheck skew region-density check-floorplan
+
+signoff:
+	@test "$(BUILD)" = build || { echo "signoff: $(SIGNOFF_CONFIG) reads build/, run without BUILD"; exit 1; }
+	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory -k signoff-run $(SIGNOFF_CHECKS) FLOORPLAN_DEF=$(ROUTE_DIR)/ovada_tdfe.def
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR)/full
+
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIV_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIV_DIR) $(STITCH_DIR) $(CTS_DIR) $(ROUTE_DIR) \
+	  $(FINAL_DIR) $(GDS_DIR) $(CHECK_DIR)
 
 FORCE:

@@ -46,10 +46,7 @@ write_abstract_lef -bloat_occupied_layers $stage_dir/ovada_tdfe.lef
 # ----------------------------------------------------------------------------
 # Parasitics and timing views
 # ----------------------------------------------------------------------------
-# Router violations left in the layout show as open or shorted nets here.
-# EXTRACT_OPTIONS may let the views be written all the same.
-set extract_options [expr {[info exists ::env(EXTRACT_OPTIONS)] ? $::env(EXTRACT_OPTIONS) : ""}]
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules {*}$extract_options
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $stage_dir/ovada_tdfe_$corner.spef
 read_spef $stage_dir/ovada_tdfe_$corner.spef
 

@@ -55,16 +55,49 @@ proc find_pad {name} {
   return [$inst getName]
 }
 
-# Filler slots of a larger die are shared out at both ends of each edge, so
+proc is_supply_pad {name} {
+  if {$name in {- corner}} {
+    return 0
+  }
+  set master [[[ord::get_db_block] findInst [find_pad $name]] getMaster]
+  return [expr {[$master getType] eq "PAD_POWER"}]
+}
+
+# The kit's supply pads break its rules where they abut another pad or a
+# corner, so a filler of supply_pad_gap goes between them.
+proc supply_gap {left right} {
+  global supply_pad_gap
+  if {$left eq "-" || $right eq "-"} {
+    return 0.0
+  }
+  if {[is_supply_pad $left] || [is_supply_pad $right]} {
+    return $supply_pad_gap
+  }
+  return 0.0
+}
+
+# Spare length of a larger die is shared out at both ends of each edge, so
 # that the mid-north pads stay at mid-north.
 proc place_side {row slots start} {
   global pad_pitch edge_slots
-  set slot [expr {($edge_slots - [llength $slots]) / 2}]
-  foreach name $slots {
+  set neighbours [concat corner $slots corner]
+  set offsets {}
+  set length 0.0
+  for {set index 0} {$index < [llength $slots]} {incr index} {
+    set length [expr {$length + [supply_gap [lindex $neighbours $index] [lindex $neighbours $index+1]]}]
+    lappend offsets $length
+    set length [expr {$length + $pad_pitch}]
+  }
+  set length [expr {$length + [supply_gap [lindex $slots end] corner]}]
+  set spare [expr {$edge_slots * $pad_pitch - $length}]
+  if {$spare < 0} {
+    error "pads of $row need $length um, the edge has [expr {$edge_slots * $pad_pitch}] um"
+  }
+  set margin [expr {floor($spare / 2)}]
+  foreach name $slots offset $offsets {
     if {$name ne "-"} {
-      place_pad -row $row -location [expr {$start + $slot * $pad_pitch}] [find_pad $name]
+      place_pad -row $row -location [expr {$start + $margin + $offset}] [find_pad $name]
     }
-    incr slot
   }
 }
 
@@ -87,15 +120,38 @@ foreach row {IO_NORTH IO_SOUTH IO_EAST IO_WEST} {
 }
 
 # ----------------------------------------------------------------------------
-# Bond pads and terminals
+# Bond pads
 # ----------------------------------------------------------------------------
+# Each bond pad overlaps its pad's landing pin by the pin's depth, so that
+# both share metal on every layer. Placed edge to edge, they left the router
+# a short against the pad's obstruction at every supply pad.
+set block [ord::get_db_block]
 set pad_instances {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
     lappend pad_instances [$inst getName]
   }
 }
+set landing [[[[ord::get_db] findMaster sg13g2_IOPadIn] findMTerm pad] getBBox]
+set landing_depth [expr {[$landing dy] / double($dbu)}]
 place_bondpad -bond bondpad_70x70 \
-  -offset [list [expr {($pad_pitch - $bondpad_size) / 2}] [expr {-$bondpad_size}]] $pad_instances
-place_io_terminals */pad
+  -offset [list [expr {($pad_pitch - $bondpad_size) / 2}] [expr {$landing_depth - $bondpad_size}]] $pad_instances
 remove_io_rows
+
+# ----------------------------------------------------------------------------
+# Port terminals
+# ----------------------------------------------------------------------------
+# A port's terminal is its pad's landing pin, drawn on the top signal layer
+# in place of the bond pad's terminal on TopMetal2, because no signal net or
+# port may reach above that layer.
+set terminal_layer [$tech findLayer [lindex [split $signal_layers -] end]]
+foreach port [$block getBTerms] {
+  foreach pin [$port getBPins] {
+    odb::dbBPin_destroy $pin
+  }
+  set landing [[$block findInst [find_pad [$port getName]]] findITerm pad]
+  set box [$landing getBBox]
+  set pin [odb::dbBPin_create $port]
+  odb::dbBox_create $pin $terminal_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  $pin setPlacementStatus FIRM
+}

@@ -121,12 +121,46 @@ if {[info exists ::env(ROUTE_HOOK)]} {
 set violations [drt::detailed_route_num_drvs]
 set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
 
-set extract_options [expr {[info exists ::env(EXTRACT_OPTIONS)] ? $::env(EXTRACT_OPTIONS) : ""}]
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules {*}$extract_options
+# ----------------------------------------------------------------------------
+# Port straps
+# ----------------------------------------------------------------------------
+# The extractor joins pins only through wires of their net, and the router
+# draws none between a landing pin and the bond pad that overlaps it. Each
+# port net gets a strap on its terminal layer from the bond pad's centre to
+# the landing pin's centre, inside metal that both pins already have.
+set block   [ord::get_db_block]
+set encoder [odb::dbWireEncoder]
+set straps  0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$net getWire] ne "NULL"} continue
+  set layer [[lindex [[lindex [$port getBPins] 0] getBoxes] 0] getTechLayer]
+  set centres {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend centres [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $centres] != 4} {
+    error "port net [$net getName] has [expr {[llength $centres] / 2}] pins, not a pad and its bond pad"
+  }
+  $encoder begin [odb::dbWire_create $net]
+  $encoder newPath $layer ROUTED
+  $encoder addPoint {*}[lrange $centres 0 1]
+  $encoder addPoint {*}[lrange $centres 2 3]
+  $encoder end
+  incr straps
+}
+puts "route: $straps port straps"
+
+# The extraction drops the router's patches, so the layout is written first.
+write_db  $stage_dir/ovada_tdfe.odb
+write_def $stage_dir/ovada_tdfe.def
+
+# ----------------------------------------------------------------------------
+# Parasitics and results
+# ----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $stage_dir/ovada_tdfe.spef
 read_spef $stage_dir/ovada_tdfe.spef
 report_stage route
 puts "route: $violations router violations, $antennas antenna violations"
-
-write_db  $stage_dir/ovada_tdfe.odb
-write_def $stage_dir/ovada_tdfe.def

@@ -2,6 +2,8 @@
 # scan_stitch.tcl  Scan chains stitched by placed location
 # ============================================================================
 
+source flow/views.tcl
+
 set stage_dir $::env(STAGE_DIR)
 read_db $::env(DATABASE)
 
@@ -486,5 +488,23 @@ if {$visited != $flop_count} {
 }
 puts "scan: $flop_count flops in $chain_count chains, $lockups lockup latches"
 
+# ----------------------------------------------------------------------------
+# Legal placement
+# ----------------------------------------------------------------------------
+# Lockup latches, their ties and taps were dropped onto their flops.
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Timing and integration checks
+# ----------------------------------------------------------------------------
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+puts [format "stitch: worst setup slack %.3f ns, total negative slack %.3f ns, worst hold slack %.3f ns" \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+source flow/integration.tcl
+
 write_db  $stage_dir/ovada_tdfe.odb
 write_def $stage_dir/ovada_tdfe.def
+write_verilog -remove_cells {bondpad_70x70 sg13g2_Corner sg13g2_Filler*} $stage_dir/ovada_tdfe.v

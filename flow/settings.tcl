@@ -11,6 +11,7 @@ set pad_corner         180.0
 set bondpad_size       70.0
 set sealring_offset    70.0
 set pad_core_margin    60.0
+set supply_pad_gap     10.0
 set pad_fillers        {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
                         sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 

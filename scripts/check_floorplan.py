@@ -24,6 +24,7 @@ WEST_COLUMN = ["u_avg_0", "u_avg_1", "u_ref_0", "u_ref_1", "u_tapstore"]
 EAST_COLUMN = ["u_txbuf0_0", "u_txbuf0_1", "u_txbuf0_2", "u_txbuf1_0", "u_txbuf1_1", "u_txbuf1_2"]
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 SCAN_FLOP = re.compile(r"sg13g2_sdf")
+BUFFERS = ("sg13g2_buf", "sg13g2_dlygate")
 PLAIN_FLOP = re.compile(r"sg13g2_df")
 
 
@@ -296,9 +297,9 @@ def check(design, sizes, settings, chains, report):
                    for instance, pin in pins if pin == "SCD" and instance in flops)
     report.append(f"scan flops {len(flops) - len(plain)}, scan inputs connected {stitched}")
     if chains:
-        heads = chain_heads(pins_by_net, flops)
-        report.append(f"scan chains {len(heads)}")
-        if stitched != len(flops) or len(heads) != chains:
+        heads = chain_heads(pins_by_net, flops, masters)
+        report.append(f"scan chains {len(heads)} from {', '.join(sorted(heads.values()))}")
+        if stitched != len(flops) or len(heads) != chains or len(set(heads.values())) != chains:
             violations.append(f"{len(heads)} chains over {stitched} of {len(flops)} flops, need {chains}")
     else:
         report.append("scan chains: not checked (not stitched at this stage)")
@@ -312,12 +313,12 @@ def net_of_pin(pins_by_net, cache={}):
 
 
 def enable_root(net, pins_by_net, masters):
-    """Follows a net back through buffers and inverter pairs to its source pin."""
+    """Follows a net back through buffers, delay cells and inverter pairs to its source pin."""
     inversions = 0
     for _ in range(64):
         drivers = [(instance, pin) for instance, pin in pins_by_net[net]
                    if pin == "p2c"
-                   or (pin == "X" and masters.get(instance, "").startswith("sg13g2_buf"))
+                   or (pin == "X" and masters.get(instance, "").startswith(BUFFERS))
                    or (pin == "Y" and masters.get(instance, "").startswith("sg13g2_inv"))]
         if len(drivers) != 1:
             return f"{net} (driven by {len(drivers)} buffers or pads)"
@@ -331,17 +332,39 @@ def enable_root(net, pins_by_net, masters):
     return f"{net} (buffer chain too deep)"
 
 
-def chain_heads(pins_by_net, flops):
-    driven_by_flop = set()
-    heads = []
+def scan_source(net, pins_by_net, flops, masters):
+    """Follows a scan input back through lockup latches, buffers and delay cells."""
+    for _ in range(16):
+        drivers = [(instance, pin) for instance, pin in pins_by_net[net]
+                   if pin in ("Q", "X", "p2c") and instance in masters]
+        if len(drivers) != 1:
+            return None
+        instance, pin = drivers[0]
+        master = masters[instance]
+        if instance in flops and pin == "Q":
+            return "flop"
+        if pin == "p2c":
+            return instance
+        if master.startswith("sg13g2_dllrq") and pin == "Q":
+            net = net_of_pin(pins_by_net).get((instance, "D"))
+        elif master.startswith(BUFFERS) and pin == "X":
+            net = net_of_pin(pins_by_net).get((instance, "A"))
+        else:
+            return None
+        if net is None:
+            return None
+    return None
+
+
+def chain_heads(pins_by_net, flops, masters):
+    """Maps each flop whose scan input comes from a pad to that pad."""
+    heads = {}
     for net, pins in pins_by_net.items():
-        outputs = [instance for instance, pin in pins if pin == "Q" and instance in flops]
         for instance, pin in pins:
             if pin == "SCD" and instance in flops:
-                if outputs:
-                    driven_by_flop.add(instance)
-                else:
-                    heads.append(instance)
+                source = scan_source(net, pins_by_net, flops, masters)
+                if source not in (None, "flop"):
+                    heads[instance] = source
     return heads
 
 

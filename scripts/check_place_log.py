@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_place_log.py  Integration checks on the placement log
+# check_place_log.py  Integration checks on a placed stage's log
 # ============================================================================
 """Exits 1 on a finding and 2 when the log lacks a section."""
 
@@ -17,13 +17,13 @@ FINDINGS = [
     (re.compile(r"ci: illegal macros (\d+)"), "illegal macros"),
     (re.compile(r"ci: unconnected supply pins (\d+)"), "unconnected supply pins"),
 ]
-REQUIRED = ["ci: check_setup done", "ci: illegal macros", "ci: unconnected supply pins", "place: "]
+REQUIRED = ["ci: check_setup done", "ci: illegal macros", "ci: unconnected supply pins"]
 UNMATCHED = re.compile(r"\[WARNING STA-\d+\].*|(?:get_\w+|set_\w+|create_\w+): .*(?:not found|nothing|matches no)")
 
 
 def main():
     if len(sys.argv) != 2:
-        print("usage: check_place_log.py PLACE_LOG")
+        print("usage: check_place_log.py STAGE_LOG")
         return 2
     try:
         text = open(sys.argv[1]).read()

@@ -1,5 +1,5 @@
 # ============================================================================
-# layout_picture.tcl  Picture of a placed DEF
+# layout_picture.tcl  Picture of a placed or routed DEF
 # ============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2

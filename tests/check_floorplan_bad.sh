@@ -2,10 +2,11 @@
 # ============================================================================
 # check_floorplan_bad.sh  Floorplan check must reject broken layouts
 # ============================================================================
-# Usage: tests/check_floorplan_bad.sh PLACED_DEF
+# Usage: tests/check_floorplan_bad.sh PLACED_DEF [CHAINS]
 set -euo pipefail
 
 placed=${1:?placed DEF}
+chains=${2:-0}
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 cd "$(dirname "$0")/.."
@@ -18,7 +19,7 @@ expect_violation() {
     exit 1
   fi
   set +e
-  python3 scripts/check_floorplan.py --def "$work/$1.def" --settings flow/settings.tcl > "$work/$1.log"
+  python3 scripts/check_floorplan.py --def "$work/$1.def" --settings flow/settings.tcl --chains "$chains" > "$work/$1.log"
   status=$?
   set -e
   if [ "$status" -ne 1 ] || ! grep -q "VIOLATION .*$2" "$work/$1.log"; then
@@ -40,3 +41,7 @@ expect_violation flipped_macro "u_ref_1 is N" \
   "s/\(- u_core.u_ref_1.u_macro .* FIXED ( [0-9]* [0-9]* )\) FS/\1 N/"
 expect_violation port_on_wrong_side "port spi_sck is on side" \
   "/^    - spi_sck + NET/,/;/ s/+ FIXED ( [0-9]* [0-9]* )/+ FIXED ( 1400000 141500 )/"
+if [ "$chains" -gt 0 ]; then
+  expect_violation broken_chain "chains over" \
+    "0,/ ( [^ ]* SCD )/ s/ ( [^ ]* SCD )//"
+fi
