@@ -27,54 +27,67 @@ KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.
         test-reset-xcheck
 
 # ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# Each stage hashes the database it starts from and its own scripts, as the
+# front stages do, and reruns only when that sum changes.
+$(STITCH_DIR)/inputs.sha256: $(PLACE_DIR)/ovada_tdfe.odb FORCE
+	$(call stamp,$< $(CONSTRAINTS) $(LAYOUT_COMMON) flow/scan_stitch.tcl flow/integration.tcl)
+
+$(CTS_DIR)/inputs.sha256: $(STITCH_DIR)/ovada_tdfe.odb FORCE
+	$(call stamp,$< $(CONSTRAINTS) flow/settings.tcl flow/cts.tcl)
+
+$(ROUTE_DIR)/inputs.sha256: $(CTS_DIR)/ovada_tdfe.odb FORCE
+	$(call stamp,$< $(CONSTRAINTS) flow/settings.tcl flow/route.tcl tools/route_hook.tcl)
+
+$(FINAL_DIR)/inputs.sha256: $(ROUTE_DIR)/ovada_tdfe.odb FORCE
+	$(call stamp,$< $(CONSTRAINTS) flow/finish.tcl)
+
+$(GDS_DIR)/inputs.sha256: $(FINAL_DIR)/ovada_tdfe_fast.lib FORCE
+	$(call stamp,$(FINAL_DIR)/ovada_tdfe.def scripts/gds_merge.py)
+
+# ----------------------------------------------------------------------------
 # Scan stitching after the first global placement
 # ----------------------------------------------------------------------------
 scan-stitch: $(STITCH_DIR)/ovada_tdfe.odb
 
-$(STITCH_DIR)/ovada_tdfe.odb: $(PLACE_DIR)/ovada_tdfe.odb flow/scan_stitch.tcl
-	@mkdir -p $(@D)
-	STAGE_DIR=$(@D) DATABASE=$< \
+$(STITCH_DIR)/ovada_tdfe.odb: $(STITCH_DIR)/inputs.sha256
+	STAGE_DIR=$(@D) DATABASE=$(PLACE_DIR)/ovada_tdfe.odb \
 	  $(BACKEND_LAYOUT) flow/scan_stitch.tcl > $(@D)/stitch.log 2>&1 || { tail -20 $(@D)/stitch.log; exit 1; }
-	@grep -h "^scan: [0-9]" $(@D)/stitch.log
+	@grep -h "^\(scan: [0-9]\|stitch:\)" $(@D)/stitch.log
 
 # ----------------------------------------------------------------------------
 # Clock trees and timing repair
 # ----------------------------------------------------------------------------
 cts: $(CTS_DIR)/ovada_tdfe.odb
 
-$(CTS_DIR)/ovada_tdfe.odb: $(STITCH_DIR)/ovada_tdfe.odb flow/cts.tcl $(CONSTRAINTS)
-	@mkdir -p $(@D)
-	STAGE_DIR=$(@D) DATABASE=$< \
+$(CTS_DIR)/ovada_tdfe.odb: $(CTS_DIR)/inputs.sha256
+	STAGE_DIR=$(@D) DATABASE=$(STITCH_DIR)/ovada_tdfe.odb \
 	  $(BACKEND_LAYOUT) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
 	@grep -h "^cts:" $(@D)/cts.log
 
 # ----------------------------------------------------------------------------
 # Routing and final views
 # ----------------------------------------------------------------------------
-# GLOBAL_ROUTE_ONLY=1 stops after the global route for a trial. The port nets
-# between the pads and their bond pads are open to the extractor, which then
-# keeps no parasitics unless told to go on.
-EXTRACT_OPTIONS := -allow_connection_faults
-export EXTRACT_OPTIONS
-
+# GLOBAL_ROUTE_ONLY=1 stops after the global route for a trial.
 route: $(ROUTE_DIR)/ovada_tdfe.odb
 
-$(ROUTE_DIR)/ovada_tdfe.odb: $(CTS_DIR)/ovada_tdfe.odb flow/route.tcl tools/route_hook.tcl $(CONSTRAINTS)
-	@mkdir -p $(@D)
-	STAGE_DIR=$(@D) DATABASE=$< ROUTE_HOOK=tools/route_hook.tcl \
+$(ROUTE_DIR)/ovada_tdfe.odb: $(ROUTE_DIR)/inputs.sha256
+	STAGE_DIR=$(@D) DATABASE=$(CTS_DIR)/ovada_tdfe.odb ROUTE_HOOK=tools/route_hook.tcl \
 	  $(BACKEND_LAYOUT) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
 	@grep -h "^\(global_route\|repaired\|route\):" $(@D)/route.log
 
 finish: $(FINAL_DIR)/ovada_tdfe_fast.lib
 
-$(FINAL_DIR)/ovada_tdfe_slow.lib: $(ROUTE_DIR)/ovada_tdfe.odb flow/finish.tcl
-	@mkdir -p $(@D)
-	STAGE_DIR=$(@D) DATABASE=$< CORNER=slow \
+$(FINAL_DIR)/ovada_tdfe_slow.lib: $(FINAL_DIR)/inputs.sha256
+	STAGE_DIR=$(@D) DATABASE=$(ROUTE_DIR)/ovada_tdfe.odb CORNER=slow \
 	  $(BACKEND_LAYOUT) flow/finish.tcl > $(@D)/finish_slow.log 2>&1 || { tail -20 $(@D)/finish_slow.log; exit 1; }
+	@grep -h "^finish:" $(@D)/finish_slow.log
 
 $(FINAL_DIR)/ovada_tdfe_fast.lib: $(FINAL_DIR)/ovada_tdfe_slow.lib
 	STAGE_DIR=$(@D) DATABASE=$(ROUTE_DIR)/ovada_tdfe.odb CORNER=fast \
 	  $(BACKEND_LAYOUT) flow/finish.tcl > $(@D)/finish_fast.log 2>&1 || { tail -20 $(@D)/finish_fast.log; exit 1; }
+	@grep -h "^finish:" $(@D)/finish_fast.log
 
 skew: $(FINAL_DIR)/ovada_tdfe_slow.lib scripts/skew_report.tcl
 	for corner in slow fast; do \
@@ -89,8 +102,7 @@ skew: $(FINAL_DIR)/ovada_tdfe_slow.lib scripts/skew_report.tcl
 # ----------------------------------------------------------------------------
 gds: $(GDS_DIR)/ovada_tdfe.gds
 
-$(GDS_DIR)/ovada_tdfe.gds: $(FINAL_DIR)/ovada_tdfe_slow.lib scripts/gds_merge.py
-	@mkdir -p $(@D)
+$(GDS_DIR)/ovada_tdfe.gds: $(GDS_DIR)/inputs.sha256
 	$(BACKEND_PIN) $(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(FINAL_DIR)/ovada_tdfe.def \
 	  --work $(@D) --output $@ > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 	@tail -3 $(@D)/gds.log
