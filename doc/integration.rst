@@ -153,6 +153,9 @@ directly, because the reset synchronizers are bypassed in test mode.
 
 The resamplers have 8 taps per phase, which gives little image rejection in
 the transmit direction and little alias rejection in the receive direction
-near the top of the 8b band. The AFE's analog filters must add whatever
-rejection the line needs beyond the resamplers' own (see the measurement in
-the plan, section 10).
+near the top of the 8b band. The shipped coefficient set rejects images and
+aliases by at least 12 dB only up to about 7.7 MHz, by 8.7 to 11.2 dB at
+8 MHz and by 3.4 to 4.3 dB at 8.5 MHz (the plan, section 10). The AFE's
+analog filters must add the rest of the rejection that the line needs near
+the band edge, at least 8 dB more at 8.5 MHz to reach the 12 dB that the
+plan assumed.

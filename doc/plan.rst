@@ -24,28 +24,29 @@ removal, and leave toward the DSP.
 ========
 
 The core is divided into the units below, one module per file, each
-pipelined for 8.511 ns at the slow corner. The cell counts are estimates at
-the planned equalizer length of 12 taps. The first synthesis sets the length
-within 8 to 16 to come nearest 32,000 cells, and its figures replace these.
+pipelined for 8.511 ns at the slow corner. The estimates below were made at
+the planned equalizer length of 12 taps. The last column gives the cells of
+each unit synthesized alone at the slow corner with the chosen length of
+8 taps (section 2.1).
 
-====================  ===========  =========  ==================================================  ===========  ==========
-Unit                  Module       Instances  Function                                            Multipliers  Est. cells
-====================  ===========  =========  ==================================================  ===========  ==========
-SPI and registers     spi_regs     1          SPI mode 0 slave, register file in the core domain  0            1,800
-Coefficients          coef_bank    1          40 interpolator and 32 decimator coefficients       0            2,600
-Transmit extension    tx_ext       2          symbol ring, period sequencing, overlap window      1 (17x17)    3,200
-Interpolator          interp       2          polyphase 4:5, 5 phases of 8 taps                   2 each       5,200
-Decimator             decim        2          polyphase 5:4, 4 phases of 8 taps                   2 each       4,800
-Alignment             rx_align     2          position counter, body window and index             0            (in rx_eq)
-Equalizer             rx_eq        2          L-tap FIR, a sample every 3 cycles at most          ceil(L/3)    7,200
-Training              train        1          averaging, sign-error LMS, tap store                ceil(L/3)    4,200
-AFE interface         afe_if       1          line-clock capture and launch, both FIFOs           0            800
-DSP interface         dsp_if       1          DSP bus registers, tag decode, ready, RX merge      0            900
-Memory BIST           mbist_ctrl   1          March C- over the eleven collars                    0            1,300
-Clocks and resets     clk_rst      1          test clock muxes, divider, reset synchronizers      0            200
-Total at synthesis                                                                                22           32,200
+====================  ===========  =========  ==================================================  ===========  ==========  ===========
+Unit                  Module       Instances  Function                                            Multipliers  Est. cells  Synthesized
+====================  ===========  =========  ==================================================  ===========  ==========  ===========
+SPI and registers     spi_regs     1          SPI mode 0 slave, register file in the core domain  0            1,800       1,146
+Coefficients          coef_bank    1          40 interpolator and 32 decimator coefficients       0            2,600       4,791
+Transmit extension    tx_ext       2          symbol ring, period sequencing, overlap window      1 (17x17)    3,200       4,324 each
+Interpolator          interp       2          polyphase 4:5, 5 phases of 8 taps                   2 each       5,200       3,363 each
+Decimator             decim        2          polyphase 5:4, 4 phases of 8 taps                   2 each       4,800       3,247 each
+Alignment             rx_align     2          position counter, body window and index             0            (in rx_eq)  244 each
+Equalizer             rx_eq        2          L-tap FIR, a sample every 3 cycles at most          ceil(L/3)    7,200       5,886 each
+Training              train        1          averaging, sign-error LMS, tap store                ceil(L/3)    4,200       11,283
+AFE interface         afe_if       1          line-clock capture and launch, both FIFOs           0            800         2,438
+DSP interface         dsp_if       1          DSP bus registers, tag decode, ready, RX merge      0            900         833
+Memory BIST           mbist_ctrl   1          March C- over the eleven collars                    0            1,300       161
+Clocks and resets     clk_rst      1          test clock muxes, divider, reset synchronizers      0            200         21
+Total at synthesis                                                                                22 / 19      32,200      58,510
 Hold repair                                   delay cells on SRAM inputs, after synthesis                      1,500 to 3,000
-====================  ===========  =========  ==================================================  ===========  ==========
+====================  ===========  =========  ==================================================  ===========  ==========  ===========
 
 Each equalizer holds L taps and ceil(L/3) multipliers, so that it takes a
 sample every three cycles. The LMS engine has its own ceil(L/3) multipliers,
@@ -53,6 +54,19 @@ so that training runs while both equalizers carry traffic. Every multiplier
 is 16x16 bits except the window multiplier, which needs 17 bits for a - b
 and for w = 1.0. Each multiplier is registered at both ends, and the adder
 tree after it is a stage of its own.
+
+2.1  Equalizer length
+---------------------
+
+The whole chip synthesized to 69,617 cells at 12 taps and to 58,510 at
+8 taps, pads and memories included (the synthesized total above, whose
+multipliers number 19 at 8 taps). A 16 x 16 multiplier registered at both
+ends maps to about 1,225 cells at the slow corner, about twice what the
+estimates assumed, and the 21 multipliers of the 8-tap design make up
+nearly half the logic. The equalizer length is therefore 8, the length
+within 8 to 16 that comes nearest the planned 32,000 cells. The plan's
+estimate is missed by about 26,500 cells. The LMS step takes 8 cycles at
+every length from 8 to 16.
 
 3  Memories
 ===========
@@ -172,36 +186,47 @@ West   AFE receive (16) beside the corner, rst_n, 2 VDD, 2 VSS, IOVDD           
 South  AFE transmit (16) beside the corner, 2 VDD, 2 VSS, IOVSS                  21
 =====  ========================================================================  =====
 
-The north edge needs 27 pads, so every edge has 27 slots of 80 um between
-corner cells of 180 um, which gives a pad ring of 2 x 180 + 27 x 80 =
-2,520 um. The bond pads reach 70 um outside the pad cells and the seal ring
-is offset by another 70 um, so 140 um is added on each side and the die is
-2,800 um square. The pad cells are 180 um deep, so the inner edge of the pad
-ring is 2,160 um square.
+The north edge needs 27 pads, so every edge has at least 27 slots of 80 um
+between corner cells of 180 um. The bond pads reach 70 um outside the pad
+cells and the seal ring is offset by another 70 um, so 140 um is added on
+each side. With 27 slots the die would be 2 x 180 + 27 x 80 + 2 x 140 =
+2,800 um square. The pad ring's inner edge must also leave 60 um around the
+core, so the number of slots follows from the core (section 6.2). The
+synthesized design needs 28 slots an edge, and the die is
+2 x 180 + 28 x 80 + 2 x 140 = 2,880 um square. The slot that is not needed
+by a pad is filled with I/O fillers, shared out at both ends of each edge, and
+a 10 um filler separates every supply pad from its neighbours.
 
 6.2  Core outline
 -----------------
 
 The core is L-shaped. Its southwest corner, 30% of the core's width and
 height, is empty on all layers and is held for the next revision's analog
-reference and line-driver bias. The core ring follows the L outline, and at
-least 60 um is kept between the core and the pad ring for the ring and the
-pad wiring, so the core can be at most 2,040 um wide.
+reference and line-driver bias. The core ring follows the L outline.
 
-The width follows from the two macro columns. The west column (784.48 um),
-a middle column of at least 400 um, the east column (784.48 um) and the
-60 um east channel add up to 2,029 um, so the core is 2,030 um wide. The
-height follows from the east column, which stacks three back-to-back pairs
-of 382.68 um with two 80 um channels between them (1,308 um), over a south
-band of about 400 um and under a north band of about 92 um. The core is then
-about 2,030 by 1,800 um (3.65 mm2), and the corner is about 610 by 540 um.
+The core is sized from the synthesized cell area. The cell area (with scan
+flops) is raised by 30% for the clock trees, hold buffers and timing repair,
+divided by the 54% utilization, and added to the macros with their 10 um
+halos. The sum is divided by 1 - 0.3^2, since the corner takes 9% of the
+core. The width is at least that of the two macro columns, the 400 um middle
+column and the 60 um east channel (2,029 um), and the core is square when
+that allows.
 
-The area for standard cells is the core less the corner (0.33 mm2) and the
-macros with their 10 um halos (1.77 mm2), about 1.55 mm2. The region budgets
-of section 6.3 add up to 1.54 mm2 at 54%, so the utilization is about 54%.
-These figures rest on the planned cell counts. The outline is frozen at RTL
-freeze from the synthesized area. If the regions do not fit at 54%, the
-aspect ratio or the macro stacking changes, never the utilization.
+==============================================  ==========
+Quantity                                        Value
+==============================================  ==========
+Cell area at synthesis, scan flops included     0.911 mm2
+Macros with 10 um halos                         1.768 mm2
+Core area, (0.911 x 1.30 / 0.54 + 1.768) / 0.91  4.352 mm2
+Core width and height                           2,087 um
+Southwest keep-out                              626 x 626 um
+Die                                             2,880 um
+==============================================  ==========
+
+The routed design reached 52.9% of the area left by macros, halos and the
+corner, against the 54% target (run 5 of the run records). The outline is
+frozen at RTL freeze. If the regions do not fit at 54%, the aspect ratio or
+the macro stacking changes, never the utilization.
 
 6.3  Regions
 ------------
@@ -415,8 +440,24 @@ miss stands in the pending list with its figure until it is closed.
 10  Resampler rejection
 =======================
 
-The resamplers have 8 taps per phase. The review of this plan estimated
-about 12 dB of image and alias rejection near the top of the 8b band
-(8.5 MHz). The model's measurement of the shipped coefficient set has not
-been run yet. Its figures will be entered here, and the integration notes
-take from them what the AFE's analog filters must add.
+The resamplers have 8 taps per phase. The shipped coefficient set is a
+constrained least-squares design with its pass edge at 7.5 MHz, its stop
+edge at 10.164 MHz (the mirror of 7.5 MHz about half the line rate) and
+every phase summing to exactly 1.0. The model measures it with bit-exact
+tones (model/rejection.py). The table gives the image rejection of the
+interpolator and the alias rejection of the decimator.
+
+=====================  =====  =====  =====  =====  =====  =====  =====
+Tone (MHz)             1      4      6      7      7.5    8      8.5
+=====================  =====  =====  =====  =====  =====  =====  =====
+Interpolator (dB)      46.2   37.1   32.3   36.5   19.9   11.2   4.3
+Decimator (dB)         42.2   52.7   29.6   23.9   15.0   8.7    3.4
+=====================  =====  =====  =====  =====  =====  =====  =====
+
+The rejection falls below the review's estimate of about 12 dB above
+7.95 MHz (interpolator) and 7.72 MHz (decimator), and is only 4.3 and
+3.4 dB at 8.5 MHz, because an 8-tap phase cannot both keep the top tones
+flat and reject their images 0.66 MHz away. The passband ripple from 0 to
+7 MHz is 0.54 dB (interpolator) and 1.00 dB (decimator), and the gain at
+8.5 MHz is -4.6 dB in both. The AFE's analog filters must supply the rest
+of the rejection near the band edge.
