@@ -19,6 +19,7 @@
     "rtl/mult_reg.sv",
     "rtl/ovada_tdfe.sv",
     "rtl/reg_file.sv",
+    "rtl/reset_mux.sv",
     "rtl/rx_align.sv",
     "rtl/rx_eq.sv",
     "rtl/sample_fetch.sv",

@@ -39,7 +39,15 @@ module clk_rst (
     .q     (core_sync_n)
   );
 
-  assign rst_core_n = test_mode ? rst_n : core_sync_n;
+  // In test mode rst_n drives every domain's reset directly, so that scan
+  // controls it. The bypass is a kit mux, so the mode's case analysis stops
+  // rst_n at its select.
+  reset_mux u_core_rst_mux (
+    .functional_n (core_sync_n),
+    .test_n       (rst_n),
+    .test_mode    (test_mode),
+    .reset_n      (rst_core_n)
+  );
 
   // ---------------------------------------------------------------------------
   // DSP clock divider
@@ -110,7 +118,12 @@ module clk_rst (
     .q     (dsp_sync_n)
   );
 
-  assign rst_dsp_n = test_mode ? rst_n : dsp_sync_n;
+  reset_mux u_dsp_rst_mux (
+    .functional_n (dsp_sync_n),
+    .test_n       (rst_n),
+    .test_mode    (test_mode),
+    .reset_n      (rst_dsp_n)
+  );
 
   sync_2ff u_line_rst_sync (
     .clk   (line_clk),
@@ -119,6 +132,11 @@ module clk_rst (
     .q     (line_sync_n)
   );
 
-  assign rst_line_n = test_mode ? rst_n : line_sync_n;
+  reset_mux u_line_rst_mux (
+    .functional_n (line_sync_n),
+    .test_n       (rst_n),
+    .test_mode    (test_mode),
+    .reset_n      (rst_line_n)
+  );
 
 endmodule

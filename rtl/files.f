@@ -16,6 +16,7 @@ rtl/mbist_ctrl.sv
 rtl/mult_reg.sv
 rtl/ovada_tdfe.sv
 rtl/reg_file.sv
+rtl/reset_mux.sv
 rtl/rx_align.sv
 rtl/rx_eq.sv
 rtl/sample_fetch.sv

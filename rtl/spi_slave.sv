@@ -22,6 +22,7 @@ module spi_slave (
 );
 
   logic        frame_clear_n;
+  logic        frame_clear_raw_n;
   logic [5:0]  bit_count_reg;
   logic [14:0] shift_reg;
   logic [15:0] read_shift_reg;
@@ -47,7 +48,14 @@ module spi_slave (
   // The bit counter and shift registers are cleared asynchronously between
   // frames. An sck-clocked reset synchronizer would lose the first frame after
   // reset, because sck only runs inside a frame.
-  assign frame_clear_n = test_mode ? rst_n : (rst_n & ~spi_csn);
+  assign frame_clear_raw_n = rst_n & ~spi_csn;
+
+  reset_mux u_frame_clear_mux (
+    .functional_n (frame_clear_raw_n),
+    .test_n       (rst_n),
+    .test_mode    (test_mode),
+    .reset_n      (frame_clear_n)
+  );
 
   assign header_bit = (bit_count_reg == 6'd7);
   assign read_bit   = (bit_count_reg == 6'd15);
