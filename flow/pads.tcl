@@ -122,36 +122,69 @@ foreach row {IO_NORTH IO_SOUTH IO_EAST IO_WEST} {
 # ----------------------------------------------------------------------------
 # Bond pads
 # ----------------------------------------------------------------------------
-# Each bond pad overlaps its pad's landing pin by the pin's depth, so that
-# both share metal on every layer. Placed edge to edge, they left the router
-# a short against the pad's obstruction at every supply pad.
+# Each bond pad overlaps its pad's landing metal, so that both share metal on
+# every layer. A supply pad's bond pad covers the whole landing depth, since
+# any less is a short against the pad's obstruction. A signal pad's bond pad
+# covers only the outer half of the landing pin, because the extractor
+# refuses a wire point that two pins of one net cover, and the port strap
+# starts in the inner half.
 set block [ord::get_db_block]
-set pad_instances {}
+set signal_pads {}
+set supply_pads {}
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
-    lappend pad_instances [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_IOPad* $master]} {
+    if {[[$inst getMaster] findMTerm pad] eq "NULL"} {
+      lappend supply_pads [$inst getName]
+    } else {
+      lappend signal_pads [$inst getName]
+    }
   }
 }
 set landing [[[[ord::get_db] findMaster sg13g2_IOPadIn] findMTerm pad] getBBox]
 set landing_depth [expr {[$landing dy] / double($dbu)}]
-place_bondpad -bond bondpad_70x70 \
-  -offset [list [expr {($pad_pitch - $bondpad_size) / 2}] [expr {$landing_depth - $bondpad_size}]] $pad_instances
+set bond_x [expr {($pad_pitch - $bondpad_size) / 2}]
+place_bondpad -bond bondpad_70x70 -offset [list $bond_x [expr {$landing_depth - $bondpad_size}]] $supply_pads
+place_bondpad -bond bondpad_70x70 -offset [list $bond_x [expr {$landing_depth / 2 - $bondpad_size}]] $signal_pads
 remove_io_rows
 
 # ----------------------------------------------------------------------------
 # Port terminals
 # ----------------------------------------------------------------------------
-# A port's terminal is its pad's landing pin, drawn on the top signal layer
-# in place of the bond pad's terminal on TopMetal2, because no signal net or
-# port may reach above that layer.
+# A port's terminal is a small box on the top signal layer just outside its
+# bond pad, toward the die edge. A terminal inside the pad's or the bond
+# pad's pin stops the extractor, and the bond pad's own terminal on
+# TopMetal2 lies above the top signal layer.
 set terminal_layer [$tech findLayer [lindex [split $signal_layers -] end]]
+set terminal_half  [expr {round($port_terminal_size / 2 * $dbu)}]
+set terminal_reach [expr {round(($bondpad_size / 2 + $port_terminal_gap + $port_terminal_size / 2) * $dbu)}]
 foreach port [$block getBTerms] {
   foreach pin [$port getBPins] {
     odb::dbBPin_destroy $pin
   }
-  set landing [[$block findInst [find_pad [$port getName]]] findITerm pad]
-  set box [$landing getBBox]
+  set pad_box  [[[$block findInst [find_pad [$port getName]]] findITerm pad] getBBox]
+  set bond_box ""
+  foreach iterm [[$port getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "bondpad_70x70"} {
+      set bond_box [$iterm getBBox]
+    }
+  }
+  if {$bond_box eq ""} {
+    error "port [$port getName] has no bond pad"
+  }
+  set pad_x  [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
+  set pad_y  [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
+  set bond_x [expr {([$bond_box xMin] + [$bond_box xMax]) / 2}]
+  set bond_y [expr {([$bond_box yMin] + [$bond_box yMax]) / 2}]
+  if {abs($bond_x - $pad_x) > abs($bond_y - $pad_y)} {
+    set x [expr {$bond_x + ($bond_x > $pad_x ? 1 : -1) * $terminal_reach}]
+    set y $bond_y
+  } else {
+    set x $bond_x
+    set y [expr {$bond_y + ($bond_y > $pad_y ? 1 : -1) * $terminal_reach}]
+  }
   set pin [odb::dbBPin_create $port]
-  odb::dbBox_create $pin $terminal_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  odb::dbBox_create $pin $terminal_layer [expr {$x - $terminal_half}] [expr {$y - $terminal_half}] \
+    [expr {$x + $terminal_half}] [expr {$y + $terminal_half}]
   $pin setPlacementStatus FIRM
 }

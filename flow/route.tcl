@@ -125,28 +125,47 @@ set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
 # Port straps
 # ----------------------------------------------------------------------------
 # The extractor joins pins only through wires of their net, and the router
-# draws none between a landing pin and the bond pad that overlaps it. Each
-# port net gets a strap on its terminal layer from the bond pad's centre to
-# the landing pin's centre, inside metal that both pins already have.
+# draws none between a landing pin, its bond pad and the terminal beyond it.
+# Each port net gets a strap on its terminal layer that starts in the inner
+# half of the landing pin, which the bond pad leaves free, and runs through
+# the bond pad's centre to the terminal.
 set block   [ord::get_db_block]
 set encoder [odb::dbWireEncoder]
 set straps  0
 foreach port [$block getBTerms] {
   set net [$port getNet]
   if {[$net getWire] ne "NULL"} continue
-  set layer [[lindex [[lindex [$port getBPins] 0] getBoxes] 0] getTechLayer]
-  set centres {}
+  set terminal [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  set layer    [$terminal getTechLayer]
+  set pad_box  ""
+  set bond_box ""
   foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    lappend centres [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[[[$iterm getInst] getMaster] getName] eq "bondpad_70x70"} {
+      set bond_box [$iterm getBBox]
+    } else {
+      set pad_box [$iterm getBBox]
+    }
   }
-  if {[llength $centres] != 4} {
-    error "port net [$net getName] has [expr {[llength $centres] / 2}] pins, not a pad and its bond pad"
+  if {$pad_box eq "" || $bond_box eq "" || [llength [$net getITerms]] != 2} {
+    error "port net [$net getName] is not one pad and its bond pad"
+  }
+  set pad_x  [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
+  set pad_y  [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
+  set bond_x [expr {([$bond_box xMin] + [$bond_box xMax]) / 2}]
+  set bond_y [expr {([$bond_box yMin] + [$bond_box yMax]) / 2}]
+  set quarter [expr {min([$pad_box dx], [$pad_box dy]) / 4}]
+  if {abs($bond_x - $pad_x) > abs($bond_y - $pad_y)} {
+    set start_x [expr {$pad_x - ($bond_x > $pad_x ? 1 : -1) * $quarter}]
+    set start_y $pad_y
+  } else {
+    set start_x $pad_x
+    set start_y [expr {$pad_y - ($bond_y > $pad_y ? 1 : -1) * $quarter}]
   }
   $encoder begin [odb::dbWire_create $net]
   $encoder newPath $layer ROUTED
-  $encoder addPoint {*}[lrange $centres 0 1]
-  $encoder addPoint {*}[lrange $centres 2 3]
+  $encoder addPoint $start_x $start_y
+  $encoder addPoint $bond_x $bond_y
+  $encoder addPoint [expr {([$terminal xMin] + [$terminal xMax]) / 2}] [expr {([$terminal yMin] + [$terminal yMax]) / 2}]
   $encoder end
   incr straps
 }
