@@ -78,3 +78,49 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 [[timing.macro_pin]]
 name   = ["u_pad_*/pad", "g_*.u_pad/pad"]
 reason = "the pads drive the specified 10 pF board load, beyond the Liberty limits of their own pins; held to the range of their delay tables"
+
+# Clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_afe_if.line_run_reg", "u_core.u_afe_if.line_running_reg",
+          "u_core.u_afe_if.overflow_toggle_reg",
+          "u_core.u_afe_if.u_rx_fifo.read_gray_reg", "u_core.u_afe_if.u_rx_fifo.write_gray_reg",
+          "u_core.u_afe_if.u_tx_fifo.read_gray_reg", "u_core.u_afe_if.u_tx_fifo.write_gray_reg",
+          "u_core.u_spi_regs.u_slave.ack_toggle_reg", "u_core.u_spi_regs.u_slave.req_toggle_reg"]
+reason = "Gray-coded FIFO pointers, the line reset's request and acknowledge levels, the overflow toggle and the SPI request and acknowledge toggles, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_afe_if.u_rx_fifo.g_entry[*].value_reg"]
+to     = ["u_core.u_afe_if.rx0_data_reg", "u_core.u_afe_if.rx1_data_reg"]
+reason = "receive FIFO entries, read only after the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_afe_if.u_tx_fifo.g_entry[*].value_reg"]
+to     = ["u_core.u_afe_if.tx_data_reg", "u_core.u_afe_if.tx_second_reg"]
+reason = "transmit FIFO entries, read only after the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_spi_regs.u_slave.header_reg", "u_core.u_spi_regs.u_slave.wdata_reg"]
+to     = ["u_core.u_spi_regs.u_slave.addr_reg", "u_core.u_spi_regs.u_slave.write_reg",
+          "u_core.u_spi_regs.u_slave.core_wdata_reg"]
+reason = "the SPI frame's address and write data, held in the SPI domain and taken by the core after the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_spi_regs.u_reg_file.rd_data_reg"]
+to     = ["u_core.u_spi_regs.u_slave.read_shift_reg"]
+reason = "read data held in the core until the synchronized acknowledge toggle loads it into the SPI shift register"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_core.u_spi_regs.u_slave.*"]
+reason = "the SPI frame clear acts asynchronously while spi_csn is high or rst_n is low, and is timed as recovery against spi_sck; a synchronizer on spi_sck would lose the first frame after reset, because spi_sck runs only inside a frame"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+reason = "the chip reset enters each clock domain through its own two-flop reset synchronizer"
