@@ -93,6 +93,14 @@ follows afe_rx_clk with the same polarity at all times, resets included.
 While test_mode is 1, every internal clock is taken from clk_core
 (section 15).
 
+clk_core may be stopped for up to 200 ns at a time while afe_rx_clk runs,
+with stops starting at least 3 us apart, and dsp_clk stops with it. The
+receive FIFO holds the pairs that arrive meanwhile, and the core works off
+the backlog after the stop. The kept samples of that backlog come faster
+than the DSP bus carries them, so a stop loses nothing only while at least
+one port is between two bodies (section 10). A stop while both ports are
+inside their bodies can drop received samples and set STATUS.rx_overflow.
+
 4  AFE bus
 ==========
 
@@ -633,6 +641,13 @@ The writer only overwrites ring words that the reader has finished and a
 head slot whose suffix has been sent. dsp_tx_ready falls while fewer than 16
 free samples remain. When a prefix starts, 896 ring samples beyond the
 current symbol are free, so the DSP can stay that far ahead.
+
+The free count includes every sample that the chip has taken on the bus.
+dsp_tx_ready[p] is launched low at the second rising edge of dsp_clk after
+the edge that takes the sample leaving fewer than 16 free, and no earlier. A
+port that leaves reset has all 4,992 body ring samples free and releases
+none before its first symbol starts, so ready falls two edges after the
+edge that takes its 4,977th sample.
 
 10  Receive symbol alignment
 ============================

@@ -22,6 +22,7 @@ module ovada_tdfe_tb;
   localparam realtime US           = 1000.0;
 
   realtime     core_period_ns;
+  bit          core_clock_hold;
   string       test_name;
 
   // Monitors and drivers wait for the bench state to be set at time 0,
@@ -81,7 +82,11 @@ module ovada_tdfe_tb;
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       report_note("no +period_ns given, core clock at 8.511 ns");
     clk_core = 1'b0;
-    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+    forever begin
+      #(core_period_ns / 2.0) clk_core = 1'b1;
+      #(core_period_ns / 2.0) clk_core = 1'b0;
+      if (core_clock_hold) wait (!core_clock_hold);
+    end
   end
 
   bit line_clock_run;
@@ -229,6 +234,7 @@ module ovada_tdfe_tb;
   int          dsp_sent      [3];
   int          dsp_latency;
   bit          dsp_junk;
+  logic [1:0]  dsp_junk_tag;
   int          dsp_turn;
   int          train_port;
   bit          ready_low     [2];
@@ -250,6 +256,14 @@ module ovada_tdfe_tb;
         ready_errors++;
         if (ready_errors <= REPORT_LIMIT) report_error($sformatf("dsp_tx_ready[%0d] is high while rst_n is low", port));
       end
+      if (fill_armed[port]) begin
+        if (dsp_tx_ready[port] === 1'b1) begin
+          fill_seen_high[port] = 1'b1;
+        end else if (fill_seen_high[port] && fill_fall_edge[port] < 0) begin
+          fill_fall_edge[port]  = dsp_edge;
+          fill_fall_taken[port] = fill_taken[port];
+        end
+      end
       if (ready_low[port] && dsp_tx_ready[port] === 1'b1) begin
         violation_time.push_back($realtime);
         violation_text.push_back($sformatf("dsp_tx_ready[%0d] is high while port %0d is in reset", port, port));
@@ -270,6 +284,38 @@ module ovada_tdfe_tb;
   endtask
 
   always @(negedge dsp_clk) if (bench_ready) monitor_dsp();
+
+  // Ring fill from empty, counted in dsp_clk edges: the edge that takes the
+  // sample leaving fewer than READY_MARGIN free, and the first edge that
+  // launches ready low
+  int          dsp_edge;
+  bit          fill_armed          [2];
+  bit          fill_seen_high      [2];
+  int          fill_taken          [2];
+  int          fill_threshold_edge [2];
+  int          fill_fall_edge      [2];
+  int          fill_fall_taken     [2];
+
+  task automatic arm_fill(input int port);
+    fill_armed[port]          = 1'b1;
+    fill_seen_high[port]      = 1'b0;
+    fill_taken[port]          = 0;
+    fill_threshold_edge[port] = -1;
+    fill_fall_edge[port]      = -1;
+    fill_fall_taken[port]     = -1;
+  endtask
+
+  always @(posedge dsp_clk) begin
+    if (bench_ready) begin
+      dsp_edge++;
+      for (int port = 0; port < 2; port++) begin
+        if (fill_armed[port] && dsp_tx_valid === 1'b1 && dsp_tx_tag == 2'(port)) begin
+          fill_taken[port]++;
+          if (fill_taken[port] == RING_SAMPLES - READY_MARGIN + 1) fill_threshold_edge[port] = dsp_edge;
+        end
+      end
+    end
+  end
 
   function automatic int queue_size(int source);
     return queue_tail[source] - queue_head[source];
@@ -319,7 +365,7 @@ module ovada_tdfe_tb;
         dsp_turn = (chosen + 1) % 3;
       end else if (dsp_junk && next_random(SEED_DSP) % 4 == 0) begin
         dsp_tx_valid = 1'b1;
-        dsp_tx_tag   = 2'b11;
+        dsp_tx_tag   = dsp_junk_tag;
         dsp_tx_data  = 16'(next_random(SEED_DSP));
       end else begin
         dsp_tx_valid = 1'b0;
@@ -334,6 +380,27 @@ module ovada_tdfe_tb;
   // ===========================================================================
   int      spi_miso_errors;
   realtime spi_last_edge_ns;
+
+  // spi_miso must be 0 between frames and while rst_n is low. The first 20 ns
+  // after spi_csn rises or rst_n falls are left out for the output delay.
+  realtime spi_csn_rise_ns;
+  realtime rst_fall_ns;
+  int      spi_idle_errors;
+
+  always @(posedge spi_csn) spi_csn_rise_ns = $realtime;
+  always @(negedge rst_n) rst_fall_ns = $realtime;
+
+  task automatic monitor_spi_idle();
+    bit idle;
+    idle = (spi_csn === 1'b1 && $realtime - spi_csn_rise_ns >= 20.0) || (rst_n === 1'b0 && $realtime - rst_fall_ns >= 20.0);
+    if (idle && spi_miso !== 1'b0) begin
+      spi_idle_errors++;
+      if (spi_idle_errors <= REPORT_LIMIT)
+        report_error($sformatf("spi_miso is %b outside a frame (spi_csn %b, rst_n %b)", spi_miso, spi_csn, rst_n));
+    end
+  endtask
+
+  always @(negedge clk_core) if (bench_ready) monitor_spi_idle();
 
   task automatic spi_frame(input bit write, input bit [6:0] address, input bit [15:0] data,
                            output bit [15:0] read_data, input int bits = 32);
@@ -361,7 +428,7 @@ module ovada_tdfe_tb;
     read_data = received[15:0];
     if (unknown_bits != 0)
       report_error($sformatf("spi_miso is unknown in %0d bits of a frame to address %02h", unknown_bits, address));
-    if (bits == 32 && (received[31:16] != 16'h0000 || (write && received[15:0] != 16'h0000))) begin
+    if (received[31:16] != 16'h0000 || (write && received[15:0] != 16'h0000)) begin
       spi_miso_errors++;
       if (spi_miso_errors <= REPORT_LIMIT)
         report_error($sformatf("spi_miso carries %08h outside the read data of a frame to address %02h", received, address));
@@ -775,6 +842,7 @@ module ovada_tdfe_tb;
     if (ready_errors > REPORT_LIMIT) report_error($sformatf("%0d cycles with dsp_tx_ready high in reset", ready_errors));
     if (tx_silent_errors > REPORT_LIMIT) report_error($sformatf("%0d line samples not 0 in reset", tx_silent_errors));
     if (rx_quiet_errors > REPORT_LIMIT) report_error($sformatf("%0d receive samples delivered in reset", rx_quiet_errors));
+    if (spi_idle_errors > REPORT_LIMIT) report_error($sformatf("%0d core cycles with spi_miso not 0 outside a frame", spi_idle_errors));
     report_note($sformatf("DSP sent %0d, %0d and %0d reference samples; dsp_tx_ready high in %0d and %0d DSP cycles; line samples seen %0d and %0d",
                           dsp_sent[0], dsp_sent[1], dsp_sent[SOURCE_REF], ready_high[0], ready_high[1],
                           afe_out_count[0], afe_out_count[1]));
@@ -811,8 +879,14 @@ module ovada_tdfe_tb;
     ready_errors = 0;
     rx_quiet_errors = 0;
     spi_miso_errors = 0;
+    spi_idle_errors = 0;
     spi_last_edge_ns = 0.0;
+    spi_csn_rise_ns = 0.0;
+    rst_fall_ns  = 0.0;
+    core_clock_hold = 1'b0;
+    dsp_edge     = 0;
     dsp_junk     = 1'b0;
+    dsp_junk_tag = 2'b11;
     dsp_turn     = 0;
     feed_symbols = 1'b0;
     feed_kind    = 0;
@@ -826,6 +900,7 @@ module ovada_tdfe_tb;
       tx_silent[port] = 1'b0;
       rx_quiet[port] = 1'b0;
       ready_high[port] = 0;
+      fill_armed[port] = 1'b0;
     end
     for (int source = 0; source < 3; source++) begin
       dsp_sent[source] = 0;

@@ -131,6 +131,35 @@
   // ===========================================================================
   // regs
   // ===========================================================================
+  // Edges from the one that takes the sample leaving fewer than READY_MARGIN
+  // free samples to the one that launches dsp_tx_ready low
+  localparam int READY_FALL_EDGES = 2;
+
+  // The DSP fills an empty ring at full rate. The first symbol can only start
+  // at the boundary 250 us after the reset, so no sample is released while
+  // the ring fills.
+  task automatic check_ring_fill(input int port);
+    int unused;
+    realtime limit;
+    unused = queue_symbol(port, SYMBOL_RANDOM);
+    unused = queue_symbol(port, SYMBOL_RANDOM);
+    limit = $realtime + 200.0 * US;
+    while (fill_fall_edge[port] < 0 && $realtime < limit) wait_ns(1.0 * US);
+    drop_dsp_queue(port);
+    fill_armed[port] = 1'b0;
+    if (fill_fall_edge[port] < 0) begin
+      report_error($sformatf("ring fill: dsp_tx_ready[%0d] stays high after %0d samples", port, fill_taken[port]));
+      return;
+    end
+    report_note($sformatf("ring fill: port %0d took %0d samples when ready fell, sample %0d at edge %0d, ready low from edge %0d",
+                          port, fill_fall_taken[port], RING_SAMPLES - READY_MARGIN + 1, fill_threshold_edge[port],
+                          fill_fall_edge[port]));
+    if (fill_threshold_edge[port] < 0 || fill_fall_edge[port] - fill_threshold_edge[port] != READY_FALL_EDGES)
+      report_error($sformatf("ring fill: dsp_tx_ready[%0d] falls at edge %0d, expected %0d edges after sample %0d (edge %0d)",
+                             port, fill_fall_edge[port], READY_FALL_EDGES, RING_SAMPLES - READY_MARGIN + 1,
+                             fill_threshold_edge[port]));
+  endtask
+
   task automatic test_regs();
     int expected;
     int data [72];
@@ -138,6 +167,17 @@
     realtime seen;
 
     chip_reset(200.0);
+    arm_fill(0);
+    arm_fill(1);
+    wait_ns(2.0 * US);
+
+    // Ring fill of each port, the other one idle or in reset
+    check_ring_fill(0);
+    spi_write(REG_CTRL, 'h0002);
+    check_ring_fill(1);
+    spi_write(REG_CTRL, 'h0006);
+    wait_ns(1.0 * US);
+    spi_write(REG_CTRL, 'h0000);
     wait_ns(2.0 * US);
 
     // Identity and reset values
@@ -248,7 +288,17 @@
   // ===========================================================================
   // rx_path
   // ===========================================================================
+  // Stops of the core clock start 67 line pairs apart, so that the receive
+  // FIFO write pointer moves on by 3 entries from one stop to the next. Four
+  // stops fit into the gap between two bodies of one port.
+  localparam int      CORE_STOPS       = 4;
+  localparam realtime CORE_STOP_NS     = 200.0;
+  localparam realtime CORE_STOP_PERIOD = 67.0 * 4.0 * LINE_HALF_NS;
+
   task automatic test_rx_path();
+    int gap_port;
+    bit stopped_in_gap [2];
+    realtime gap_limit;
     realtime line_start;
     int anchor0;
     int phase0;
@@ -256,6 +306,7 @@
     int mismatches;
 
     check_model_rx();
+    stopped_in_gap = '{1'b0, 1'b0};
 
     // The line clock starts once the taps are staged, so that both
     // equalizers hold them before their first tagged sample.
@@ -281,7 +332,36 @@
     wait_ns(1.0 * US);
     line_clock_run = 1'b1;
     line_start = $realtime;
-    wait_ns(470.0 * US);
+
+    // Core clock stops while the line runs, so that the receive FIFO fills.
+    // Each group falls between two bodies of one port, found by a pause of
+    // 1 us in its samples.
+    wait_ns(200.0 * US);
+    for (int group = 0; group < 2; group++) begin
+      gap_port = -1;
+      gap_limit = $realtime + 300.0 * US;
+      while (gap_port < 0 && $realtime < gap_limit) begin
+        wait_ns(0.25 * US);
+        for (int port = 0; port < 2; port++)
+          if (!stopped_in_gap[port] && dsp_out_count[port] > 0 &&
+              $realtime - dsp_out_time[port][dsp_out_count[port] - 1] > 1.0 * US)
+            gap_port = port;
+      end
+      if (gap_port < 0) begin
+        report_error("rx_path: no gap between bodies found for the core clock stops");
+        break;
+      end
+      stopped_in_gap[gap_port] = 1'b1;
+      report_note($sformatf("rx_path: %0d core clock stops of %0.0f ns from %0.1f ns, port %0d between bodies",
+                            CORE_STOPS, CORE_STOP_NS, $realtime, gap_port));
+      for (int stop = 0; stop < CORE_STOPS; stop++) begin
+        core_clock_hold = 1'b1;
+        wait_ns(CORE_STOP_NS);
+        core_clock_hold = 1'b0;
+        wait_ns(CORE_STOP_PERIOD - CORE_STOP_NS);
+      end
+    end
+    wait_ns(line_start + 470.0 * US - $realtime);
     expect_no_overflow("rx_path");
 
     // Port 0 takes its case taps at its first window, port 1 after its
@@ -320,10 +400,13 @@
   // ===========================================================================
   localparam int TRAIN_AVERAGED = 2;
   localparam int TRAIN_PASSES_RUN = 3;
+  localparam int REF_CUT = 1500;
 
   task automatic test_train();
     realtime seen;
     realtime start_ns;
+    realtime reset_ns;
+    realtime release_ns;
     int window_start [TRAIN_AVERAGED];
     int found;
     int error_shifted [TRAIN_PASSES_RUN];
@@ -357,13 +440,41 @@
     spi_write(REG_TRAIN_PASSES, TRAIN_PASSES_RUN);
     spi_write(REG_TRAIN_THRESH, 0);
 
-    // Reference load ahead of the start
+    // Reference load, cut by a soft reset of the training port
     spi_write(REG_REF_CTRL, 1);
+    for (int n = 0; n < SYM_LEN; n++) queue_push(SOURCE_REF, int'($signed(case_train_ref[n])));
+    line_clock_run = 1'b1;
+    for (int step = 0; step < 300 && queue_head[SOURCE_REF] < REF_CUT; step++) wait_ns(1.0 * US);
+    if (queue_head[SOURCE_REF] < REF_CUT)
+      report_error($sformatf("train: only %0d reference samples sent after 300 us", queue_head[SOURCE_REF]));
+    spi_write(REG_CTRL, 2 << CASE_TRAIN_PORT);
+    reset_ns = $realtime;
+    drop_dsp_queue(SOURCE_REF);
+    wait_ns(3.0 * US);
+    set_reset_flags(1 << CASE_TRAIN_PORT, 1'b1);
+
+    // Reference samples sent against ready during the reset must be dropped
+    dsp_junk_tag = 2'b10;
+    dsp_junk = 1'b1;
+    for (int step = 0; step < 8; step++) begin
+      if (dsp_tx_ready[CASE_TRAIN_PORT] !== 1'b0)
+        report_error($sformatf("train: dsp_tx_ready[%0d] is %b in the soft reset", CASE_TRAIN_PORT,
+                               dsp_tx_ready[CASE_TRAIN_PORT]));
+      wait_ns(1.0 * US);
+    end
+    dsp_junk = 1'b0;
+    dsp_junk_tag = 2'b11;
+    wait_ns(2.0 * US);
+    set_reset_flags(1 << CASE_TRAIN_PORT, 1'b0);
+    release_ns = $realtime;
+    spi_write(REG_CTRL, 0);
+    flush_violations(release_ns);
+
+    // Whole reference again, relying on the address restart by the reset
     for (int n = 0; n < SYM_LEN; n++) begin
       ref_samples[ref_count++] = int'($signed(case_train_ref[n]));
       queue_push(SOURCE_REF, int'($signed(case_train_ref[n])));
     end
-    line_clock_run = 1'b1;
     wait_ns(1.0 * US);
     for (int step = 0; step < 300 && queue_size(SOURCE_REF) != 0; step++) wait_ns(1.0 * US);
     if (queue_size(SOURCE_REF) != 0)
@@ -438,7 +549,8 @@
     expect_no_overflow("train");
 
     // Windows seen by the DSP through the reset taps
-    mismatches = check_rx(CASE_TRAIN_PORT, 0.0, $realtime, "train", 1);
+    mismatches = check_rx(CASE_TRAIN_PORT, 0.0, reset_ns, "train before the soft reset", 1);
+    mismatches = check_rx(CASE_TRAIN_PORT, release_ns, $realtime, "train", 1);
   endtask
 
   // ===========================================================================
@@ -587,18 +699,24 @@
     int plan [$];
     int compared_count;
     int mismatches;
+    int offset;
+    int compared;
+    int first_after;
     realtime assert_ns;
     realtime release_ns;
+    realtime assert1_ns;
+    realtime release1_ns;
 
     chip_reset(200.0);
     start_random_rx(6000);
     dsp_junk = 1'b1;
     unused = queue_symbol(0, SYMBOL_RANDOM);
     unused = queue_symbol(0, SYMBOL_RANDOM);
-    for (int s = 0; s < 3; s++) unused = queue_symbol(1, SYMBOL_RANDOM);
+    for (int s = 0; s < 4; s++) unused = queue_symbol(1, SYMBOL_RANDOM);
     write_coefficients(1);
     wait_ns(220.0 * US);
 
+    // Port 0 reset while port 1 runs
     spi_write(REG_CTRL, 'h0002);
     assert_ns = $realtime;
     drop_dsp_queue(0);
@@ -609,24 +727,54 @@
     release_ns = $realtime;
     spi_write(REG_CTRL, 'h0000);
     flush_violations(release_ns);
-    unused = queue_symbol(0, SYMBOL_RANDOM);
-    unused = queue_symbol(0, SYMBOL_RANDOM);
-    wait_ns(325.0 * US);
+    for (int s = 0; s < 4; s++) unused = queue_symbol(0, SYMBOL_RANDOM);
+    wait_ns(455.0 * US);
     expect_no_overflow("reset_port");
 
-    // Port 1 throughout
-    plan = {0, 1, 2};
-    check_tx_plan(1, plan, 320, 0, 0, 0, RECORD_SIZE, LINE_PERIOD_SAMPLES + 3500, "reset_port port 1", compared_count);
-    mismatches = check_rx(1, coefficients_done_ns, $realtime, "reset_port port 1", 0);
+    // Port 1 reset while port 0 runs
+    spi_write(REG_CTRL, 'h0004);
+    assert1_ns = $realtime;
+    drop_dsp_queue(1);
+    wait_ns(3.0 * US);
+    set_reset_flags(2, 1'b1);
+    wait_ns(20.0 * US);
+    set_reset_flags(2, 1'b0);
+    release1_ns = $realtime;
+    spi_write(REG_CTRL, 'h0000);
+    flush_violations(release1_ns);
+    first_after = queue_symbol(1, SYMBOL_RANDOM);
+    unused = queue_symbol(1, SYMBOL_RANDOM);
+    wait_ns(325.0 * US);
+    expect_no_overflow("reset_port port 1 reset");
 
-    // Port 0 before and after
+    // Port 1 up to its reset
+    plan = {0, 1, 2, 3};
+    check_tx_plan(1, plan, 320, 0, 0, 0, line_index_at(1, assert1_ns), RECORD_SIZE, "reset_port port 1", compared_count);
+    if (compared_count < LINE_PERIOD_SAMPLES + 3500)
+      report_error($sformatf("reset_port: port 1 compared only %0d line samples before its reset", compared_count));
+    mismatches = check_rx(1, coefficients_done_ns, assert1_ns, "reset_port port 1", 0);
+
+    // Port 0 before and after its reset, and through the reset of port 1
     plan = {0, 1};
     check_tx_plan(0, plan, 320, 0, 0, 0, line_index_at(0, assert_ns), RECORD_SIZE, "reset_port before", compared_count);
     check_tx_silent(0, line_index_at(0, assert_ns + 3.0 * US), line_index_at(0, release_ns), "reset_port");
     plan = {2, 3};
     check_tx_plan(0, plan, 320, 0, 0, line_index_at(0, release_ns), RECORD_SIZE, 1500, "reset_port after", compared_count);
+    plan = {2, 3, 4, 5};
+    build_tx_expect(0, plan, 320, 0, 0);
+    mismatches = check_tx(0, line_index_at(0, release_ns), afe_out_count[0], RECORD_SIZE, "reset_port port 0 through port 1 reset",
+                          0, offset, compared);
+    if (offset < 0 || offset + compared < line_index_at(0, release1_ns + 200.0 * US))
+      report_error($sformatf("reset_port: port 0 compared only up to line sample %0d, short of the port 1 release", offset + compared));
     mismatches = check_rx(0, coefficients_done_ns, assert_ns, "reset_port before", 0);
     mismatches = check_rx(0, release_ns, $realtime, "reset_port after", 0);
+
+    // Port 1 in and after its reset
+    check_tx_silent(1, line_index_at(1, assert1_ns + 3.0 * US), line_index_at(1, release1_ns), "reset_port port 1");
+    plan = {first_after, first_after + 1};
+    check_tx_plan(1, plan, 320, 0, 0, line_index_at(1, release1_ns), RECORD_SIZE, 1500, "reset_port port 1 after",
+                  compared_count);
+    mismatches = check_rx(1, release1_ns, $realtime, "reset_port port 1 after", 0);
   endtask
 
   // ===========================================================================

@@ -20,6 +20,8 @@ package tdfe_tb_pkg;
   localparam int REPORT_LIMIT        = 6;
   localparam realtime WINDOW_GAP_NS  = 5000.0;
   localparam int SEARCH_PAIRS        = 240;
+  localparam int RING_SAMPLES        = 4992;
+  localparam int READY_MARGIN        = 16;
 
   // ---------------------------------------------------------------------------
   // Recorded streams
