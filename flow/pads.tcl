@@ -148,6 +148,17 @@ place_bondpad -bond bondpad_70x70 -offset [list $bond_x [expr {$landing_depth - 
 place_bondpad -bond bondpad_70x70 -offset [list $bond_x [expr {$landing_depth / 2 - $bondpad_size}]] $signal_pads
 remove_io_rows
 
+# A supply pad's bond pad joins the pad's supply net, or its metal is a
+# short against the pad's supply pin.
+foreach {pattern net type} {
+  u_pad_vdd_   VDD   -power
+  u_pad_vss_   VSS   -ground
+  u_pad_iovdd_ IOVDD -power
+  u_pad_iovss_ IOVSS -ground
+} {
+  add_global_connection -net $net -inst_pattern "IO_BOND_${pattern}.*" -pin_pattern {^pad$} $type
+}
+
 # ----------------------------------------------------------------------------
 # Port terminals
 # ----------------------------------------------------------------------------

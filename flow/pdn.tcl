@@ -1,5 +1,5 @@
 # ============================================================================
-# pdn.tcl  Core ring on the L outline, straps, rails and SRAM grid
+# pdn.tcl  Core ring, pad feeds, straps, rails and SRAM grid
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -24,7 +24,7 @@ set_voltage_domain -power VDD -ground VSS
 # corner are removed below, which leaves a ring on the L outline.
 define_pdn_grid -name core
 add_pdn_ring -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings $ring_spacing \
-  -core_offsets $ring_offset -connect_to_pads
+  -core_offsets $ring_offset
 add_pdn_stripe -layer Metal1    -followpins -width $rail_width
 add_pdn_stripe -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $strap_offset \
   -extend_to_core_ring
@@ -87,3 +87,307 @@ foreach net_name {VDD VSS} {
   }
 }
 puts "grid: $removed supply shapes removed or cut at the southwest corner"
+
+# ----------------------------------------------------------------------------
+# Supply pad feeds
+# ----------------------------------------------------------------------------
+# The supply pads carry the core supplies on rails 22 to 40 um inside their
+# core-facing edge, and pdngen joins only pad pins that reach that edge. Its
+# fallback taps the pad ring's rails from above on the east and west edges
+# only, and never a VDD pad's own pin, so the twelve core pads are joined to
+# their ring here instead. On a VDD pad the VSS rail lies between the VDD
+# rail and the edge on TopMetal1, so the VDD feed leaves the pad on
+# TopMetal2 alone.
+set tech      [ord::get_db_tech]
+set top_lower [$tech findLayer TopMetal1]
+set top_upper [$tech findLayer TopMetal2]
+set feed_half [expr {round($pad_feed_width / 2 * $dbu)}]
+set feed_gap  [expr {round($pad_feed_spacing * $dbu)}]
+
+# Coordinates along the pad's edge (a) and toward the core (u)
+proc to_frame {side x0 y0 x1 y1} {
+  switch $side {
+    south {return [list $x0 $x1 $y0 $y1]}
+    north {return [list $x0 $x1 [expr {-$y1}] [expr {-$y0}]]}
+    west  {return [list $y0 $y1 $x0 $x1]}
+    east  {return [list $y0 $y1 [expr {-$x1}] [expr {-$x0}]]}
+  }
+}
+
+proc to_die {side a0 a1 u0 u1} {
+  switch $side {
+    south {return [list $a0 $u0 $a1 $u1]}
+    north {return [list $a0 [expr {-$u1}] $a1 [expr {-$u0}]]}
+    west  {return [list $u0 $a0 $u1 $a1]}
+    east  {return [list [expr {-$u1}] $a0 [expr {-$u0}] $a1]}
+  }
+}
+
+# Parts of a0..a1 that no blocked span touches, each at least minimum long
+proc free_spans {a0 a1 blocked minimum} {
+  set spans [list [list $a0 $a1]]
+  foreach block_span $blocked {
+    lassign $block_span b0 b1
+    set kept {}
+    foreach span $spans {
+      lassign $span s0 s1
+      if {$b1 <= $s0 || $b0 >= $s1} {
+        lappend kept $span
+        continue
+      }
+      if {$b0 > $s0} {
+        lappend kept [list $s0 $b0]
+      }
+      if {$b1 < $s1} {
+        lappend kept [list $b1 $s1]
+      }
+    }
+    set spans $kept
+  }
+  set result {}
+  foreach span $spans {
+    if {[lindex $span 1] - [lindex $span 0] >= $minimum} {
+      lappend result $span
+    }
+  }
+  return $result
+}
+
+# Spans along the edge taken by shapes within a0..a1 by u0..u1
+proc blocked_spans {side shapes a0 a1 u0 u1 margin} {
+  set blocked {}
+  foreach shape $shapes {
+    lassign [to_frame $side {*}$shape] b0 b1 v0 v1
+    if {$b1 + $margin > $a0 && $b0 - $margin < $a1 && $v1 + $margin > $u0 && $v0 - $margin < $u1} {
+      lappend blocked [list [expr {$b0 - $margin}] [expr {$b1 + $margin}]]
+    }
+  }
+  return $blocked
+}
+
+# The cut array fills the overlap outside the pad, since sign-off reads no
+# cut inside a pad, and keeps clear of vias already there.
+proc add_via_array {swire side a0 a1 u0 u1} {
+  global block dbu top_lower top_upper via_boxes pad_u1 feed_via_cut feed_via_pitch feed_via_enclosure
+  set u0 [tcl::mathfunc::max $u0 $pad_u1]
+  set cut       [expr {round($feed_via_cut * $dbu)}]
+  set pitch     [expr {round($feed_via_pitch * $dbu)}]
+  set enclosure [expr {round($feed_via_enclosure * $dbu) + 10}]
+  set added 0
+  foreach span [free_spans $a0 $a1 [blocked_spans $side $via_boxes $a0 $a1 $u0 $u1 $pitch] [expr {2 * $enclosure + $cut}]] {
+    lassign [to_die $side {*}$span $u0 $u1] x0 y0 x1 y1
+    set columns [expr {($x1 - $x0 - 2 * $enclosure - $cut) / $pitch + 1}]
+    set rows    [expr {($y1 - $y0 - 2 * $enclosure - $cut) / $pitch + 1}]
+    if {$columns < 1 || $rows < 1} {
+      continue
+    }
+    set name feed_via_${columns}_${rows}
+    set via [$block findVia $name]
+    if {$via eq "NULL"} {
+      set params [odb::dbViaParams]
+      $params setBottomLayer $top_lower
+      $params setCutLayer    [$top_lower getUpperLayer]
+      $params setTopLayer    $top_upper
+      $params setXCutSize    $cut
+      $params setYCutSize    $cut
+      $params setXCutSpacing [expr {$pitch - $cut}]
+      $params setYCutSpacing [expr {$pitch - $cut}]
+      $params setXBottomEnclosure [expr {$enclosure - 10}]
+      $params setYBottomEnclosure [expr {$enclosure - 10}]
+      $params setXTopEnclosure    [expr {$enclosure - 10}]
+      $params setYTopEnclosure    [expr {$enclosure - 10}]
+      $params setNumCutRows  $rows
+      $params setNumCutCols  $columns
+      set via [odb::dbVia_create $block $name]
+      $via setViaParams $params
+    }
+    set x [expr {($x0 + $x1) / 20 * 10}]
+    set y [expr {($y0 + $y1) / 20 * 10}]
+    odb::dbSBox_create $swire $via $x $y STRIPE
+    incr added [expr {$columns * $rows}]
+  }
+  return $added
+}
+
+# Top-layer supply shapes, other than rings, and the vias among them
+set wire_shapes {}
+set via_boxes   {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[$box isVia]} {
+        if {[$box getBlockVia] eq "NULL" || [[$box getBlockVia] getTopLayer] eq $top_upper} {
+          lappend via_boxes $rect
+        }
+      } elseif {[$box getTechLayer] in [list $top_lower $top_upper] && [$box getWireShapeType] ne "RING"} {
+        lappend wire_shapes [list $net_name [$box getTechLayer] $rect]
+      }
+    }
+  }
+}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] in [list $top_lower $top_upper]} {
+    lappend wire_shapes [list "" [$box getTechLayer] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+  }
+}
+
+set core_box [$block getCoreArea]
+set feeds 0
+foreach pad [$block getInsts] {
+  set master [$pad getMaster]
+  if {[$master getType] ne "PAD_POWER"} continue
+
+  # The pad supplies the net of its bond landing, the pin on its outer edge.
+  set net_name ""
+  foreach iterm [$pad getITerms] {
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box yMin] == 0 && [$iterm getNet] ne "NULL"} {
+          set net_name [[$iterm getNet] getName]
+        }
+      }
+    }
+  }
+  if {$net_name ni {VDD VSS}} continue
+  set net   [$block findNet $net_name]
+  set swire [lindex [$net getSWires] 0]
+
+  set pad_box [$pad getBBox]
+  if {[$pad_box yMin] >= [$core_box yMax]} {
+    set side north
+  } elseif {[$pad_box yMax] <= [$core_box yMin]} {
+    set side south
+  } elseif {[$pad_box xMax] <= [$core_box xMin]} {
+    set side west
+  } else {
+    set side east
+  }
+  lassign [to_frame $side [$pad_box xMin] [$pad_box yMin] [$pad_box xMax] [$pad_box yMax]] pad_a0 pad_a1 pad_u0 pad_u1
+  set middle [expr {($pad_a0 + $pad_a1) / 2}]
+  set a0 [expr {$middle - $feed_half}]
+  set a1 [expr {$middle + $feed_half}]
+
+  # Pad pins on the top layers, on the core side of the pad
+  set transform [$pad getTransform]
+  set own_pins   {}
+  set other_pins {}
+  foreach iterm [$pad getITerms] {
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer ni [list $top_lower $top_upper]} continue
+        set rect [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        $transform apply $rect
+        set pin [list $layer {*}[to_frame $side [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]]
+        if {[lindex $pin 3] < ($pad_u0 + $pad_u1) / 2} continue
+        if {[$iterm getNet] eq $net} {
+          lappend own_pins $pin
+        } else {
+          lappend other_pins $pin
+        }
+      }
+    }
+  }
+
+  # The net's ring and the other ring on the side facing the pad
+  set own_ring   {}
+  set other_ring {}
+  foreach ring_net {VDD VSS} {
+    foreach ring_swire [[$block findNet $ring_net] getSWires] {
+      foreach box [$ring_swire getWires] {
+        if {[$box isVia] || [$box getWireShapeType] ne "RING"} continue
+        lassign [to_frame $side [$box xMin] [$box yMin] [$box xMax] [$box yMax]] b0 b1 v0 v1
+        if {$b0 > $a0 || $b1 < $a1 || $v0 < $pad_u1} continue
+        if {$ring_net eq $net_name} {
+          if {$own_ring eq "" || $v0 < [lindex $own_ring 1]} {
+            set own_ring [list [$box getTechLayer] $v0 $v1]
+          }
+        } elseif {$other_ring eq "" || $v0 < [lindex $other_ring 1]} {
+          set other_ring [list [$box getTechLayer] $v0 $v1]
+        }
+      }
+    }
+  }
+  if {$own_ring eq "" || $other_ring eq ""} {
+    error "no $net_name ring faces [$pad getName]"
+  }
+  lassign $own_ring ring_layer ring_u0 ring_u1
+
+  # Straps from the pad's rail to the ring
+  set straps {}
+  foreach layer [list $top_upper $top_lower] {
+    set start ""
+    foreach pin $own_pins {
+      if {[lindex $pin 0] eq $layer && ($start eq "" || [lindex $pin 3] < $start)} {
+        set start [lindex $pin 3]
+      }
+    }
+    if {$start eq ""} {
+      foreach pin $own_pins {
+        if {$start eq "" || [lindex $pin 3] < $start} {
+          set start [lindex $pin 3]
+        }
+      }
+    }
+    foreach pin $other_pins {
+      if {[lindex $pin 0] eq $layer && [lindex $pin 4] > $start} {
+        set start [expr {[lindex $pin 4] + $feed_gap}]
+      }
+    }
+    if {$layer eq $ring_layer && [lindex $other_ring 1] < $ring_u0} {
+      set end [expr {[lindex $other_ring 1] - $feed_gap}]
+    } else {
+      set end $ring_u1
+    }
+    set foreign {}
+    foreach shape $wire_shapes {
+      lassign $shape shape_net shape_layer rect
+      if {$shape_layer eq $layer && $shape_net ne $net_name} {
+        lappend foreign $rect
+      }
+    }
+    foreach span [free_spans $a0 $a1 [blocked_spans $side $foreign $a0 $a1 $start $end $feed_gap] $feed_gap] {
+      odb::dbSBox_create $swire $layer {*}[to_die $side {*}$span $start $end] STRIPE
+      lappend straps [list $layer {*}$span $start $end]
+    }
+  }
+
+  # Vias between the straps, and to the ring where only one strap reaches it
+  set cuts 0
+  foreach upper $straps {
+    lassign $upper layer u_a0 u_a1 u_start u_end
+    if {$layer ne $top_upper} continue
+    foreach lower $straps {
+      lassign $lower layer l_a0 l_a1 l_start l_end
+      if {$layer ne $top_lower} continue
+      set v0 [tcl::mathfunc::max $u_start $l_start]
+      set v1 [tcl::mathfunc::min $u_end $l_end]
+      set b0 [tcl::mathfunc::max $u_a0 $l_a0]
+      set b1 [tcl::mathfunc::min $u_a1 $l_a1]
+      if {$v1 > $v0 && $b1 > $b0} {
+        incr cuts [add_via_array $swire $side $b0 $b1 $v0 $v1]
+      }
+    }
+  }
+  foreach strap $straps {
+    lassign $strap layer b0 b1 v0 v1
+    if {$layer ne $ring_layer && $v1 >= $ring_u1} {
+      set covered 0
+      foreach other $straps {
+        if {[lindex $other 0] eq $ring_layer && [lindex $other 4] >= $ring_u1} {
+          set covered 1
+        }
+      }
+      if {!$covered} {
+        incr cuts [add_via_array $swire $side $b0 $b1 $ring_u0 $ring_u1]
+      }
+    }
+  }
+  puts "grid: [$pad getName] feeds $net_name from the $side edge with [llength $straps] straps and $cuts cuts"
+  incr feeds
+}
+if {$feeds != 12} {
+  error "grid: $feeds core supply pads fed, 12 expected"
+}

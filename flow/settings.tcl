@@ -44,6 +44,11 @@ set strap_pitch        100.0
 set strap_offset       25.0
 set sram_strap_width   2.0
 set sram_strap_pitch   20.0
+set pad_feed_width     65.0
+set pad_feed_spacing   5.0
+set feed_via_cut       0.9
+set feed_via_pitch     1.96
+set feed_via_enclosure 0.55
 
 # ----------------------------------------------------------------------------
 # Placement
