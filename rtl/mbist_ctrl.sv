@@ -58,9 +58,7 @@ module mbist_ctrl (
   logic        value_reg;
   logic        clear_reg;
   logic        cmp_d1;
-  logic        cmp_d2;
   logic        expect_d1;
-  logic        expect_d2;
   logic        done_reg;
 
   // ---------------------------------------------------------------------------
@@ -163,7 +161,9 @@ module mbist_ctrl (
   // Collar bus registers
   // ---------------------------------------------------------------------------
   // Read data reaches the collar capture registers two cycles after the read
-  // is on the bus, so the compare strobe and expected value trail by two.
+  // is on the bus, so the compare strobe and expected value trail by two. The
+  // second stage sits in each collar, beside its memory, because the bus
+  // spans the die.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       men_reg      <= 1'b0;
@@ -172,9 +172,7 @@ module mbist_ctrl (
       bus_addr_reg <= 9'd0;
       value_reg    <= 1'b0;
       cmp_d1       <= 1'b0;
-      cmp_d2       <= 1'b0;
       expect_d1    <= 1'b0;
-      expect_d2    <= 1'b0;
     end else begin
       men_reg      <= (state_reg == RUN);
       wen_reg      <= (state_reg == RUN) && !op_read;
@@ -182,9 +180,7 @@ module mbist_ctrl (
       bus_addr_reg <= addr_reg;
       value_reg    <= op_value;
       cmp_d1       <= men_reg && ren_reg;
-      cmp_d2       <= cmp_d1;
       expect_d1    <= value_reg;
-      expect_d2    <= expect_d1;
     end
   end
 
@@ -198,8 +194,8 @@ module mbist_ctrl (
   assign bist_ren    = ren_reg;
   assign bist_addr   = bus_addr_reg;
   assign bist_wdata  = value_reg;
-  assign bist_cmp    = cmp_d2;
-  assign bist_expect = expect_d2;
+  assign bist_cmp    = cmp_d1;
+  assign bist_expect = expect_d1;
   assign bist_clear  = clear_reg;
   assign busy        = hold_reg;
   assign done        = done_reg;

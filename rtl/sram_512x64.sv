@@ -31,6 +31,8 @@ module sram_512x64 (
   logic [63:0] macro_dout;
   logic [63:0] rdata_reg;
   logic        mismatch;
+  logic        cmp_reg;
+  logic        expect_reg;
   logic        fail_reg;
 
   // Macro
@@ -62,14 +64,26 @@ module sram_512x64 (
   assign mem_rdata = rdata_reg;
 
   // Compare and sticky fail
-  assign mismatch = |(rdata_reg ^ {64{bist_expect}});
+  // Compare strobe and expected value are registered beside the memory,
+  // because the BIST bus spans the die.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cmp_reg    <= 1'b0;
+      expect_reg <= 1'b0;
+    end else begin
+      cmp_reg    <= bist_cmp;
+      expect_reg <= bist_expect;
+    end
+  end
+
+  assign mismatch = |(rdata_reg ^ {64{expect_reg}});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fail_reg <= 1'b0;
     end else if (bist_clear) begin
       fail_reg <= 1'b0;
-    end else if (bist_cmp && mismatch) begin
+    end else if (cmp_reg && mismatch) begin
       fail_reg <= 1'b1;
     end
   end

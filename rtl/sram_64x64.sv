@@ -34,6 +34,8 @@ module sram_64x64 (
   logic        in_range_d1;
   logic        in_range_d2;
   logic        mismatch;
+  logic        cmp_reg;
+  logic        expect_reg;
   logic        fail_reg;
 
   // The shared BIST bus walks 512 addresses, so accesses above 63 are
@@ -79,15 +81,27 @@ module sram_64x64 (
     end
   end
 
+  // Compare strobe and expected value are registered beside the memory,
+  // because the BIST bus spans the die.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cmp_reg    <= 1'b0;
+      expect_reg <= 1'b0;
+    end else begin
+      cmp_reg    <= bist_cmp;
+      expect_reg <= bist_expect;
+    end
+  end
+
   // Compare and sticky fail
-  assign mismatch = |(rdata_reg ^ {64{bist_expect}});
+  assign mismatch = |(rdata_reg ^ {64{expect_reg}});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fail_reg <= 1'b0;
     end else if (bist_clear) begin
       fail_reg <= 1'b0;
-    end else if (bist_cmp && in_range_d2 && mismatch) begin
+    end else if (cmp_reg && in_range_d2 && mismatch) begin
       fail_reg <= 1'b1;
     end
   end
