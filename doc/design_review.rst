@@ -171,4 +171,5 @@ the plan and the interface specification.
        reset.
      - Tag 2'b10 obeys the training port's ready, and the reference address
        restarts at 0 after every training reset.
-     - +test=reset_port
+     - +test=train (a port 0 reset in the middle of the reference load,
+       then a reload from sample 0)
