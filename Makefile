@@ -32,7 +32,7 @@ include tools/tools.mk
 # A stage that fails leaves no database behind, so that it runs again.
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place check-floorplan test-check-floorplan region-density picture picture-route \
+.PHONY: all synth floorplan place check-floorplan test-check-floorplan region-density picture picture-route doc-picture \
         ci ci-function ci-flow ci-early signoff signoff-run clean FORCE
 all: place
 
@@ -78,6 +78,10 @@ $(PLACE_DIR)/ovada_tdfe.odb: $(PLACE_DIR)/inputs.sha256
 # ----------------------------------------------------------------------------
 picture: $(PLACE_DIR)/ovada_tdfe.png
 picture-route: $(ROUTE_DIR)/ovada_tdfe.png
+
+# The README's picture of the routed layout, committed with this rule.
+doc-picture: $(ROUTE_DIR)/ovada_tdfe.odb scripts/layout_picture.tcl
+	DEF=$(ROUTE_DIR)/ovada_tdfe.def IMAGE=doc/layout.png RESOLUTION=4.5 $(PICTURE) scripts/layout_picture.tcl > $(ROUTE_DIR)/doc_picture.log 2>&1 || { tail -20 $(ROUTE_DIR)/doc_picture.log; exit 1; }
 
 $(PLACE_DIR)/ovada_tdfe.png $(ROUTE_DIR)/ovada_tdfe.png: %.png: %.odb scripts/layout_picture.tcl
 	DEF=$*.def IMAGE=$@ $(PICTURE) scripts/layout_picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }

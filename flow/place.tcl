@@ -28,6 +28,13 @@ global_placement -timing_driven -density $place_density
 detailed_placement
 check_placement
 
+# Long wires from the placement get buffers and sized drivers before the
+# placed timing is judged, as the clock tree stage would give them anyway.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
 # ----------------------------------------------------------------------------
 # Timing at the slow corner
 # ----------------------------------------------------------------------------

@@ -9,4 +9,9 @@ foreach view {sg13g2_stdcell sg13g2_io bondpad_70x70 RM_IHPSG13_1P_512x64_c2_bm_
 }
 read_def $::env(DEF)
 
-save_image -resolution 2.0 $::env(IMAGE)
+# Microns per pixel, 2 by default; the README's picture uses a coarser one.
+set resolution 2.0
+if {[info exists ::env(RESOLUTION)]} {
+  set resolution $::env(RESOLUTION)
+}
+save_image -resolution $resolution $::env(IMAGE)
