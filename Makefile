@@ -135,7 +135,7 @@ SIGNOFF_CHECKS := scan-sim reset-xcheck skew region-density check-floorplan
 
 signoff:
 	@test "$(BUILD)" = build || { echo "signoff: $(SIGNOFF_CONFIG) reads build/, run without BUILD"; exit 1; }
-	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory gds finish
 	$(MAKE) --no-print-directory -k signoff-run $(SIGNOFF_CHECKS) FLOORPLAN_DEF=$(ROUTE_DIR)/ovada_tdfe.def
 
 signoff-run:

@@ -41,7 +41,6 @@ set physical_only {sg13g2_fill_1 sg13g2_fill_2 sg13g2_decap_4 sg13g2_decap_8 sg1
 write_def $stage_dir/ovada_tdfe.def
 write_verilog -remove_cells $physical_only $stage_dir/ovada_tdfe.v
 write_verilog -include_pwr_gnd $stage_dir/ovada_tdfe_pg.v
-write_abstract_lef -bloat_occupied_layers $stage_dir/ovada_tdfe.lef
 
 # ----------------------------------------------------------------------------
 # Parasitics and timing views
