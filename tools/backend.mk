@@ -77,7 +77,14 @@ $(ROUTE_DIR)/ovada_tdfe.odb: $(ROUTE_DIR)/inputs.sha256
 	  $(BACKEND_LAYOUT) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
 	@grep -h "^\(global_route\|repaired\|route\):" $(@D)/route.log
 
-finish: $(FINAL_DIR)/ovada_tdfe_fast.lib
+finish: $(FINAL_DIR)/ovada_tdfe_fast.lib $(FINAL_DIR)/ovada_tdfe.lef
+
+# laypnr 0.25.0 stopped with LPN-0009 in its abstract writer once the supply
+# pads' via arrays were in, so OpenROAD writes the abstract from the DEF.
+ABSTRACT = QT_QPA_PLATFORM=offscreen $(BACKEND_PIN) openroad -no_splash -exit
+
+$(FINAL_DIR)/ovada_tdfe.lef: $(FINAL_DIR)/ovada_tdfe_slow.lib flow/abstract.tcl
+	DEF=$(FINAL_DIR)/ovada_tdfe.def LEF=$@ $(ABSTRACT) flow/abstract.tcl > $(FINAL_DIR)/abstract.log 2>&1 || { tail -20 $(FINAL_DIR)/abstract.log; exit 1; }
 
 $(FINAL_DIR)/ovada_tdfe_slow.lib: $(FINAL_DIR)/inputs.sha256
 	STAGE_DIR=$(@D) DATABASE=$(ROUTE_DIR)/ovada_tdfe.odb CORNER=slow \
