@@ -4,7 +4,9 @@
 
 # Column contents from bottom to top. Each pair is placed back to back, the
 # lower macro with its pins to the south (R0) and the upper one mirrored with
-# its pins to the north (MX), and pin channels separate the pairs.
+# its pins to the north (MX), and pin channels separate the pairs. The two
+# macros of a pair stand a small gap apart, because abutted they break the
+# Metal2 spacing rule where their edge shapes meet.
 set west_column {u_avg_0 u_avg_1 u_ref_0 u_ref_1 u_tapstore}
 set east_column {u_txbuf0_0 u_txbuf0_1 u_txbuf0_2 u_txbuf1_0 u_txbuf1_1 u_txbuf1_2}
 
@@ -22,7 +24,7 @@ proc find_macro {name} {
 }
 
 proc stack_height {names} {
-  global pin_channel
+  global pin_channel pair_gap
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set height 0.0
   set index 0
@@ -31,6 +33,8 @@ proc stack_height {names} {
     set height [expr {$height + [$master getHeight] / double($dbu)}]
     if {$index % 2 == 1 && $index < [llength $names] - 1} {
       set height [expr {$height + $pin_channel}]
+    } elseif {$index % 2 == 0 && $index < [llength $names] - 1} {
+      set height [expr {$height + $pair_gap}]
     }
     incr index
   }
@@ -47,7 +51,7 @@ set west_stack [stack_height $west_column]
 set east_stack [stack_height $east_column]
 
 proc place_column {names x y} {
-  global pin_channel
+  global pin_channel pair_gap
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set index 0
   foreach name $names {
@@ -60,6 +64,8 @@ proc place_column {names x y} {
     set y [expr {$y + $height}]
     if {$index % 2 == 1} {
       set y [expr {$y + $pin_channel}]
+    } else {
+      set y [expr {$y + $pair_gap}]
     }
     incr index
   }

@@ -162,13 +162,15 @@ foreach {pattern net type} {
 # ----------------------------------------------------------------------------
 # Port terminals
 # ----------------------------------------------------------------------------
-# A port's terminal is a small box on the top signal layer just outside its
-# bond pad, toward the die edge. A terminal inside the pad's or the bond
-# pad's pin stops the extractor, and the bond pad's own terminal on
-# TopMetal2 lies above the top signal layer.
-set terminal_layer [$tech findLayer [lindex [split $signal_layers -] end]]
-set terminal_half  [expr {round($port_terminal_size / 2 * $dbu)}]
-set terminal_reach [expr {round(($bondpad_size / 2 + $port_terminal_gap + $port_terminal_size / 2) * $dbu)}]
+# A port's terminal is a small box on the top signal layer at the outer edge
+# of its bond pad, reaching 1 um into the bond pad's metal and 4 um beyond
+# it, toward the die edge. A terminal wholly inside the pad's or the bond
+# pad's pin stops the extractor, and the bond pad's own terminal on TopMetal2
+# lies above the top signal layer.
+set terminal_layer   [$tech findLayer [lindex [split $signal_layers -] end]]
+set terminal_half    [expr {round($port_terminal_size / 2 * $dbu)}]
+set terminal_inner   [expr {round(($bondpad_size / 2 - $port_terminal_overlap) * $dbu)}]
+set terminal_outer   [expr {round(($bondpad_size / 2 + $port_terminal_gap + $port_terminal_size) * $dbu)}]
 foreach port [$block getBTerms] {
   foreach pin [$port getBPins] {
     odb::dbBPin_destroy $pin
@@ -188,14 +190,20 @@ foreach port [$block getBTerms] {
   set bond_x [expr {([$bond_box xMin] + [$bond_box xMax]) / 2}]
   set bond_y [expr {([$bond_box yMin] + [$bond_box yMax]) / 2}]
   if {abs($bond_x - $pad_x) > abs($bond_y - $pad_y)} {
-    set x [expr {$bond_x + ($bond_x > $pad_x ? 1 : -1) * $terminal_reach}]
-    set y $bond_y
+    set sign [expr {$bond_x > $pad_x ? 1 : -1}]
+    set x0 [expr {$bond_x + $sign * $terminal_inner}]
+    set x1 [expr {$bond_x + $sign * $terminal_outer}]
+    set y0 [expr {$bond_y - $terminal_half}]
+    set y1 [expr {$bond_y + $terminal_half}]
   } else {
-    set x $bond_x
-    set y [expr {$bond_y + ($bond_y > $pad_y ? 1 : -1) * $terminal_reach}]
+    set sign [expr {$bond_y > $pad_y ? 1 : -1}]
+    set x0 [expr {$bond_x - $terminal_half}]
+    set x1 [expr {$bond_x + $terminal_half}]
+    set y0 [expr {$bond_y + $sign * $terminal_inner}]
+    set y1 [expr {$bond_y + $sign * $terminal_outer}]
   }
   set pin [odb::dbBPin_create $port]
-  odb::dbBox_create $pin $terminal_layer [expr {$x - $terminal_half}] [expr {$y - $terminal_half}] \
-    [expr {$x + $terminal_half}] [expr {$y + $terminal_half}]
+  odb::dbBox_create $pin $terminal_layer [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] \
+    [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]
   $pin setPlacementStatus FIRM
 }

@@ -12,8 +12,9 @@ set bondpad_size       70.0
 set sealring_offset    70.0
 set pad_core_margin    60.0
 set supply_pad_gap     10.0
-set port_terminal_size 3.0
-set port_terminal_gap  1.0
+set port_terminal_size    3.0
+set port_terminal_gap     1.0
+set port_terminal_overlap 1.0
 set pad_fillers        {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
                         sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 
@@ -26,6 +27,7 @@ set keepout_share      0.30
 set keepout_band       30.24
 set macro_halo         10.0
 set pin_channel        80.0
+set pair_gap           2.0
 set middle_column_min  400.0
 set east_channel       60.0
 set afe_band           140.0

@@ -197,9 +197,10 @@ def check(design, sizes, settings, chains, report):
             boxes.append((member, box))
         if boxes and len({round(box[0], 3) for _, box in boxes}) != 1:
             violations.append(f"{column} column macros are not aligned")
+        gap = float(settings["pair_gap"])
         for lower, upper in zip(boxes[0::2], boxes[1::2]):
-            if abs(upper[1][1] - lower[1][3]) > 0.01:
-                violations.append(f"{lower[0]} and {upper[0]} are not back to back")
+            if abs(upper[1][1] - lower[1][3] - gap) > 0.01:
+                violations.append(f"{lower[0]} and {upper[0]} are not back to back {gap} um apart")
         columns[column] = boxes
     if columns.get("west") and columns.get("east"):
         middle = columns["east"][0][1][0] - columns["west"][0][1][2]

@@ -118,16 +118,21 @@ def fill(layout, top, inside, blocked, outlines, dbu):
     bounds = inside.bbox()
     jobs = [(name, *values, name in ("Metal1", "Metal2")) for name, values in METAL_FILL.items()]
     jobs.append(("Activ", *ACTIV_FILL, True))
+    # The routed vias are cells of their own, so their metal is read through
+    # them as well as the top cell's wires.
+    vias = [cell.cell_index() for cell in layout.each_cell() if cell.name.lower().startswith("via")]
     for name, layer, size, pitch, space, under_cells in jobs:
         cell = fill_cell(layout, f"FILL_{name}", layer, size, dbu)
         step = int(round(pitch / dbu))
         margin = int(round((pitch - size) / 2 / dbu))
         footprint = kdb.Box(-margin, -margin, step - margin, step - margin)
-        drawn = kdb.Region(top.shapes(layout.layer(layer, 0)))
-        keep_out = drawn.sized(int(round(space / dbu))) + blocked
+        shapes = top.begin_shapes_rec(layout.layer(layer, 0))
+        shapes.unselect_all_cells()
+        shapes.select_cells([top.cell_index()] + vias)
+        keep_out = kdb.Region(shapes) + blocked
         if under_cells:
             keep_out += outlines
-        keep_out.merge()
+        keep_out = keep_out.merged().sized(int(round(space / dbu)))
         for x in range(bounds.left, bounds.right, tile):
             for y in range(bounds.bottom, bounds.top, tile):
                 box = kdb.Box(x, y, min(x + tile, bounds.right), min(y + tile, bounds.top))
