@@ -60,6 +60,17 @@ set west_height [expr {($keepout_band + $afe_band + $west_stack + $north_band_mi
 set east_height [expr {$south_band_min + $east_stack + $north_band_min}]
 set core_height [snap_up [tcl::mathfunc::max $area_height $west_height $east_height] $row_height]
 
+# The outline was frozen with the RTL. A later netlist must fit inside it,
+# and the outline is never widened silently.
+if {[info exists frozen_core_width]} {
+  if {$core_width > $frozen_core_width + 1e-6 || $core_height > $frozen_core_height + 1e-6} {
+    error [format "a core of %.2f x %.2f um no longer fits the frozen outline of %.2f x %.2f um" \
+      $core_width $core_height $frozen_core_width $frozen_core_height]
+  }
+  set core_width  $frozen_core_width
+  set core_height $frozen_core_height
+}
+
 puts [format "core: cells %.0f um2, macros with halos %.0f um2, core %.0f um2" $cell_area $macro_area $area_core]
 puts [format "core: height %.1f um (area %.1f, west %.1f, east %.1f), width %.1f um (columns %.1f)" \
   $core_height $area_height $west_height $east_height $core_width $column_width]

@@ -34,6 +34,10 @@ set afe_band           140.0
 set north_band_min     100.0
 set south_band_min     350.0
 
+# Core outline frozen at RTL freeze, from the frozen RTL's synthesized area
+set frozen_core_width  2088.00
+set frozen_core_height 2090.34
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
