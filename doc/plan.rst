@@ -223,10 +223,23 @@ Southwest keep-out                              626 x 626 um
 Die                                             2,880 um
 ==============================================  ==========
 
-The routed design reached 52.9% of the area left by macros, halos and the
-corner, against the 54% target (run 5 of the run records). The outline is
-frozen at RTL freeze. If the regions do not fit at 54%, the aspect ratio or
-the macro stacking changes, never the utilization.
+The RTL was frozen at commit 536b67c, after the first whole sign-off runs
+(section 6.5). The outline was frozen with it at the values that the frozen
+RTL gives: a core of 2,088.00 by 2,090.34 um and a die of 2,880 um. The
+floorplan takes these values and stops if a later netlist no longer fits
+them at 54%. If the regions do not fit at 54%, the aspect ratio or the
+macro stacking changes, never the utilization.
+
+6.5  RTL freeze
+---------------
+
+The RTL is frozen at commit 536b67c. The last changes before the freeze
+each had a reason from a report: the reset bypass became a kit mux cell
+because the sign-off crossing check traced rst_n through the gate-built
+bypass into 4,399 registers, and the BIST compare strobe and expected value
+were registered beside each memory because placement missed setup by
+0.66 ns on the path across the die. A later RTL change needs a reason from
+a report, a review finding or a failing test.
 
 6.3  Regions
 ------------
