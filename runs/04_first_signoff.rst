@@ -52,3 +52,20 @@ clocks         port_skew/shift: divider_reg at 0.709 ns against    The tree cloc
 crossings      reset/rst_n in mode shift reaches every register    Test mode bypasses the synchronizers by design; it
                                                                    has an entry of its own in shift.
 =============  ==================================================  ==================================================
+
+Run 2 also found the 80 port nets open: the trace saw each port terminal,
+which then stood 1 um beyond its bond pad, cut off from it. The terminals
+now reach 1 um into their bond pads. The deck found 6,452 Metal2 spacing
+markers (M2.b) where the two memories of a pair abutted, and fill too close
+to bond pads and vias (M3Fil.c to TM2Fil.c); the pairs now stand 2 um apart
+and the fill keeps its space from vias, pads and memories.
+
+Run 3 (layout of commit a68fa32, routed with +0.950 ns setup and +0.051 ns
+hold by the flow's own extraction) passed every check that had ended when
+this record was written but two, both listed as open items: electrical, with
+u_core.u_tapstore.u_macro/A_DOUT[46] at 65.87 fF against 64 fF, and drc,
+with 2,580 NW.b1 markers (NWell space 1.66 um against 1.8 um) inside the
+memory areas. The M2.b and fill markers were gone; the bond pad markers
+against the pad cells (Pad.fR) are noted by sign-off and not counted. The
+kit's memory GDS checked alone with the same deck gave no NW.b1 marker, so
+the cause lies in how the chip's layout meets the macros.
