@@ -14,8 +14,8 @@ single-port SRAMs and about 67,000 placed cells.
 
 **The design is not signed off.** The whole sign-off run 3 passed every check
 but three: one memory output over its capacitance limit, NWell spacing
-markers inside the memories' areas, and the LVS and density checks, which
-had not ended when this README was written.
+markers inside the memories' areas, and the density check, which had not
+ended when this README was written.
 
 ## Targets and results
 
@@ -42,7 +42,8 @@ Sign-off figures come from the whole `signoff` run 3 on that layout
 | Die | about 2.8 mm | 2,880 um, 28 pad slots an edge | floorplan |
 | Electrical | Liberty and SDC limits | one memory output at 65.87 fF against 64 fF: **open** | sign-off run 3 |
 | Router and DRC | no marker, no waiver | router 0; deck: NW.b1 2,580 markers inside the memory areas: **open** | sign-off run 3 |
-| LVS, density | clean | not finished when this README was written | sign-off run 3 |
+| LVS | clean | passed, 23 of 23 items | sign-off run 3 |
+| Density | the kit's density rules after fill | not finished when this README was written | sign-off run 3 |
 | MBIST on the final netlist | passes in simulation | passes (gatesim 22 of 22) | sign-off run 3 |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass, pass | sign-off run 3 |
 
@@ -61,8 +62,8 @@ Open, each listed in `signoff/pending` with its figure:
 - one tap-store output (`A_DOUT[46]`) over its 64 fF limit by 1.87 fF;
 - 2,580 NW.b1 markers inside the memory areas, which the kit's memory GDS
   alone does not show;
-- the density and LVS results of run 3, whose deck runs had not ended when
-  this README was written;
+- the density result of run 3, whose deck run had not ended when this
+  README was written;
 - the cell count, 58,510 against the planned 32,000 (an estimate of the plan,
   not a sign-off limit), and the pin channels' density of 70.5% against their
   54% budget.
@@ -90,7 +91,7 @@ with NumPy, and the IHP SG13G2 kit with its OpenROAD platform.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/files.f` lists them |
-| `tb/` | self-checking top-level testbench and its list of open runs |
+| `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact Python model, shipped coefficients, vector generator |
 | `tests/` | generated vectors (`tests/cases/`) and tests of the project's own checks |
 | `constraints/` | SDC by mode: `func`, `shift`, `mbist` |
