@@ -101,7 +101,7 @@ package tdfe_tb_pkg;
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Integer helpers
+  // Integer arithmetic
   // ---------------------------------------------------------------------------
   function automatic int saturate(longint value, int bits);
     longint high;
