@@ -136,3 +136,10 @@ min = 32.768                        # 2 x 4,096 samples every 250 us (32.77 MS/s
 [[goal]]
 figure = "bench_lms_step_cycles"
 max = 12
+
+# Outline, fixed at RTL freeze: 54% utilization of the area left by macros,
+# halos and the southwest corner gives a 2,880 um square die
+
+[[goal]]
+figure = "die_area_um2"
+max = 8294400                       # 2,880 um x 2,880 um
