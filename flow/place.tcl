@@ -19,6 +19,89 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # ----------------------------------------------------------------------------
+# Memory capture registers
+# ----------------------------------------------------------------------------
+# The read data of a memory drives 64 fF at most, so each register that
+# A_DOUT loads is fixed in the rows just outside the halo at the pin edge,
+# under its own pin. Left free, the placer pulled them toward their readers,
+# up to 260 um away and around the macro's end.
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+set halo  [expr {round($macro_halo * $dbu)}]
+set fixed 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set macro_box [$macro getBBox]
+  set macro_mid [expr {([$macro_box yMin] + [$macro_box yMax]) / 2}]
+
+  set captures {}
+  set south 0
+  foreach iterm [$macro getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    if {[$pin_box yMax] < $macro_mid} { set south 1 }
+    foreach load [[$iterm getNet] getITerms] {
+      set inst [$load getInst]
+      if {$inst ne $macro && [[$inst getMaster] isSequential]} {
+        lappend captures [list $pin_x $inst]
+      }
+    }
+  }
+  if {$captures eq {}} continue
+
+  # Two rows at the pin edge, nearest first
+  set rows {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMax] <= [$macro_box xMin] || [$row_box xMin] >= [$macro_box xMax]} continue
+    if {$south && [$row_box yMax] <= [$macro_box yMin] - $halo} {
+      lappend rows [list [expr {[$macro_box yMin] - [$row_box yMax]}] $row]
+    } elseif {!$south && [$row_box yMin] >= [$macro_box yMax] + $halo} {
+      lappend rows [list [expr {[$row_box yMin] - [$macro_box yMax]}] $row]
+    }
+  }
+  set rows [lrange [lsort -integer -index 0 $rows] 0 1]
+  if {[llength $rows] < 2} {
+    error "no rows at the pin edge of [$macro getName]"
+  }
+
+  # Each register goes to the row where it lands nearest its pin
+  set ends {}
+  foreach entry $rows {
+    set row [lindex $entry 1]
+    dict set ends $row [[$row getBBox] xMin]
+  }
+  foreach capture [lsort -integer -index 0 $captures] {
+    lassign $capture pin_x inst
+    set width [[$inst getMaster] getWidth]
+    set best {}
+    foreach entry $rows {
+      set row  [lindex $entry 1]
+      set site [[$row getSite] getWidth]
+      set x0   [[$row getBBox] xMin]
+      set want [expr {$x0 + (($pin_x - $width / 2 - $x0) / $site) * $site}]
+      set x    [expr {max($want, [dict get $ends $row])}]
+      if {$x + $width > [[$row getBBox] xMax]} continue
+      set cost [expr {abs($x + $width / 2 - $pin_x)}]
+      if {$best eq {} || $cost < [lindex $best 0]} {
+        set best [list $cost $row $x]
+      }
+    }
+    if {$best eq {}} {
+      error "no room at the pin edge of [$macro getName] for [$inst getName]"
+    }
+    lassign $best cost row x
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    dict set ends $row [expr {$x + $width}]
+    incr fixed
+  }
+}
+puts "place: $fixed memory capture registers fixed at their pin edges"
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -density $place_density

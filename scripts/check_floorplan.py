@@ -232,6 +232,38 @@ def check(design, sizes, settings, chains, report):
         if channel < channel_min - 0.01:
             violations.append(f"{name}: pin edge faces {channel:.1f} um, under {channel_min}")
 
+    # Read data captured in the two rows at the pin edge, the first of which
+    # may start up to a row beyond the halo
+    reach = halo + 3 * sizes["CoreSite"][1] + 0.01
+    captured = 0
+    for net, pins in design["connections"].items():
+        memory = [(instance, pin) for instance, pin in pins if instance in macros and pin.startswith("A_DOUT")]
+        if not memory:
+            continue
+        name, pin = memory[0]
+        box = macros[name]
+        loads = [instance for instance, _ in pins if instance != name
+                 and not design["components"].get(instance, ("",))[0].startswith("sg13g2_antenna")]
+        flops = [instance for instance in loads
+                 if design["components"].get(instance, ("",))[0].startswith(("sg13g2_sdf", "sg13g2_df"))]
+        if len(flops) != 1 or len(loads) != 1:
+            violations.append(f"{name}/{pin} drives {len(loads)} loads, not one capture register")
+            continue
+        flop = component_box(design, sizes, flops[0])
+        if box[4] == "FS":
+            distance = flop[3] - box[3]
+            inside = flop[1] >= box[3]
+        else:
+            distance = box[1] - flop[1]
+            inside = flop[3] <= box[1]
+        if not inside or distance > reach or flop[0] < box[0] or flop[2] > box[2]:
+            violations.append(f"{name}/{pin}: capture register {flops[0]} lies {distance:.1f} um"
+                              f" from the pin edge, outside the {reach:.1f} um band")
+        captured += 1
+    report.append(f"{captured} memory read bits captured at the pin edge")
+    if captured != 64 * len(macros):
+        violations.append(f"{captured} memory read bits found, {64 * len(macros)} expected")
+
     # Utilization of the area left by macros, halos and the keep-out
     cell_area = 0.0
     for name, (master, x, y, orient) in design["components"].items():

@@ -45,3 +45,5 @@ if [ "$chains" -gt 0 ]; then
   expect_violation broken_chain "chains over" \
     "0,/ ( [^ ]* SCD )/ s/ ( [^ ]* SCD )//"
 fi
+expect_violation far_capture_register "A_DOUT\[46\]: capture register" \
+  "s/\(- u_core.u_tapstore.rdata_reg\\\\\[46\\\\\]\$_DFF_P_ [a-z0-9_]* + [A-Z]*\) ( [0-9]* [0-9]* )/\1 ( 950880 2218860 )/"
