@@ -96,6 +96,11 @@ $(FINAL_DIR)/ovada_tdfe_fast.lib: $(FINAL_DIR)/ovada_tdfe_slow.lib
 	  $(BACKEND_LAYOUT) flow/finish.tcl > $(@D)/finish_fast.log 2>&1 || { tail -20 $(@D)/finish_fast.log; exit 1; }
 	@grep -h "^finish:" $(@D)/finish_fast.log
 
+$(FINAL_DIR)/ovada_tdfe_typ.lib: $(FINAL_DIR)/ovada_tdfe_fast.lib
+	STAGE_DIR=$(@D) DATABASE=$(ROUTE_DIR)/ovada_tdfe.odb CORNER=typ \
+	  $(BACKEND_LAYOUT) flow/finish.tcl > $(@D)/finish_typ.log 2>&1 || { tail -20 $(@D)/finish_typ.log; exit 1; }
+	@grep -h "^finish:" $(@D)/finish_typ.log
+
 skew: $(FINAL_DIR)/ovada_tdfe_slow.lib scripts/skew_report.tcl
 	for corner in slow fast; do \
 	  DATABASE=$(ROUTE_DIR)/ovada_tdfe.odb SPEF=$(FINAL_DIR)/ovada_tdfe_$$corner.spef CORNER=$$corner \
