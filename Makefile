@@ -33,7 +33,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 
 .PHONY: all synth floorplan place check-floorplan test-check-floorplan region-density picture picture-route doc-picture \
-        ci ci-function ci-flow ci-early signoff signoff-run clean FORCE
+        ci ci-function ci-flow ci-early signoff signoff-run views clean FORCE
 all: place
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
@@ -118,7 +118,7 @@ SIGNOFF_DIR    := $(BUILD)/signoff
 EARLY_DEF      := $(STITCH_DIR)/ovada_tdfe.def
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function
 
 ci-early: scan-stitch
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(EARLY_DEF) --out $(SIGNOFF_DIR)/early
@@ -141,8 +141,20 @@ signoff:
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR)/full
 
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+VIEWS_DIR := $(BUILD)/views
+
+views: $(GDS_DIR)/ovada_tdfe.gds $(FINAL_DIR)/ovada_tdfe.lef $(FINAL_DIR)/ovada_tdfe_typ.lib
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	cp $(GDS_DIR)/ovada_tdfe.gds $(FINAL_DIR)/ovada_tdfe.lef $(FINAL_DIR)/ovada_tdfe.v $(FINAL_DIR)/ovada_tdfe_pg.v \
+	  $(foreach corner,slow typ fast,$(FINAL_DIR)/ovada_tdfe_$(corner).lib $(FINAL_DIR)/ovada_tdfe_$(corner).spef) \
+	  $(foreach mode,func shift mbist,$(FINAL_DIR)/ovada_tdfe_$(mode).sdc) $(VIEWS_DIR)
+	cd $(VIEWS_DIR) && sha256sum * > SHA256SUMS && ls -l
+
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIV_DIR) $(STITCH_DIR) $(CTS_DIR) $(ROUTE_DIR) \
-	  $(FINAL_DIR) $(GDS_DIR) $(CHECK_DIR)
+	  $(FINAL_DIR) $(GDS_DIR) $(CHECK_DIR) $(VIEWS_DIR)
 
 FORCE:
