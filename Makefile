@@ -33,7 +33,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 
 .PHONY: all synth floorplan place check-floorplan test-check-floorplan region-density picture picture-route doc-picture \
-        ci ci-function ci-flow ci-early signoff signoff-run views clean FORCE
+        ci ci-function ci-flow ci-early signoff signoff-run views test-ir-hotspots clean FORCE
 all: place
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
@@ -123,7 +123,10 @@ ci-function:
 ci-early: scan-stitch
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(EARLY_DEF) --out $(SIGNOFF_DIR)/early
 
-ci: ci-function ci-flow ci-early test-check-floorplan
+ci: ci-function ci-flow ci-early test-check-floorplan test-ir-hotspots
+
+test-ir-hotspots:
+	$(PYTHON) tests/ir_hotspots_test.py
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -93,7 +93,7 @@ def main():
     write_png(args.png, numpy.kron(image, numpy.ones((4, 4, 1))))
 
     print(f"ir_map: worst drop {peak:.2f} mV ({100 * peak / 1000 / args.supply:.3f} % of {args.supply} V), "
-          f"{len(rows)} instances, full colour at {scale:.2f} mV")
+          f"{len(rows)} instances, full colour at {scale:.3f} mV")
     order = numpy.dstack(numpy.unravel_index(numpy.argsort(-worst, axis=None), worst.shape))[0]
     print(f"{'drop (mV)':>10}  {'x (um)':>8}  {'y (um)':>8}  units in the tile")
     for row, column in order[:args.top]:
