@@ -48,9 +48,11 @@ foreach {layer adjustment} $layer_adjustments {
 # Electrical repair and legal placement
 # ----------------------------------------------------------------------------
 # scan_en is held by case analysis in func, so -case_ports gives its net the
-# buffer tree that shift needs.
+# buffer tree that shift needs. Wires are cut at 300 um, because single-drive
+# gates on 380 to 510 um of routed wire in an MBIST compare chain read 0.5 ns
+# slower in sign-off than on global routes.
 estimate_parasitics -placement
-repair_design -case_ports -slew_margin 10 -cap_margin 10 -max_wire_length 600
+repair_design -case_ports -slew_margin 10 -cap_margin 10 -max_wire_length 300
 detailed_placement
 check_placement
 

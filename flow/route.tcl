@@ -82,7 +82,7 @@ if {[info exists ::env(GLOBAL_ROUTE_ONLY)]} {
 # The SRAM outputs allow only 64 fF, and one of them ended at 65.1 fF after
 # detailed routing, so loads are repaired again on the global routes with a
 # wider margin than before the tree.
-repair_design -slew_margin 10 -cap_margin 20
+repair_design -slew_margin 10 -cap_margin 20 -max_wire_length 300
 
 set hold_margin 0.10
 repair_timing -setup -setup_margin 0.0
