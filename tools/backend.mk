@@ -23,7 +23,7 @@ KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: scan-stitch cts route finish gds skew scan-sim reset-xcheck reset-xcheck-rtl test-scan-sim \
+.PHONY: scan-stitch cts route finish gds skew memory-loads scan-sim reset-xcheck reset-xcheck-rtl test-scan-sim \
         test-reset-xcheck
 
 # ----------------------------------------------------------------------------
@@ -100,6 +100,12 @@ $(FINAL_DIR)/ovada_tdfe_typ.lib: $(FINAL_DIR)/ovada_tdfe_fast.lib
 	STAGE_DIR=$(@D) DATABASE=$(ROUTE_DIR)/ovada_tdfe.odb CORNER=typ \
 	  $(BACKEND_LAYOUT) flow/finish.tcl > $(@D)/finish_typ.log 2>&1 || { tail -20 $(@D)/finish_typ.log; exit 1; }
 	@grep -h "^finish:" $(@D)/finish_typ.log
+
+# Read-data loads of the memories, from the sign-off run's own extraction
+memory-loads: $(FINAL_DIR)/ovada_tdfe_slow.lib
+	DEF=$(FINAL_DIR)/ovada_tdfe.def SPEF=$(BUILD)/signoff/full/parasitics/slow_1p08V_125C.spef COUNT=10 \
+	  $(ABSTRACT) scripts/memory_loads.tcl > $(FINAL_DIR)/memory_loads.log 2>&1 || { tail -20 $(FINAL_DIR)/memory_loads.log; exit 1; }
+	@sed -n '/^Pin /,$$p' $(FINAL_DIR)/memory_loads.log
 
 skew: $(FINAL_DIR)/ovada_tdfe_slow.lib scripts/skew_report.tcl
 	for corner in slow fast; do \
