@@ -32,7 +32,7 @@ include tools/tools.mk
 # A stage that fails leaves no database behind, so that it runs again.
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place check-floorplan test-check-floorplan region-density picture picture-route doc-picture \
+.PHONY: all synth floorplan place check-floorplan test-check-floorplan region-density congestion-map test-congestion-map picture picture-route doc-picture \
         ci ci-function ci-flow ci-early signoff signoff-run views test-ir-hotspots clean FORCE
 all: place
 
@@ -102,6 +102,14 @@ test-check-floorplan: $(STITCH_DIR)/ovada_tdfe.odb
 region-density: $(STITCH_DIR)/ovada_tdfe.odb
 	$(PYTHON) scripts/region_density.py --def $(FLOORPLAN_DEF) --settings flow/settings.tcl
 
+# Gcells over their adjusted capacity after the global route, by region
+congestion-map: $(ROUTE_DIR)/ovada_tdfe.odb
+	$(PYTHON) scripts/congestion_map.py --def $(ROUTE_DIR)/ovada_tdfe.def --report $(ROUTE_DIR)/congestion.rpt \
+	  --settings flow/settings.tcl --png $(ROUTE_DIR)/congestion.png
+
+test-congestion-map: $(ROUTE_DIR)/ovada_tdfe.odb
+	tests/congestion_map_bad.sh $(ROUTE_DIR)/ovada_tdfe.def $(ROUTE_DIR)/congestion.rpt
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
@@ -134,7 +142,7 @@ test-ir-hotspots:
 # The configuration names its files under build/, so sign-off runs only with
 # the default BUILD. Every check runs, even after one has failed, and the
 # target fails if any did.
-SIGNOFF_CHECKS := scan-sim reset-xcheck skew region-density check-floorplan
+SIGNOFF_CHECKS := scan-sim reset-xcheck skew region-density check-floorplan congestion-map test-congestion-map
 
 signoff:
 	@test "$(BUILD)" = build || { echo "signoff: $(SIGNOFF_CONFIG) reads build/, run without BUILD"; exit 1; }
