@@ -439,8 +439,11 @@ Bit   Field     Access  Action
 ====  ========  ======  ============================================================================
 
 Bits that are set act in the order save, load, apply. A TAP_CMD write is
-ignored while training or MBIST runs. Each command finishes within 32 core
-cycles, well before the next SPI write can arrive. The tap store holds only
+ignored while MBIST runs. While training runs, the command waits until the
+LMS engine has finished its current step, and LMS resumes once the command
+is done, so a save during training stores the working taps of that moment.
+Each command finishes within 32 core cycles, well before the next SPI write
+can arrive. The tap store holds only
 the 16-bit c_i, so a saved and reloaded set has its 8 guard bits at 0. The
 tap store is an SRAM, and MBIST destroys its contents.
 
@@ -825,8 +828,11 @@ both results are correct.
      - Ignored. TAP_INDEX still advances.
    * - TAP_DATA write and the end of training in the same core cycle
      - Taken only if train_busy is 0 in that core cycle.
-   * - TAP_CMD while training or MBIST runs
+   * - TAP_CMD while MBIST runs
      - Ignored.
+   * - TAP_CMD while training runs
+     - LMS pauses after its current step for the command and then
+       resumes (section 7.6).
    * - Tap apply and traffic on the port
      - The new taps act from sample 0 of the next body. The body in
        progress keeps the old taps.
