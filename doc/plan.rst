@@ -29,24 +29,24 @@ the planned equalizer length of 12 taps. The last column gives the cells of
 each unit synthesized alone at the slow corner with the chosen length of
 8 taps (section 2.1).
 
-====================  ===========  =========  ==================================================  ===========  ==========  ===========
-Unit                  Module       Instances  Function                                            Multipliers  Est. cells  Synthesized
-====================  ===========  =========  ==================================================  ===========  ==========  ===========
-SPI and registers     spi_regs     1          SPI mode 0 slave, register file in the core domain  0            1,800       1,146
-Coefficients          coef_bank    1          40 interpolator and 32 decimator coefficients       0            2,600       4,791
-Transmit extension    tx_ext       2          symbol ring, period sequencing, overlap window      1 (17x17)    3,200       4,324 each
-Interpolator          interp       2          polyphase 4:5, 5 phases of 8 taps                   2 each       5,200       3,363 each
-Decimator             decim        2          polyphase 5:4, 4 phases of 8 taps                   2 each       4,800       3,247 each
-Alignment             rx_align     2          position counter, body window and index             0            (in rx_eq)  244 each
-Equalizer             rx_eq        2          L-tap FIR, a sample every 3 cycles at most          ceil(L/3)    7,200       5,886 each
-Training              train        1          averaging, sign-error LMS, tap store                ceil(L/3)    4,200       11,283
-AFE interface         afe_if       1          line-clock capture and launch, both FIFOs           0            800         2,438
-DSP interface         dsp_if       1          DSP bus registers, tag decode, ready, RX merge      0            900         833
-Memory BIST           mbist_ctrl   1          March C- over the eleven collars                    0            1,300       161
-Clocks and resets     clk_rst      1          test clock muxes, divider, reset synchronizers      0            200         21
-Total at synthesis                                                                                22 / 19      32,200      58,510
+====================  ===========  =========  ==================================================  ===========  ==============  ===========
+Unit                  Module       Instances  Function                                            Multipliers  Est. cells      Synthesized
+====================  ===========  =========  ==================================================  ===========  ==============  ===========
+SPI and registers     spi_regs     1          SPI mode 0 slave, register file in the core domain  0            1,800           1,146
+Coefficients          coef_bank    1          40 interpolator and 32 decimator coefficients       0            2,600           4,791
+Transmit extension    tx_ext       2          symbol ring, period sequencing, overlap window      1 (17x17)    3,200           4,324 each
+Interpolator          interp       2          polyphase 4:5, 5 phases of 8 taps                   2 each       5,200           3,363 each
+Decimator             decim        2          polyphase 5:4, 4 phases of 8 taps                   2 each       4,800           3,247 each
+Alignment             rx_align     2          position counter, body window and index             0            (in rx_eq)      244 each
+Equalizer             rx_eq        2          L-tap FIR, a sample every 3 cycles at most          ceil(L/3)    7,200           5,886 each
+Training              train        1          averaging, sign-error LMS, tap store                ceil(L/3)    4,200           11,283
+AFE interface         afe_if       1          line-clock capture and launch, both FIFOs           0            800             2,438
+DSP interface         dsp_if       1          DSP bus registers, tag decode, ready, RX merge      0            900             833
+Memory BIST           mbist_ctrl   1          March C- over the eleven collars                    0            1,300           161
+Clocks and resets     clk_rst      1          test clock muxes, divider, reset synchronizers      0            200             21
+Total at synthesis                                                                                22 / 19      32,200          58,510
 Hold repair                                   delay cells on SRAM inputs, after synthesis                      1,500 to 3,000
-====================  ===========  =========  ==================================================  ===========  ==========  ===========
+====================  ===========  =========  ==================================================  ===========  ==============  ===========
 
 Each equalizer holds L taps and ceil(L/3) multipliers, so that it takes a
 sample every three cycles. The LMS engine has its own ceil(L/3) multipliers,
@@ -136,13 +136,13 @@ specification, section 13.
 
 Three modes are signed off, each with its own constraints. The modes follow.
 
-=======  ==================================================  ================================
+=======  ==================================================  ==================================
 Mode     Clocks                                              Held by case analysis
-=======  ==================================================  ================================
+=======  ==================================================  ==================================
 func     all clocks of section 4.1                           test_mode = 0, scan_en = 0
 shift    clk_core at 25 MHz drives every flop                test_mode = 1
 mbist    as func, at speed                                   test_mode = 0, scan_en = 0
-=======  ==================================================  ================================
+=======  ==================================================  ==================================
 
 The shift mode leaves scan_en free, so both the shift paths and the capture
 paths are timed at 25 MHz.
@@ -212,16 +212,16 @@ core. The width is at least that of the two macro columns, the 400 um middle
 column and the 60 um east channel (2,029 um), and the core is square when
 that allows.
 
-==============================================  ==========
-Quantity                                        Value
-==============================================  ==========
-Cell area at synthesis, scan flops included     0.911 mm2
-Macros with 10 um halos                         1.768 mm2
-Core area, (0.911 x 1.30 / 0.54 + 1.768) / 0.91  4.352 mm2
-Core width and height                           2,087 um
-Southwest keep-out                              626 x 626 um
-Die                                             2,880 um
-==============================================  ==========
+================================================  ============
+Quantity                                          Value
+================================================  ============
+Cell area at synthesis, scan flops included       0.911 mm2
+Macros with 10 um halos                           1.768 mm2
+Core area, (0.911 x 1.30 / 0.54 + 1.768) / 0.91   4.352 mm2
+Core width and height                             2,087 um
+Southwest keep-out                                626 x 626 um
+Die                                               2,880 um
+================================================  ============
 
 The RTL was frozen at commit 536b67c, after the first whole sign-off runs
 (section 6.5). The outline was frozen with it at the values that the frozen
@@ -420,15 +420,6 @@ Run                      Covers
 +test=workload           the power workload and the throughput figures
 =======================  ============================================================================
 
-The workload carries full-scale uncorrelated data on both ports in both
-directions, trains one port with LMS stepping without pause, and keeps every
-memory in use, the tap store through set saves and loads. It runs for about
-four symbol periods: the reference load, the transmit prefill, one averaged
-symbol, and LMS stepping through one whole symbol period. It prints
-FIGURE afe_msps, FIGURE dsp_msps and FIGURE lms_step_cycles, measured over
-that symbol period, and marks a 20,000-cycle power window inside the LMS
-phase with two FIGURE lines.
-
 9.2  Sign-off
 -------------
 
@@ -450,12 +441,67 @@ command's early check on the placed design and the floorplan check. The
 full rebuild to GDS with the complete sign-off runs outside that, and each
 miss stands in the pending list with its figure until it is closed.
 
+9.3  Power workload
+-------------------
+
+The power and static IR analyses of sign-off take their activity from the
+run +test=workload, the power virus that the specification sets as the
+basis of the power figures. Both ports carry full-scale uncorrelated data
+in both directions, on the DSP bus and on the AFE bus. One port trains with
+LMS stepping without pause. Every memory is in use, the transmit buffers
+through both symbol rings, the average and reference stores through LMS
+and the tap store through set saves and loads. The power window is 20,000
+core cycles (170.2 us) long.
+
+A window of that length is shorter than one symbol period, so the run
+takes about four symbol periods in all. These are the reference load, the
+transmit prefill, one averaged symbol and LMS stepping through one whole
+symbol period. The run prints FIGURE afe_msps, FIGURE dsp_msps and
+FIGURE lms_step_cycles, measured over that symbol period, and marks the
+power window inside the LMS phase with FIGURE power_start_ns and
+FIGURE power_end_ns.
+
+The activity that the testbench measures in the window is given below.
+
++------------------------------------------------------+-----------+-----------+
+| Figure in the power window                           | Reads     | Writes    |
++======================================================+===========+===========+
+| Port 0 transmit buffer 0 (u_core.u_txbuf0_0)         | pending   | pending   |
++------------------------------------------------------+-----------+-----------+
+| Port 0 transmit buffer 1 (u_core.u_txbuf0_1)         | pending   | pending   |
++------------------------------------------------------+-----------+-----------+
+| Port 0 transmit buffer 2 (u_core.u_txbuf0_2)         | pending   | pending   |
++------------------------------------------------------+-----------+-----------+
+| Port 1 transmit buffer 0 (u_core.u_txbuf1_0)         | pending   | pending   |
++------------------------------------------------------+-----------+-----------+
+| Port 1 transmit buffer 1 (u_core.u_txbuf1_1)         | pending   | pending   |
++------------------------------------------------------+-----------+-----------+
+| Port 1 transmit buffer 2 (u_core.u_txbuf1_2)         | pending   | pending   |
++------------------------------------------------------+-----------+-----------+
+| Average store, samples 0 to 2047 (u_core.u_avg_0)    | pending   | pending   |
++------------------------------------------------------+-----------+-----------+
+| Average store, samples 2048 to 4095 (u_core.u_avg_1) | pending   | pending   |
++------------------------------------------------------+-----------+-----------+
+| Reference store, samples 0 to 2047 (u_core.u_ref_0)  | pending   | pending   |
++------------------------------------------------------+-----------+-----------+
+| Reference store, samples 2048 to 4095                | pending   | pending   |
+| (u_core.u_ref_1)                                     |           |           |
++------------------------------------------------------+-----------+-----------+
+| Tap store (u_core.u_tapstore)                        | pending   | pending   |
++------------------------------------------------------+-----------+-----------+
+| LMS steps                                            | pending               |
++------------------------------------------------------+-----------------------+
+| Share of pins annotated by the sign-off power        | pending               |
+| analysis                                             |                       |
++------------------------------------------------------+-----------------------+
+
 10  Resampler rejection
 =======================
 
 The resamplers have 8 taps per phase. The shipped coefficient set is a
 constrained least-squares design with its pass edge at 7.5 MHz, its stop
-edge at 10.164 MHz (the mirror of 7.5 MHz about half the line rate) and
+edge at 10.164 MHz (the mirror of 7.5 MHz about 8.832 MHz, half the
+extended symbol rate) and
 every phase summing to exactly 1.0. The model measures it with bit-exact
 tones (model/rejection.py). The table gives the image rejection of the
 interpolator and the alias rejection of the decimator.
