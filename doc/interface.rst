@@ -29,7 +29,7 @@ AFE line (DAC and ADC)          22.08 MS/s          5.32
 ==============================  ==================  ======================
 
 One symbol period is 29,375 cycles of the 117.5 MHz core clock. The
-equalizer length L is 12 in this version (Ovada-TDFE plan, section 2).
+equalizer length L is 8 in this version (Ovada-TDFE plan, section 2.1).
 
 2  Ports
 ========
