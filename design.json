@@ -87,7 +87,8 @@
       "+test=reset_spi",
       "+test=dsp_greedy",
       "+test=overlap_fullscale",
-      "+test=workload"
+      "+test=workload",
+      "+test=dft"
     ]
   },
   "spec": "doc/interface.rst",

@@ -199,13 +199,14 @@ module ovada_tdfe_tb;
     port = int'(afe_tx_sel);
     sample = int'($signed(afe_tx_data));
     record_afe_out(port, sample, $realtime);
-    // The port order is checked from the first port 1 slot after a reset on.
-    if (tx_sel_armed && rst_n && !line_reset_written && afe_tx_sel == tx_sel_last) begin
+    // The port order is checked from the first port 1 slot after a reset on,
+    // and not in test mode, where the line side runs on clk_core.
+    if (tx_sel_armed && rst_n && !line_reset_written && !test_mode && afe_tx_sel == tx_sel_last) begin
       tx_sel_errors++;
       if (tx_sel_errors <= REPORT_LIMIT) report_error($sformatf("afe_tx_sel stays at %0d for two line cycles", port));
     end
     tx_sel_last = afe_tx_sel;
-    tx_sel_armed = rst_n && !line_reset_written && (tx_sel_armed || afe_tx_sel);
+    tx_sel_armed = rst_n && !line_reset_written && !test_mode && (tx_sel_armed || afe_tx_sel);
     if (!rst_n && sample != 0) begin
       tx_silent_errors++;
       if (tx_silent_errors <= REPORT_LIMIT)
@@ -382,7 +383,8 @@ module ovada_tdfe_tb;
   realtime spi_last_edge_ns;
 
   // spi_miso must be 0 between frames and while rst_n is low. The first 20 ns
-  // after spi_csn rises or rst_n falls are left out for the output delay.
+  // after spi_csn rises or rst_n falls are left out for the output delay, and
+  // so is test mode, in which scan shifts the SPI flops.
   realtime spi_csn_rise_ns;
   realtime rst_fall_ns;
   int      spi_idle_errors;
@@ -393,6 +395,7 @@ module ovada_tdfe_tb;
   task automatic monitor_spi_idle();
     bit idle;
     idle = (spi_csn === 1'b1 && $realtime - spi_csn_rise_ns >= 20.0) || (rst_n === 1'b0 && $realtime - rst_fall_ns >= 20.0);
+    if (test_mode !== 1'b0) idle = 1'b0;
     if (idle && spi_miso !== 1'b0) begin
       spi_idle_errors++;
       if (spi_idle_errors <= REPORT_LIMIT)
@@ -855,6 +858,7 @@ module ovada_tdfe_tb;
   initial begin
     watchdog_ns = 3000.0 * US;
     wait (test_name != "");
+    if (test_name == "dft") watchdog_ns = 5000.0 * US;
     #(watchdog_ns);
     report_error($sformatf("watchdog: test %s still running after %0.1f us", test_name, watchdog_ns / US));
     finish_run();
@@ -937,6 +941,7 @@ module ovada_tdfe_tb;
       "dsp_greedy":        test_dsp_greedy();
       "overlap_fullscale": test_overlap_fullscale();
       "workload":          test_workload();
+      "dft":               test_dft();
       default:             report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

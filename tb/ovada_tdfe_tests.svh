@@ -146,18 +146,32 @@
     limit = $realtime + 200.0 * US;
     while (fill_fall_edge[port] < 0 && $realtime < limit) wait_ns(1.0 * US);
     drop_dsp_queue(port);
+    expect_ring_fill(port, "ring fill");
+  endtask
+
+  task automatic expect_ring_fill(input int port, input string label);
     fill_armed[port] = 1'b0;
     if (fill_fall_edge[port] < 0) begin
-      report_error($sformatf("ring fill: dsp_tx_ready[%0d] stays high after %0d samples", port, fill_taken[port]));
+      report_error($sformatf("%s: dsp_tx_ready[%0d] stays high after %0d samples", label, port, fill_taken[port]));
       return;
     end
-    report_note($sformatf("ring fill: port %0d took %0d samples when ready fell, sample %0d at edge %0d, ready low from edge %0d",
-                          port, fill_fall_taken[port], RING_SAMPLES - READY_MARGIN + 1, fill_threshold_edge[port],
+    report_note($sformatf("%s: port %0d took %0d samples when ready fell, sample %0d at edge %0d, ready low from edge %0d",
+                          label, port, fill_fall_taken[port], RING_SAMPLES - READY_MARGIN + 1, fill_threshold_edge[port],
                           fill_fall_edge[port]));
     if (fill_threshold_edge[port] < 0 || fill_fall_edge[port] - fill_threshold_edge[port] != READY_FALL_EDGES)
-      report_error($sformatf("ring fill: dsp_tx_ready[%0d] falls at edge %0d, expected %0d edges after sample %0d (edge %0d)",
-                             port, fill_fall_edge[port], READY_FALL_EDGES, RING_SAMPLES - READY_MARGIN + 1,
+      report_error($sformatf("%s: dsp_tx_ready[%0d] falls at edge %0d, expected %0d edges after sample %0d (edge %0d)",
+                             label, port, fill_fall_edge[port], READY_FALL_EDGES, RING_SAMPLES - READY_MARGIN + 1,
                              fill_threshold_edge[port]));
+  endtask
+
+  // After a port reset the first symbol starts no earlier than the boundary
+  // 250 us later, so a fill judged by expect_ring_fill must end before it.
+  task automatic check_fill_time(input int port, input int release_edge);
+    realtime fill_ns;
+    fill_ns = (fill_threshold_edge[port] - release_edge) * 3.0 * core_period_ns;
+    if (fill_threshold_edge[port] >= 0 && fill_ns > 250.0 * US)
+      report_error($sformatf("port %0d ring fill ends %0.1f us after the reset, too late to judge the ready fall", port,
+                             fill_ns / US));
   endtask
 
   task automatic test_regs();
@@ -628,6 +642,183 @@
   endtask
 
   // ===========================================================================
+  // dft
+  // ===========================================================================
+  // The shift outlasts the longest stitched chain, about 1,150 flops.
+  localparam int SCAN_CHAINS       = 8;
+  localparam int SCAN_SHIFT_CYCLES = 2600;
+  localparam int SCAN_MATCH_CYCLES = 256;
+  localparam int SCAN_WORD         = 'h5A3C;
+  localparam int MEMORY_MASK       = (1 << MEMORIES) - 1;
+  localparam int CODE_RUNS         = 4;
+
+  bit [SCAN_CHAINS-1:0] scan_in  [SCAN_SHIFT_CYCLES];
+  bit [SCAN_CHAINS-1:0] scan_out [SCAN_SHIFT_CYCLES];
+
+  // Shift with the line clock stopped. Every internal clock then comes from
+  // clk_core, which afe_tx_clk shows. Before stitching the chain ends are tie
+  // cells, the scan outputs stay at 0, and scan_en must open the clock gate
+  // of every coefficient register, which then takes the write data of the
+  // last SPI write frame. Once stitched, each chain must carry its scan input
+  // to its scan output.
+  task automatic check_scan_shift();
+    int line_wrong;
+    int coefficient_wrong;
+    int value;
+    int length;
+    bit stitched;
+
+    // The mode changes fall a quarter period after a falling edge, away from
+    // the monitors that sample there.
+    spi_write(REG_TRAIN_THRESH, SCAN_WORD);
+    line_clock_run = 1'b0;
+    wait_ns(100.0);
+    @(negedge clk_core);
+    wait_ns(core_period_ns / 4.0);
+    test_mode = 1'b1;
+    repeat (4) @(negedge clk_core);
+    scan_en = 1'b1;
+
+    // Shift
+    line_wrong = 0;
+    for (int cycle = 0; cycle < SCAN_SHIFT_CYCLES; cycle++) begin
+      scan_in[cycle] = SCAN_CHAINS'(next_random(SEED_BENCH));
+      afe_rx_data[SCAN_CHAINS-1:0] = scan_in[cycle];
+      wait_ns(core_period_ns / 4.0);
+      if (afe_tx_clk !== 1'b0) line_wrong++;
+      @(posedge clk_core);
+      wait_ns(core_period_ns / 4.0);
+      if (afe_tx_clk !== 1'b1) line_wrong++;
+      @(negedge clk_core);
+      scan_out[cycle] = dsp_rx_data[SCAN_CHAINS-1:0];
+    end
+
+    // Back to functional mode
+    scan_en = 1'b0;
+    repeat (4) @(negedge clk_core);
+    wait_ns(core_period_ns / 4.0);
+    test_mode = 1'b0;
+    afe_rx_data = 14'h0000;
+    line_clock_run = 1'b1;
+
+    if (line_wrong != 0)
+      report_error($sformatf("dft: afe_tx_clk differs from clk_core in %0d of %0d samples in test mode", line_wrong,
+                             2 * SCAN_SHIFT_CYCLES));
+    stitched = 1'b0;
+    foreach (scan_out[cycle]) if (scan_out[cycle] != '0) stitched = 1'b1;
+
+    if (!stitched) begin
+      coefficient_wrong = 0;
+      spi_write(REG_COEF_INDEX, 0);
+      for (int index = 0; index < INTERP_COEFS + DECIM_COEFS; index++) begin
+        spi_read(REG_COEF_DATA, value);
+        if (value != SCAN_WORD) begin
+          coefficient_wrong++;
+          if (coefficient_wrong <= REPORT_LIMIT)
+            report_error($sformatf("dft: coefficient %0d reads %04h after scan shift, expected %04h from the write data",
+                                   index, value, SCAN_WORD));
+        end
+      end
+      if (coefficient_wrong > REPORT_LIMIT)
+        report_error($sformatf("dft: %0d coefficients missed the scan clock", coefficient_wrong));
+      report_note($sformatf("dft: scan outputs at 0 through %0d shift cycles, as from unstitched chain ends; %0d coefficient registers checked",
+                            SCAN_SHIFT_CYCLES, INTERP_COEFS + DECIM_COEFS));
+      return;
+    end
+
+    // Length of each stitched chain, from the delay of its scan input
+    for (int c = 0; c < SCAN_CHAINS; c++) begin
+      length = -1;
+      for (int lag = 0; lag < SCAN_SHIFT_CYCLES - SCAN_MATCH_CYCLES && length < 0; lag++) begin
+        length = lag + 1;
+        for (int cycle = lag; cycle < SCAN_SHIFT_CYCLES && length >= 0; cycle++)
+          if (scan_out[cycle][c] != scan_in[cycle - lag][c]) length = -1;
+      end
+      if (length < 0)
+        report_error($sformatf("dft: dsp_rx_data[%0d] does not repeat afe_rx_data[%0d] after any delay", c, c));
+      else
+        report_note($sformatf("dft: chain %0d carries its scan input through %0d flops", c, length));
+    end
+  endtask
+
+  // One MBIST run with the faults set up in the memory models
+  task automatic mbist_expect(input int expected, input string label);
+    int status;
+    int fail;
+    realtime limit;
+    spi_write(REG_MBIST_CTRL, 1);
+    limit = $realtime + 200.0 * US;
+    do begin
+      spi_read(REG_STATUS, status);
+    end while ((status & (STATUS_MBIST_BUSY | STATUS_MBIST_DONE)) != STATUS_MBIST_DONE && $realtime < limit);
+    if ((status & (STATUS_MBIST_BUSY | STATUS_MBIST_DONE)) != STATUS_MBIST_DONE) begin
+      report_error($sformatf("dft: %s: STATUS %04h, MBIST not done after 200 us", label, status));
+      return;
+    end
+    spi_read(REG_MBIST_FAIL, fail);
+    if (fail != expected)
+      report_error($sformatf("dft: %s: MBIST_FAIL reads %03h, expected %03h", label, fail, expected));
+    if (((status & STATUS_MBIST_FAIL) != 0) != (expected != 0))
+      report_error($sformatf("dft: %s: STATUS.mbist_fail is %0d with MBIST_FAIL expected at %03h", label,
+                             (status & STATUS_MBIST_FAIL) != 0, expected));
+    spi_write(REG_STATUS, STATUS_MBIST_DONE);
+  endtask
+
+  task automatic test_dft();
+    int expected;
+    int errors;
+
+    chip_reset(200.0);
+    wait_ns(2.0 * US);
+    spi_expect(REG_ID, 'h7DFE, "ID before test mode");
+    check_scan_shift();
+
+    chip_reset(200.0);
+    wait_ns(2.0 * US);
+    spi_expect(REG_ID, 'h7DFE, "ID after test mode");
+    spi_expect(REG_STATUS, STATUS_LINE_READY, "STATUS after test mode");
+
+    // Every memory must have its hooks, or the faults below go nowhere.
+    errors = error_count;
+    for (int m = 0; m < MEMORIES; m++)
+      if (memory_models[m] != 1)
+        report_error($sformatf("dft: %0d models with hooks found for memory %s, expected 1", memory_models[m],
+                               MEMORY_NAME[m]));
+    if (error_count != errors) return;
+
+    // A stuck read lane in every memory, one lane per run, alternating
+    // stuck-at-0 and stuck-at-1
+    errors = error_count;
+    mbist_expect(0, "no fault");
+    for (int lane = 0; lane < 64; lane++) begin
+      for (int m = 0; m < MEMORIES; m++) begin
+        fault_on[m]    = 1'b1;
+        fault_lane[m]  = lane;
+        fault_value[m] = lane[0];
+      end
+      mbist_expect(MEMORY_MASK, $sformatf("read lane %0d stuck at %0d in every memory", lane, lane[0]));
+    end
+
+    // Faults in the memories whose number plus one has bit k set, so that
+    // every memory shows a distinct pattern of fail bits over the runs
+    for (int k = 0; k < CODE_RUNS; k++) begin
+      expected = 0;
+      for (int m = 0; m < MEMORIES; m++) begin
+        fault_on[m]    = ((m + 1) >> k) & 1;
+        fault_lane[m]  = (7 * m + 13 * k) % 64;
+        fault_value[m] = (m + k) % 2;
+        if (fault_on[m]) expected |= 1 << m;
+      end
+      mbist_expect(expected, $sformatf("faults in memory set %03h", expected));
+    end
+
+    foreach (fault_on[m]) fault_on[m] = 1'b0;
+    mbist_expect(0, "faults removed");
+    if (error_count == errors)
+      report_note($sformatf("dft: MBIST found every injected fault in %0d runs, and only those", 66 + CODE_RUNS));
+  endtask
+
+  // ===========================================================================
   // reset_line
   // ===========================================================================
   task automatic test_reset_line();
@@ -706,6 +897,7 @@
     realtime release_ns;
     realtime assert1_ns;
     realtime release1_ns;
+    int fill_start_edge;
 
     chip_reset(200.0);
     start_random_rx(6000);
@@ -727,9 +919,13 @@
     release_ns = $realtime;
     spi_write(REG_CTRL, 'h0000);
     flush_violations(release_ns);
+    arm_fill(0);
+    fill_start_edge = dsp_edge;
     for (int s = 0; s < 4; s++) unused = queue_symbol(0, SYMBOL_RANDOM);
     wait_ns(455.0 * US);
     expect_no_overflow("reset_port");
+    expect_ring_fill(0, "reset_port ring fill after the port 0 reset");
+    check_fill_time(0, fill_start_edge);
 
     // Port 1 reset while port 0 runs
     spi_write(REG_CTRL, 'h0004);
@@ -742,10 +938,14 @@
     release1_ns = $realtime;
     spi_write(REG_CTRL, 'h0000);
     flush_violations(release1_ns);
+    arm_fill(1);
+    fill_start_edge = dsp_edge;
     first_after = queue_symbol(1, SYMBOL_RANDOM);
     unused = queue_symbol(1, SYMBOL_RANDOM);
     wait_ns(325.0 * US);
     expect_no_overflow("reset_port port 1 reset");
+    expect_ring_fill(1, "reset_port ring fill after the port 1 reset");
+    check_fill_time(1, fill_start_edge);
 
     // Port 1 up to its reset
     plan = {0, 1, 2, 3};
@@ -905,6 +1105,56 @@
   // ===========================================================================
   // workload
   // ===========================================================================
+  localparam int WINDOW_CYCLES = 20000;
+  localparam int REF_REWRITE   = 64;
+
+  // Access counts at the start and the end of the power window
+  longint  window_reads  [2][MEMORIES];
+  longint  window_writes [2][MEMORIES];
+  realtime window_end_ns;
+  bit      window_closed;
+
+  // Every memory must be read inside the window, and every one but three
+  // must be written too. Training writes the two average stores only while
+  // it averages, before LMS starts, so a window of nonstop LMS never writes
+  // them. The reference is sent again only as far as its first memory. Each
+  // LMS step takes one reference sample, and the reference store is read a
+  // word of four samples at a time, so the steps follow from its reads.
+  task automatic report_window(input realtime from_ns, input realtime to_ns);
+    longint reads  [MEMORIES];
+    longint writes [MEMORIES];
+    longint steps;
+    for (int m = 0; m < MEMORIES; m++) begin
+      reads[m]  = window_reads[1][m] - window_reads[0][m];
+      writes[m] = window_writes[1][m] - window_writes[0][m];
+    end
+    steps = 4 * (reads[8] + reads[9]);
+
+    // Table
+    report_note($sformatf("workload: memory cycles in the power window, %0.1f to %0.1f ns (%0d core cycles)",
+                          from_ns, to_ns, WINDOW_CYCLES));
+    $display("      %-12s %4s %8s %8s   %s", "memory", "bit", "reads", "writes", "read and written");
+    for (int m = 0; m < MEMORIES; m++)
+      $display("      %-12s %4d %8d %8d   %s", MEMORY_NAME[m], m, reads[m], writes[m],
+               (reads[m] > 0 && writes[m] > 0) ? "yes" : "no");
+    $display("      %-12s %4s %8d   %s", "LMS steps", "", steps, "4 per reference word read");
+
+    // Checks
+    for (int m = 0; m < MEMORIES; m++) begin
+      if (memory_models[m] != 1)
+        report_error($sformatf("workload: %0d models with hooks found for memory %s, expected 1", memory_models[m],
+                               MEMORY_NAME[m]));
+      else if (reads[m] == 0 || (writes[m] == 0 && !(m inside {6, 7, 9})))
+        report_error($sformatf("workload: memory %s has %0d reads and %0d writes in the power window", MEMORY_NAME[m],
+                               reads[m], writes[m]));
+    end
+    // A step takes at most 12 core cycles, so stepping without pause
+    // completes at least this many.
+    if (steps < WINDOW_CYCLES / 12)
+      report_error($sformatf("workload: about %0d LMS steps in the power window, at least %0d expected", steps,
+                             WINDOW_CYCLES / 12));
+  endtask
+
   task automatic test_workload();
     int unused;
     int plan [$];
@@ -929,8 +1179,11 @@
     real dsp_rate;
     real dsp_tx_rate;
     real step_cycles;
+    longint frame_reads  [MEMORIES];
+    longint frame_writes [MEMORIES];
 
     chip_reset(200.0);
+    memory_count_on = 1'b1;
     start_random_rx(8192);
     write_coefficients(1);
     set_extension(0, 256, 128, 64);
@@ -966,18 +1219,43 @@
     increments = 0;
     last_count = 0;
     set_number = 2;
+    window_closed = 1'b0;
     while (increments < 3 && $realtime - start_ns < 1400.0 * US) begin
       frame_ns = $realtime;
+      frame_reads  = memory_reads;
+      frame_writes = memory_writes;
       spi_read(REG_TRAIN_PASS_COUNT, value);
       if (value != last_count) begin
         if (value != last_count + 1)
           report_error($sformatf("workload: TRAIN_PASS_COUNT steps from %0d to %0d", last_count, value));
         increment_ns[increments] = frame_ns;
+        if (increments == 0) begin
+          window_reads[0]  = frame_reads;
+          window_writes[0] = frame_writes;
+          window_end_ns    = frame_ns + WINDOW_CYCLES * core_period_ns;
+          fork
+            begin
+              wait_ns(window_end_ns - $realtime);
+              window_reads[1]  = memory_reads;
+              window_writes[1] = memory_writes;
+              window_closed = 1'b1;
+            end
+          join_none
+        end
         increments++;
         last_count = value;
+
+        // The DSP sends the start of the reference again inside the window,
+        // with the same values, so that LMS is not disturbed. Reaching the
+        // second reference memory takes 2,048 samples, whose DSP bus slots
+        // left two transmit buffers without writes in the window.
+        if (increments == 1) begin
+          spi_write(REG_REF_CTRL, 1);
+          for (int n = 0; n < REF_REWRITE; n++) queue_push(SOURCE_REF, ref_samples[n]);
+        end
       end
       if (value >= 1 && (int'(frame_ns / US) % 40) == 0) begin
-        spi_write(REG_TAP_CMD, TAP_SAVE | set_number);
+        spi_write(REG_TAP_CMD, TAP_SAVE | TAP_LOAD | set_number);
         set_number = (set_number % 15) + 1;
       end
     end
@@ -994,7 +1272,9 @@
     // Power window inside the LMS phase
     power_from = increment_ns[0];
     $display("FIGURE power_start_ns %0.1f", power_from);
-    $display("FIGURE power_end_ns %0.1f", power_from + 20000.0 * core_period_ns);
+    $display("FIGURE power_end_ns %0.1f", window_end_ns);
+    if (!window_closed) report_error("workload: the power window has not ended by the training stop");
+    else report_window(power_from, window_end_ns);
 
     // One symbol period of 11,040 line cycles, started between two port 0
     // receive windows after the first pass

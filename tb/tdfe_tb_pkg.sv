@@ -566,6 +566,40 @@ package tdfe_tb_pkg;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Memory hooks
+  // ---------------------------------------------------------------------------
+  // The bench's SRAM macro models count accesses and inject read faults
+  // through these variables. Each model finds its memory by its instance
+  // path, which survives flattening. Every variable has a start value,
+  // because some simulations randomize the others.
+  localparam int MEMORIES = 11;
+
+  // Memories in MBIST_FAIL bit order
+  localparam string MEMORY_NAME [MEMORIES] = '{"u_txbuf0_0", "u_txbuf0_1", "u_txbuf0_2",
+                                               "u_txbuf1_0", "u_txbuf1_1", "u_txbuf1_2",
+                                               "u_avg_0", "u_avg_1", "u_ref_0", "u_ref_1", "u_tapstore"};
+
+  int      memory_models [MEMORIES] = '{default: 0};
+  bit      memory_count_on          = 1'b0;
+  longint  memory_reads  [MEMORIES] = '{default: 0};
+  longint  memory_writes [MEMORIES] = '{default: 0};
+  bit      fault_on      [MEMORIES] = '{default: 1'b0};
+  int      fault_lane    [MEMORIES] = '{default: 0};
+  bit      fault_value   [MEMORIES] = '{default: 1'b0};
+
+  function automatic int find_text(string path, string text);
+    for (int i = 0; i + text.len() <= path.len(); i++)
+      if (path.substr(i, i + text.len() - 1) == text) return i;
+    return -1;
+  endfunction
+
+  function automatic int memory_index(string path);
+    foreach (MEMORY_NAME[m])
+      if (find_text(path, {MEMORY_NAME[m], "."}) >= 0) return m;
+    return -1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Start values
   // ---------------------------------------------------------------------------
   function automatic void reset_records();
