@@ -163,10 +163,11 @@ foreach {pattern net type} {
 # Port terminals
 # ----------------------------------------------------------------------------
 # A port's terminal is a small box on the top signal layer at the outer edge
-# of its bond pad, reaching 1 um into the bond pad's metal and 4 um beyond
-# it, toward the die edge. A terminal wholly inside the pad's or the bond
-# pad's pin stops the extractor, and the bond pad's own terminal on TopMetal2
-# lies above the top signal layer.
+# of its bond pad, reaching 1 um into the bond pad's metal and 8 um beyond
+# it, toward the die edge, since the kit asks for 7 um of metal where it
+# leaves a pad. A terminal wholly inside the pad's or the bond pad's pin
+# stops the extractor, and the bond pad's own terminal on TopMetal2 lies
+# above the top signal layer.
 set terminal_layer   [$tech findLayer [lindex [split $signal_layers -] end]]
 set terminal_half    [expr {round($port_terminal_size / 2 * $dbu)}]
 set terminal_inner   [expr {round(($bondpad_size / 2 - $port_terminal_overlap) * $dbu)}]

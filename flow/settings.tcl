@@ -12,7 +12,7 @@ set bondpad_size       70.0
 set sealring_offset    70.0
 set pad_core_margin    60.0
 set supply_pad_gap     10.0
-set port_terminal_size    3.0
+set port_terminal_size    7.0
 set port_terminal_gap     1.0
 set port_terminal_overlap 1.0
 set pad_fillers        {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
