@@ -35,7 +35,7 @@ source $platform/setRC.tcl
 # Layout and netlists
 # ----------------------------------------------------------------------------
 # The simulation netlist leaves out the cells that carry no logic.
-set physical_only {sg13g2_fill_1 sg13g2_fill_2 sg13g2_decap_4 sg13g2_decap_8 sg13g2_antennanp
+set physical_only {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_decap_4 sg13g2_decap_8 sg13g2_antennanp
                    sg13g2_Filler200 sg13g2_Filler400 sg13g2_Filler1000 sg13g2_Filler2000
                    sg13g2_Filler4000 sg13g2_Filler10000 sg13g2_Corner bondpad_70x70}
 write_def $stage_dir/ovada_tdfe.def

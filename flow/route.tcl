@@ -105,10 +105,12 @@ if {[sta::worst_slack -max] < -$setup_allowance && ![info exists ::env(ROUTE_ANY
 # Antennas and fill
 # ----------------------------------------------------------------------------
 # Filler cells go in before the detailed route, which then sees every row
-# complete. Decap cells are left out, because they break the kit's M1.b.
+# complete. The widest go first, because they carry the most Activ and
+# GatPoly toward the kit's global density minimums. Decap cells are left
+# out, because they break the kit's M1.b.
 repair_antennas sg13g2_antennanp -ratio_margin 30
 detailed_placement
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 
