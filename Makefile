@@ -32,7 +32,7 @@ include tools/tools.mk
 # A stage that fails leaves no database behind, so that it runs again.
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place check-floorplan test-check-floorplan region-density congestion-map test-congestion-map picture picture-route doc-picture \
+.PHONY: all synth floorplan place check-floorplan test-check-floorplan region-density congestion-map test-congestion-map memory-wells test-memory-wells picture picture-route doc-picture \
         ci ci-function ci-flow ci-early signoff signoff-run views test-ir-hotspots clean FORCE
 all: place
 
@@ -102,6 +102,14 @@ test-check-floorplan: $(STITCH_DIR)/ovada_tdfe.odb
 region-density: $(STITCH_DIR)/ovada_tdfe.odb
 	$(PYTHON) scripts/region_density.py --def $(FLOORPLAN_DEF) --settings flow/settings.tcl
 
+# The kit's well rules on clips around every memory of the chip GDS
+memory-wells: $(GDS_DIR)/ovada_tdfe.gds
+	$(KLAYOUT_PYTHON) scripts/check_memory_wells.py --gds $(GDS_DIR)/ovada_tdfe.gds --work $(CHECK_DIR)/memory_wells \
+	  --threads 3
+
+test-memory-wells:
+	PYTHON_EXE=$(KLAYOUT_PYTHON) tests/check_memory_wells_bad.sh
+
 # Gcells over their adjusted capacity after the global route, by region
 congestion-map: $(ROUTE_DIR)/ovada_tdfe.odb
 	$(PYTHON) scripts/congestion_map.py --def $(ROUTE_DIR)/ovada_tdfe.def --report $(ROUTE_DIR)/congestion.rpt \
@@ -142,15 +150,17 @@ test-ir-hotspots:
 # The configuration names its files under build/, so sign-off runs only with
 # the default BUILD. Every check runs, even after one has failed, and the
 # target fails if any did.
-SIGNOFF_CHECKS := scan-sim reset-xcheck skew region-density check-floorplan congestion-map test-congestion-map
+SIGNOFF_CHECKS := scan-sim reset-xcheck skew region-density check-floorplan congestion-map test-congestion-map \
+                  memory-wells test-memory-wells memory-loads
 
 signoff:
 	@test "$(BUILD)" = build || { echo "signoff: $(SIGNOFF_CONFIG) reads build/, run without BUILD"; exit 1; }
-	$(MAKE) --no-print-directory gds finish
+	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory -k signoff-run $(SIGNOFF_CHECKS) FLOORPLAN_DEF=$(ROUTE_DIR)/ovada_tdfe.def
 
+# SIGNOFF_FLAGS may add --record or --release to the whole run.
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR)/full
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full
 
 # ----------------------------------------------------------------------------
 # Hand-off views
