@@ -398,7 +398,8 @@ tied to scan_en. scan_en gets its own buffer tree.
 The interface specification and a bit-accurate Python model come before the
 RTL. The top-level testbench is self-checking, written from the
 specification, and runs in Verilator. Its runs are listed below, and
-together they must finish within 40 seconds.
+together they must finish within 40 seconds. The memories are the
+testbench's own models, which count accesses and can hold a read lane stuck.
 
 =======================  ============================================================================
 Run                      Covers
@@ -417,7 +418,10 @@ Run                      Covers
 +test=dsp_greedy         a DSP that sends whenever the ready rule allows, every suffix and overlap
                          checked
 +test=overlap_fullscale  full-scale samples of opposite sign across the overlap at beta = 64
-+test=workload           the power workload and the throughput figures
++test=workload           the power workload and the throughput figures, with the memory activity
+                         in the power window
++test=dft                scan_en opening every coefficient clock gate, each stitched chain from
+                         input to output, MBIST with a stuck read lane in each lane of every memory
 =======================  ============================================================================
 
 9.2  Sign-off
@@ -461,39 +465,39 @@ FIGURE lms_step_cycles, measured over that symbol period, and marks the
 power window inside the LMS phase with FIGURE power_start_ns and
 FIGURE power_end_ns.
 
-The activity that the testbench measures in the window is given below.
+The run counts the read and write cycles of every memory inside the window
+through the testbench's own memory models, and fails if a memory is not
+read there, or if a transmit buffer, the first reference memory or the tap
+store is not also written there. The figures below come from the run at
+the commit of the final sign-off run (window 780,325 to 950,525 ns).
 
-+------------------------------------------------------+-----------+-----------+
-| Figure in the power window                           | Reads     | Writes    |
-+======================================================+===========+===========+
-| Port 0 transmit buffer 0 (u_core.u_txbuf0_0)         | pending   | pending   |
-+------------------------------------------------------+-----------+-----------+
-| Port 0 transmit buffer 1 (u_core.u_txbuf0_1)         | pending   | pending   |
-+------------------------------------------------------+-----------+-----------+
-| Port 0 transmit buffer 2 (u_core.u_txbuf0_2)         | pending   | pending   |
-+------------------------------------------------------+-----------+-----------+
-| Port 1 transmit buffer 0 (u_core.u_txbuf1_0)         | pending   | pending   |
-+------------------------------------------------------+-----------+-----------+
-| Port 1 transmit buffer 1 (u_core.u_txbuf1_1)         | pending   | pending   |
-+------------------------------------------------------+-----------+-----------+
-| Port 1 transmit buffer 2 (u_core.u_txbuf1_2)         | pending   | pending   |
-+------------------------------------------------------+-----------+-----------+
-| Average store, samples 0 to 2047 (u_core.u_avg_0)    | pending   | pending   |
-+------------------------------------------------------+-----------+-----------+
-| Average store, samples 2048 to 4095 (u_core.u_avg_1) | pending   | pending   |
-+------------------------------------------------------+-----------+-----------+
-| Reference store, samples 0 to 2047 (u_core.u_ref_0)  | pending   | pending   |
-+------------------------------------------------------+-----------+-----------+
-| Reference store, samples 2048 to 4095                | pending   | pending   |
-| (u_core.u_ref_1)                                     |           |           |
-+------------------------------------------------------+-----------+-----------+
-| Tap store (u_core.u_tapstore)                        | pending   | pending   |
-+------------------------------------------------------+-----------+-----------+
-| LMS steps                                            | pending               |
-+------------------------------------------------------+-----------------------+
-| Share of pins annotated by the sign-off power        | pending               |
-| analysis                                             |                       |
-+------------------------------------------------------+-----------------------+
+===============================================  ======  ======
+Memory                                           Reads   Writes
+===============================================  ======  ======
+Port 0 transmit buffer 0 (u_core.u_txbuf0_0)     512     512
+Port 0 transmit buffer 1 (u_core.u_txbuf0_1)     72      67
+Port 0 transmit buffer 2 (u_core.u_txbuf0_2)     167     176
+Port 1 transmit buffer 0 (u_core.u_txbuf1_0)     512     512
+Port 1 transmit buffer 1 (u_core.u_txbuf1_1)     72      67
+Port 1 transmit buffer 2 (u_core.u_txbuf1_2)     167     176
+Average store, samples 0 to 2047 (u_avg_0)       508     0
+Average store, samples 2048 to 4095 (u_avg_1)    116     0
+Reference store, samples 0 to 2047 (u_ref_0)     508     16
+Reference store, samples 2048 to 4095 (u_ref_1)  116     0
+Tap store (u_core.u_tapstore)                    2       2
+===============================================  ======  ======
+
+The window holds 2,496 LMS steps, four for each reference word read, at
+8.02 core cycles a step. Three memories are read but not written in it.
+Training writes the average store only while it averages, before LMS
+starts, so a window of nonstop LMS cannot hold its writes. The DSP sends
+the first 64 reference samples again inside the window, with their old
+values, which writes the first reference memory. Reaching the second one
+takes 2,048 samples, and in a trial their DSP bus slots left the transmit
+buffers 0_1 and 1_1 without writes in the window, so the workload stops at
+64. Sign-off's power analysis annotated every pin of the final netlist
+from this run's activity (section 9.2 of the run record of the final
+sign-off run gives the share).
 
 10  Resampler rejection
 =======================
