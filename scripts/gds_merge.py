@@ -20,21 +20,39 @@ LEF_FILES = ["sg13g2_tech.lef", "sg13g2_stdcell.lef", "sg13g2_io.lef", "bondpad_
 GDS_FILES = ["sg13g2_stdcell.gds", "sg13g2_io.gds", "bondpad_70x70.gds",
              "RM_IHPSG13_1P_512x64_c2_bm_bist.gds", "RM_IHPSG13_1P_64x64_c2_bm_bist.gds"]
 
-# Fill per layer: drawing layer, fill square and pitch in um, and the space
-# kept to drawn shapes. Active fill keeps clear of every cell outline.
-METAL_FILL = {
-    "Metal1":    (8, 2.0, 3.0, 1.0),
-    "Metal2":    (10, 2.0, 3.0, 1.0),
-    "Metal3":    (30, 2.0, 3.0, 1.0),
-    "Metal4":    (50, 2.0, 3.0, 1.0),
-    "Metal5":    (67, 2.0, 3.0, 1.0),
-    "TopMetal1": (126, 5.0, 8.0, 3.0),
-    "TopMetal2": (134, 5.0, 8.0, 3.0),
-}
-ACTIV_FILL = (1, 3.4, 5.0, 1.0)
+# Fill by layer: drawing layer, shape and pitch in um, and the space kept to
+# drawn shapes. Metal gets a coarse pass and then a fine one between the
+# wires, and Metal2, the sparsest layer over the rows, a last pass of
+# upright bars that fit between its wires. Activ and GatPoly fill overlap,
+# as the kit's own filler draws them.
+FILL_JOBS = [
+    ("Metal1",    8,   (3.0, 3.0), (3.9, 3.9), 0.45),
+    ("Metal1",    8,   (1.0, 1.0), (1.5, 1.5), 0.45),
+    ("Metal2",    10,  (3.0, 3.0), (3.9, 3.9), 0.45),
+    ("Metal2",    10,  (1.0, 1.0), (1.5, 1.5), 0.45),
+    ("Metal2",    10,  (0.8, 2.4), (1.4, 3.0), 0.45),
+    ("Metal3",    30,  (3.0, 3.0), (3.9, 3.9), 0.45),
+    ("Metal3",    30,  (1.0, 1.0), (1.5, 1.5), 0.45),
+    ("Metal4",    50,  (3.0, 3.0), (3.9, 3.9), 0.45),
+    ("Metal4",    50,  (1.0, 1.0), (1.5, 1.5), 0.45),
+    ("Metal5",    67,  (3.0, 3.0), (3.9, 3.9), 0.45),
+    ("Metal5",    67,  (1.0, 1.0), (1.5, 1.5), 0.45),
+    ("TopMetal1", 126, (5.0, 5.0), (8.0, 8.0), 3.0),
+    ("TopMetal2", 134, (5.0, 5.0), (8.0, 8.0), 3.0),
+    ("Activ",     1,   (3.4, 3.4), (5.0, 5.0), 1.1),
+    ("GatPoly",   5,   (5.0, 1.4), (6.0, 2.5), 1.1),
+]
+# Wells and implants of a cell reach its outline, so every placed cell but
+# the routed vias keeps the front-end fill out.
+FRONT_END = ("Activ", "GatPoly")
+
+# The SRAMs reach up to Metal4, so fill above them starts at Metal5, kept
+# clear of their straps and the wires that cross them.
+OVER_MEMORIES = ("Metal5", "TopMetal1", "TopMetal2")
 FILL_DATATYPE = 22
 TILE_UM = 500.0
-SEALRING_OFFSET_UM = 70.0
+BLOCK_UM = 20.0
+SEALRING_OFFSET_UM = 45.0
 
 
 def read_def(def_file):
@@ -76,6 +94,7 @@ def add_seal_ring(layout, top, width, height, work):
     target = layout.create_cell(seal_top.name)
     target.copy_tree(seal_top)
     top.insert(kdb.CellInstArray(target.cell_index(), kdb.Trans()))
+    return target
 
 
 def def_die(def_file, dbu):
@@ -87,62 +106,64 @@ def def_die(def_file, dbu):
     return kdb.Box(*(int(int(value) * scale) for value in corners.groups()))
 
 
-def def_blockages(def_file, dbu):
-    """Obstructions of the DEF, such as the empty corner of the core, as one region."""
-    text = pathlib.Path(def_file).read_text()
-    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    section = re.search(r"^BLOCKAGES.*?^END BLOCKAGES", text, re.S | re.M)
-    region = kdb.Region()
-    if section:
-        for x0, y0, x1, y1 in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section.group(0)):
-            scale = 1.0 / units / dbu
-            region.insert(kdb.Box(int(int(x0) * scale), int(int(y0) * scale), int(int(x1) * scale), int(int(y1) * scale)))
-    return region.merged()
-
-
 def fill_cell(layout, name, layer, size, dbu):
     cell = layout.create_cell(name)
-    edge = int(round(size / dbu))
-    cell.shapes(layout.layer(layer, FILL_DATATYPE)).insert(kdb.Box(0, 0, edge, edge))
+    width, height = (int(round(value / dbu)) for value in size)
+    cell.shapes(layout.layer(layer, FILL_DATATYPE)).insert(kdb.Box(0, 0, width, height))
     return cell
 
 
-def fill(layout, top, inside, blocked, outlines, dbu):
+def fill(layout, top, inside, blocks, memories, seal, dbu):
     """Fill each layer tile by tile, on one grid over the whole die.
 
-    Wires and grid shapes lie in the top cell itself. Below Metal3 and on the
-    active layers the placed cells keep the fill out by their outlines, so
+    Wires, vias and port pins lie in the top cell and keep the fill out by
+    their shapes. A placed cell with shapes of its own on the layer, and on
+    the front-end layers every placed cell, keeps it out by its outline, so
     that no cell needs to be flattened.
     """
     tile = int(TILE_UM / dbu)
     bounds = inside.bbox()
-    jobs = [(name, *values, name in ("Metal1", "Metal2")) for name, values in METAL_FILL.items()]
-    jobs.append(("Activ", *ACTIV_FILL, True))
-    # The routed vias are cells of their own, so their metal is read through
-    # them as well as the top cell's wires.
-    vias = [cell.cell_index() for cell in layout.each_cell() if cell.name.lower().startswith("via")]
-    for name, layer, size, pitch, space, under_cells in jobs:
-        cell = fill_cell(layout, f"FILL_{name}", layer, size, dbu)
-        step = int(round(pitch / dbu))
-        margin = int(round((pitch - size) / 2 / dbu))
-        footprint = kdb.Box(-margin, -margin, step - margin, step - margin)
-        shapes = top.begin_shapes_rec(layout.layer(layer, 0))
-        shapes.unselect_all_cells()
-        shapes.select_cells([top.cell_index()] + vias)
-        keep_out = kdb.Region(shapes) + blocked
-        if under_cells:
-            keep_out += outlines
+    placed = {}
+    for number, (name, layer, size, pitch, space) in enumerate(FILL_JOBS):
+        drawn = layout.layer(layer, 0)
+        blocked = blocks if name in OVER_MEMORIES else blocks + memories
+        keep_out = kdb.Region(top.shapes(drawn)) + kdb.Region(top.shapes(layout.layer(layer, 2))) + blocked
+        owners = {cell.cell_index() for cell in layout.each_cell()
+                  if cell.cell_index() not in (top.cell_index(), seal.cell_index()) and not cell.name.startswith("FILL_")
+                  and (not cell.bbox(drawn).empty()
+                       or (name in FRONT_END and not cell.name.lower().startswith("via")))}
+        for instance in top.each_inst():
+            if instance.cell_index in owners:
+                keep_out.insert(instance.bbox())
         keep_out = keep_out.merged().sized(int(round(space / dbu)))
+        if name in placed:
+            keep_out += placed[name].sized(int(round(space / dbu)))
+
+        cell = fill_cell(layout, f"FILL_{name}_{number}", layer, size, dbu)
+        step_x, step_y = (int(round(value / dbu)) for value in pitch)
+        margin_x = int(round((pitch[0] - size[0]) / 2 / dbu))
+        margin_y = int(round((pitch[1] - size[1]) / 2 / dbu))
+        footprint = kdb.Box(-margin_x, -margin_y, step_x - margin_x, step_y - margin_y)
         for x in range(bounds.left, bounds.right, tile):
             for y in range(bounds.bottom, bounds.top, tile):
                 box = kdb.Box(x, y, min(x + tile, bounds.right), min(y + tile, bounds.top))
-                area = (inside & kdb.Region(box)) - (keep_out & kdb.Region(box.enlarged(step, step)))
+                area = (inside & kdb.Region(box)) - (keep_out & kdb.Region(box.enlarged(step_x, step_y)))
                 if area.is_empty():
                     continue
                 top.fill_region(area, cell.cell_index(), footprint, kdb.Point(0, 0))
-        count = sum(instance.size() for instance in top.each_inst() if instance.cell_index == cell.cell_index())
-        share = count * size * size / (inside.area() * dbu * dbu)
-        print(f"fill: {name:9s} {count:9d} squares of {size} um, {100 * share:.1f} % of the die inside the ring")
+
+        # Fill arrays are rows of touching footprints, so their boxes keep a
+        # later pass of the same layer clear.
+        arrays = kdb.Region()
+        count = 0
+        for instance in top.each_inst():
+            if instance.cell_index == cell.cell_index():
+                arrays.insert(instance.bbox())
+                count += instance.size()
+        placed[name] = placed.get(name, kdb.Region()) + arrays
+        share = count * size[0] * size[1] / (inside.area() * dbu * dbu)
+        print(f"fill: {name:9s} {count:9d} shapes of {size[0]} x {size[1]} um, "
+              f"{100 * share:.1f} % of the die inside the ring")
 
 
 def main():
@@ -166,26 +187,28 @@ def main():
     print(f"merge: {top.name}, die {die.width():.1f} x {die.height():.1f} um, "
           f"{top.child_instances()} instances, {time.time() - started:.0f} s")
 
-    # Cell outlines, before the seal ring and fill join the top cell. Pads and
-    # SRAMs keep all fill out, standard cells only the active fill.
-    outlines = kdb.Region()
+    # Pads and bond pads keep all fill out, found by their size before the
+    # seal ring joins the top cell, and the SRAMs keep out the fill of the
+    # layers that they use. A standard cell's outline reaches past its row,
+    # so the bound is well above a row's height.
     blocks = kdb.Region()
-    row_height = int(round(3.78 / dbu))
+    memories = kdb.Region()
+    block_size = int(round(BLOCK_UM / dbu))
     for instance in top.each_inst():
-        outlines.insert(instance.bbox())
-        if instance.bbox().height() > row_height and instance.bbox().width() > row_height:
+        if instance.cell.name.startswith("RM_IHPSG13_"):
+            memories.insert(instance.bbox())
+        elif instance.bbox().height() > block_size and instance.bbox().width() > block_size:
             blocks.insert(instance.bbox())
-    outlines.merge()
     blocks.merge()
+    memories.merge()
 
-    add_seal_ring(layout, top, die.width(), die.height(), work)
+    seal = add_seal_ring(layout, top, die.width(), die.height(), work)
     print(f"merge: seal ring added, {time.time() - started:.0f} s")
 
     if not arguments.no_fill:
         offset = int(round(SEALRING_OFFSET_UM / dbu))
         inside = kdb.Region(die_box.enlarged(-offset, -offset))
-        blocked = (def_blockages(arguments.def_file, dbu) + blocks).merged()
-        fill(layout, top, inside, blocked, outlines, dbu)
+        fill(layout, top, inside, blocks, memories, seal, dbu)
         print(f"merge: fill added, {time.time() - started:.0f} s")
 
     layout.write(arguments.output)
