@@ -52,6 +52,7 @@ OVER_MEMORIES = ("Metal5", "TopMetal1", "TopMetal2")
 FILL_DATATYPE = 22
 TILE_UM = 500.0
 BLOCK_UM = 20.0
+SEAL_SPACE_UM = 5.0
 SEALRING_OFFSET_UM = 45.0
 
 
@@ -124,9 +125,18 @@ def fill(layout, top, inside, blocks, memories, seal, dbu):
     tile = int(TILE_UM / dbu)
     bounds = inside.bbox()
     placed = {}
+
+    # The seal ring's corners reach in along the diagonals, so its drawn
+    # shapes keep the fill out by the kit's 4.9 um of Seal.b. Its boundary
+    # layers cover the whole die and are left out.
+    seal_keep_out = kdb.Region()
+    for layer_index in layout.layer_indexes():
+        if layout.get_info(layer_index).datatype == 0:
+            seal_keep_out += kdb.Region(seal.begin_shapes_rec(layer_index))
+    seal_keep_out = seal_keep_out.merged().sized(int(round(SEAL_SPACE_UM / dbu)))
     for number, (name, layer, size, pitch, space) in enumerate(FILL_JOBS):
         drawn = layout.layer(layer, 0)
-        blocked = blocks if name in OVER_MEMORIES else blocks + memories
+        blocked = (blocks if name in OVER_MEMORIES else blocks + memories) + seal_keep_out
         keep_out = kdb.Region(top.shapes(drawn)) + kdb.Region(top.shapes(layout.layer(layer, 2))) + blocked
         owners = {cell.cell_index() for cell in layout.each_cell()
                   if cell.cell_index() not in (top.cell_index(), seal.cell_index()) and not cell.name.startswith("FILL_")
