@@ -113,8 +113,12 @@ either memory type, with or without the command's tiling prelude, while a
 clip of the command's copy at the same place gives 516. No fill or wiring
 reaches the memory areas on the well or device layers.
 
-The row therefore stays in the pending list with a reason starting
-'tool:'. scripts/check_memory_wells.py (make memory-wells) stands in: it
+The row was therefore kept in the pending list with a reason starting
+'tool:'. Sign-off run 4 then counted none of these markers, as they lie
+inside the memories that the command takes as black boxes, and noted that
+nothing failed under the row, which was removed (run record 8).
+scripts/check_memory_wells.py (make memory-wells) checks the memory areas
+of the chip GDS, which the command does not check inside: it
 runs the kit's well rules on a clip reaching 50 um around every memory of
 the chip GDS, and fails on any marker or if the deck cannot run. It passed
 11 of 11 memories at 0 markers on the new layout, and its test
@@ -124,7 +128,8 @@ memory fail with one NW.b1 marker.
 4  Not checked here
 ===================
 
-The density figures of the last column come from the kit's deck, not from
-the command; the final whole run gives the command's own verdict. Whether
+The density figures of the table come from the kit's deck run on the
+project's GDS, not from the command, whose own run on the final GDS read
+higher figures (Metal2 32.75%; run record 8). Whether
 the GatPoly fill over Activ fill extracts as devices was not checked
 separately; the final run's LVS judges it.
