@@ -351,29 +351,34 @@ a multiplexer.
 7  Power
 ========
 
-The figures below come from the static IR analysis of sign-off run 3, at
-the typical corner (1.2 V, 25 C). It took the power of the workload's
-20,000-cycle window (Ovada-TDFE plan, section 9.3) and fed each core rail
-only at its six supply pads.
+The figures below come from sign-off run 4, at the typical corner (1.2 V,
+25 C). The power is that of the workload's 20,000-cycle window
+(Ovada-TDFE plan, section 9.3), and the static IR analysis fed each core
+rail only at its six supply pads.
 
-===================================  =================================  ===================
-Figure                               Sign-off run 3                     Limit
-===================================  =================================  ===================
-Core power on VDD                    65.4 mW
-Core current at 1.2 V (derived)      54.5 mA
-Worst static IR drop, VDD            2.82 mV (0.235%)                   19.2 mV (1.6%)
-Worst static IR drop, VSS            3.36 mV (0.280%)                   19.2 mV (1.6%)
-Mean static IR drop, VDD             1.89 mV
-Mean static IR drop, VSS             2.19 mV
-Worst tiles                          x = 1,040 to 1,440 um,
-                                     y = 600 to 960 um
-===================================  =================================  ===================
+===================================  ===========================  =====================
+Figure                               Sign-off run 4               Limit
+===================================  ===========================  =====================
+Core power (VDD)                     65.1 mW
+Standard cells                       47.3 mW
+Clock tree                           15.5 mW
+SRAMs                                2.3 mW
+Core leakage                         0.02 mW
+Core current at 1.2 V                54.3 mA
+Pads, into 10 pF board loads         53.5 mW
+Worst static IR drop, VDD            3.21 mV (0.268%)             19.2 mV (1.6%)
+Worst static IR drop, VSS            3.28 mV (0.273%)             19.2 mV (1.6%)
+Mean static IR drop, VDD             1.84 mV
+Mean static IR drop, VSS             2.09 mV
+===================================  ===========================  =====================
 
 The limit is 2% at 1.25 times the workload's power, which is 1.6% at the
-workload's own power. The worst tiles hold the equalizer of port 1 and the
-decimator, in the part of the core that lies farthest from any supply pad.
-The run gives no figure for the IOVDD supply of the pad ring, whose current
-depends on the loads and traffic on the board.
+workload's own power. The worst VDD tiles hold the east branch of the
+clock tree with the MBIST controller and the DSP interface, at the west
+edge of the east memory column, and the worst VSS tiles the decimator of
+port 1 beside the empty corner, both about 1 mm from the nearest supply
+pad. The run gives no drop for the IOVDD supply of the pad ring, whose
+current depends on the loads and traffic on the board.
 
 8  Reset and mode sequences
 ===========================
@@ -581,8 +586,9 @@ Bits 0 to 9 are 512x64 macros and bit 10 is the 64x64 macro.
 
 The southwest corner of the core is held empty for the next revision's
 analog reference and line-driver bias. It spans 30% of the core's width and
-height, snapped to the placement grid, and holds no cell, wire, supply shape
-or fill on any layer. The rows and the core ring stop one band of 30.24 um
+height, snapped to the placement grid, and holds no cell, wire or supply
+shape. It carries the chip's metal and active fill, which is drawn anew
+with each layout. The rows and the core ring stop one band of 30.24 um
 further out. The AFE pads sit on the two edges beside it. Its place on the
 die follows.
 
@@ -656,8 +662,7 @@ Each view, its target and its limits are listed below.
      - ovada_tdfe.gds
      - The whole chip with the kit's cell, pad and memory layouts, the bond
        pads, the kit's seal ring and metal and active fill.
-     - The layout of sign-off run 3 still has the design rule and density
-       items of section 13.
+     - The design rule and density items of section 13 stand open.
    * - Abstract
      - views
      - ovada_tdfe.lef
@@ -666,8 +671,8 @@ Each view, its target and its limits are listed below.
      - Written by OpenROAD's abstract writer from the final DEF, because
        the layout tool's own writer stopped with an internal error once the
        supply pads' via arrays were in the layout (Tools of the flow,
-       section 5, Stand-ins). A signal pin is a 5 x 3 um box on Metal5 at
-       the outer edge of its bond pad. VDD and VSS are the shapes of the
+       section 5, Stand-ins). A signal pin is a 7 x 9 um box on Metal5 at
+       the outer edge of its bond pad, reaching 8 um beyond it. VDD and VSS are the shapes of the
        core grid, and IOVDD and IOVSS carry no shapes.
    * - Timing model
      - views
@@ -717,33 +722,36 @@ Each view, its target and its limits are listed below.
 ==============
 
 The design is not signed off. The items below were open after sign-off
-run 3, each with its figure.
+run 4, each with its figure.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 34 22 20
 
    * - Item
-     - Figure (sign-off run 3)
+     - Figure (sign-off run 4)
      - Limit or target
      - Source
-   * - Load on a tap store output (u_core.u_tapstore.u_macro/A_DOUT[46])
-     - 65.87 fF at the slow corner, in every mode, 1.87 fF over
-     - 64 fF, the memory pin's limit
-     - electrical check, sign-off run 3
-   * - NWell spacing (NW.b1) inside the memories' areas
-     - 2,580 markers, 1.66 um against 1.8 um
+   * - Global Metal2 density (M2.j)
+     - 32.75%, after three fills
+     - at least 35%
+     - density check, sign-off run 4
+   * - Metal2 and Metal3 density in 800 um windows (M2Fil.h, M3Fil.h)
+     - four Metal2 windows at 21.5 to 24.4% and one Metal3 window at
+       23.9%, over the densest logic of the middle column and the south band
+     - at least 25%
+     - density check, sign-off run 4
+   * - GatPoly fill at the seal ring's corners (GFil.d)
+     - four markers in run 4, mended in the release's fill and checked on
+       clips of the corners, not yet by a whole run
      - no marker, no waiver
-     - design rule check, sign-off run 3
-   * - Density after fill
-     - no result, the deck run had not ended
-     - the kit's density rules
-     - density check, sign-off run 3
+     - design rule check, sign-off run 4
    * - Cell count
-     - 58,510 at synthesis, pads and memories included
+     - 58,510 at synthesis, pads and memories included, the plan's estimate
+       corrected
      - about 32,000 planned (an estimate of the plan, not a sign-off limit)
      - synthesis
    * - Density of the pin channels
-     - 70.5% after routing
+     - 79.3% after routing, with the capture registers at the pin edges
      - 54% budget
-     - region report, layout of run 3
+     - region report, final layout

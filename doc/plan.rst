@@ -468,8 +468,8 @@ FIGURE power_end_ns.
 The run counts the read and write cycles of every memory inside the window
 through the testbench's own memory models, and fails if a memory is not
 read there, or if a transmit buffer, the first reference memory or the tap
-store is not also written there. The figures below come from the run at
-the commit of the final sign-off run (window 780,325 to 950,525 ns).
+store is not also written there. The figures below come from the run in
+sign-off run 4 (window 780,325 to 950,525 ns).
 
 ===============================================  ======  ======
 Memory                                           Reads   Writes
@@ -495,9 +495,8 @@ the first 64 reference samples again inside the window, with their old
 values, which writes the first reference memory. Reaching the second one
 takes 2,048 samples, and in a trial their DSP bus slots left the transmit
 buffers 0_1 and 1_1 without writes in the window, so the workload stops at
-64. Sign-off's power analysis annotated every pin of the final netlist
-from this run's activity (section 9.2 of the run record of the final
-sign-off run gives the share).
+64. The power check of sign-off run 4 annotated 100% of the final
+netlist's 263,784 pins from this run's activity.
 
 10  Resampler rejection
 =======================

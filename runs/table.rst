@@ -11,23 +11,37 @@ hold, func mode, from the flow's own timing unless the row says sign-off.
 Area is standard-cell area without fill. Overflow is global-route overflow
 after the adjusted capacities.
 
-====  ================================  ============  ========  ========  ========  ========  ==========  ========  ===========
-Run   Record                            Stage         WNS (ns)  TNS (ns)  Hold (ns) Overflow  Router DRC  Cells     Area (mm2)
-====  ================================  ============  ========  ========  ========  ========  ==========  ========  ===========
-1     01_first_synthesis.rst            synthesis     +0.16 e   0         n/a       n/a       n/a         69,617    1.054
-2     01_first_synthesis.rst            synthesis     +0.15 e   0         n/a       n/a       n/a         61,562    0.949
-3     02_first_placement.rst            placement     +0.526    0         -0.61     n/a       n/a         67,634    n/a
-4     03_pad_ring.rst                   route         +0.117    0         +0.063    0         96          82,490    1.32
-5     03_pad_ring.rst                   route         +0.128    0         +0.051    0         0           71,477    1.160
-6     04_first_signoff.rst              sign-off 1    n/a       n/a       n/a       0         16 shorts   n/a       n/a
-7     04_first_signoff.rst              placement     -1.844    -1.876    n/a       n/a       n/a         64,685    n/a
-8     04_first_signoff.rst              placement     +0.754    0         n/a       n/a       n/a         66,694    n/a
-9     04_first_signoff.rst              sign-off 2    met       0         met       0         80 opens    n/a       n/a
-10    05_static_ir.rst                  sign-off 3    met       0         met       0         0           66,800    n/a
-====  ================================  ============  ========  ========  ========  ========  ==========  ========  ===========
+====  ================================  ============  ========  ========  =========  ========  ==========  ========  ===========
+Run   Record                            Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  Router DRC  Cells     Area (mm2)
+====  ================================  ============  ========  ========  =========  ========  ==========  ========  ===========
+1     01_first_synthesis.rst            synthesis     +0.16 e   0         n/a        n/a       n/a         69,617    1.054
+2     01_first_synthesis.rst            synthesis     +0.15 e   0         n/a        n/a       n/a         61,562    0.949
+3     02_first_placement.rst            placement     +0.526    0         -0.61      n/a       n/a         67,634    n/a
+4     03_pad_ring.rst                   route         +0.117    0         +0.063     0         96          82,490    1.32
+5     03_pad_ring.rst                   route         +0.128    0         +0.051     0         0           71,477    1.160
+6     04_first_signoff.rst              sign-off 1    n/a       n/a       n/a        0         16 shorts   n/a       n/a
+7     04_first_signoff.rst              placement     -1.844    -1.876    n/a        n/a       n/a         64,685    n/a
+8     04_first_signoff.rst              placement     +0.754    0         n/a        n/a       n/a         66,694    n/a
+9     04_first_signoff.rst              sign-off 2    met       0         met        0         80 opens    n/a       n/a
+10    05_static_ir.rst                  sign-off 3    met       0         met        0         0           66,800    n/a
+11    06_capture_registers.rst          route         +0.396    0         +0.077     0         0           n/a       n/a
+12    06_capture_registers.rst          sign-off      -0.082    -0.082    met        n/a       n/a         n/a       n/a
+13    06_capture_registers.rst          route         +0.967    0         +0.061     0         0           n/a       n/a
+14    06_capture_registers.rst          sign-off      +1.003    0         +0.057     n/a       n/a         n/a       n/a
+15    07_density_and_pads.rst           route         +0.839    0         +0.070     0         0           75,218    1.192
+16    08_final_signoff.rst              sign-off 4    +0.929    0         +0.059     0         10 deck     75,218    1.192
+====  ================================  ============  ========  ========  =========  ========  ==========  ========  ===========
 
-Rows 6, 9 and 10 are whole sign-off runs; "met" means that the slack check
-passed in every mode at every corner. Run 6 stopped at the extraction fault
+Rows 6, 9, 10 and 16 are whole sign-off runs; "met" means that the slack
+check passed in every mode at every corner. Rows 12 and 14 ran only the
+command's slack and electrical checks, and give its worst slack over all
+modes. Overflow from row 11 on counts tracks over the real capacity: the
+global route after repair leaves 285 (row 13) and 367 (row 15) gcell
+edges over their adjusted capacities, all with free tracks (closure run 6,
+section 3). The
+cell count and area of rows 15 and 16 are sign-off run 4's placed cells
+without fillers. Row 16's ten deck markers are four GFil.d markers, which
+commit 6ad907b mends, and the six density items of the pending list. Run 6 stopped at the extraction fault
 that its record describes, so it gave no slack. Row 10's cell count is the
 placed count of the same layout; its routed flow figures are +0.950 ns setup
 and +0.051 ns hold.
