@@ -30,6 +30,7 @@ Run   Record                            Stage         WNS (ns)  TNS (ns)  Hold (
 14    06_capture_registers.rst          sign-off      +1.003    0         +0.057     n/a       n/a         n/a       n/a
 15    07_density_and_pads.rst           route         +0.839    0         +0.070     0         0           75,218    1.192
 16    08_final_signoff.rst              sign-off 4    +0.929    0         +0.059     0         10 deck     75,218    1.192
+17    08_final_signoff.rst              drc only      n/a       n/a       n/a        n/a       0 counted   75,218    1.192
 ====  ================================  ============  ========  ========  =========  ========  ==========  ========  ===========
 
 Rows 6, 9, 10 and 16 are whole sign-off runs; "met" means that the slack
@@ -41,7 +42,9 @@ edges over their adjusted capacities, all with free tracks (closure run 6,
 section 3). The
 cell count and area of rows 15 and 16 are sign-off run 4's placed cells
 without fillers. Row 16's ten deck markers are four GFil.d markers, which
-commit 6ad907b mends, and the six density items of the pending list. Run 6 stopped at the extraction fault
+commit 6ad907b mends, and the six density items of the pending list. Row
+17 is a drc run of the command on the GDS of commit 6ad907b, stopped in its
+density rules; its front-end, back-end and well decks counted no marker. Run 6 stopped at the extraction fault
 that its record describes, so it gave no slack. Row 10's cell count is the
 placed count of the same layout; its routed flow figures are +0.950 ns setup
 and +0.051 ns hold.
