@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import collections
 import os
 import pathlib
 import re
@@ -20,28 +21,46 @@ LEF_FILES = ["sg13g2_tech.lef", "sg13g2_stdcell.lef", "sg13g2_io.lef", "bondpad_
 GDS_FILES = ["sg13g2_stdcell.gds", "sg13g2_io.gds", "bondpad_70x70.gds",
              "RM_IHPSG13_1P_512x64_c2_bm_bist.gds", "RM_IHPSG13_1P_64x64_c2_bm_bist.gds"]
 
-# Fill by layer: drawing layer, shape and pitch in um, and the space kept to
-# drawn shapes. Metal gets a coarse pass and then a fine one between the
-# wires, and Metal2, the sparsest layer over the rows, a last pass of
-# upright bars that fit between its wires. Activ and GatPoly fill overlap,
-# as the kit's own filler draws them.
+# Fill by layer: drawing layer, shape and pitch in um, and the distance
+# from a fill shape to the nearest drawn shape. A shape sits centred in its
+# pitch, so half the difference of pitch and size is already clear on each
+# side, and the keep-out is grown only by the rest. Metal gets a coarse pass
+# and then a fine one between the wires. Metal2 and Metal3, the sparsest
+# layers over the logic, come 0.45 um from the wires (the kit's minimum is
+# 0.42 um), with each pass fitted to each free area, and Metal2 has a last
+# pass of upright bars between its wires. Metal1, Metal4 and Metal5, whose
+# densities pass with room, keep the wider distances of the earlier fill,
+# which also keeps Metal4 and Metal5 clear of the 60% maximum. Activ and
+# GatPoly fill overlap, as the kit's own filler draws them.
 FILL_JOBS = [
-    ("Metal1",    8,   (3.0, 3.0), (3.9, 3.9), 0.45),
-    ("Metal1",    8,   (1.0, 1.0), (1.5, 1.5), 0.45),
-    ("Metal2",    10,  (3.0, 3.0), (3.9, 3.9), 0.45),
-    ("Metal2",    10,  (1.0, 1.0), (1.5, 1.5), 0.45),
-    ("Metal2",    10,  (0.8, 2.4), (1.4, 3.0), 0.45),
-    ("Metal3",    30,  (3.0, 3.0), (3.9, 3.9), 0.45),
-    ("Metal3",    30,  (1.0, 1.0), (1.5, 1.5), 0.45),
-    ("Metal4",    50,  (3.0, 3.0), (3.9, 3.9), 0.45),
-    ("Metal4",    50,  (1.0, 1.0), (1.5, 1.5), 0.45),
-    ("Metal5",    67,  (3.0, 3.0), (3.9, 3.9), 0.45),
-    ("Metal5",    67,  (1.0, 1.0), (1.5, 1.5), 0.45),
-    ("TopMetal1", 126, (5.0, 5.0), (8.0, 8.0), 3.0),
-    ("TopMetal2", 134, (5.0, 5.0), (8.0, 8.0), 3.0),
-    ("Activ",     1,   (3.4, 3.4), (5.0, 5.0), 1.1),
-    ("GatPoly",   5,   (5.0, 1.4), (6.0, 2.5), 1.1),
+    ("Metal1",    8,   (3.0, 3.0), (3.9, 3.9), (0.9, 0.9)),
+    ("Metal1",    8,   (1.0, 1.0), (1.5, 1.5), (0.7, 0.7)),
+    ("Metal2",    10,  (3.0, 3.0), (3.6, 3.6), (0.45, 0.45)),
+    ("Metal2",    10,  (1.0, 1.0), (1.5, 1.5), (0.45, 0.45)),
+    ("Metal2",    10,  (0.8, 2.4), (1.4, 3.0), (0.45, 0.45)),
+    ("Metal3",    30,  (3.0, 3.0), (3.6, 3.6), (0.45, 0.45)),
+    ("Metal3",    30,  (1.0, 1.0), (1.5, 1.5), (0.45, 0.45)),
+    ("Metal4",    50,  (3.0, 3.0), (3.9, 3.9), (0.9, 0.9)),
+    ("Metal4",    50,  (1.0, 1.0), (1.5, 1.5), (0.7, 0.7)),
+    ("Metal5",    67,  (3.0, 3.0), (3.9, 3.9), (0.9, 0.9)),
+    ("Metal5",    67,  (1.0, 1.0), (1.5, 1.5), (0.7, 0.7)),
+    ("TopMetal1", 126, (5.0, 5.0), (8.0, 8.0), (4.5, 4.5)),
+    ("TopMetal2", 134, (5.0, 5.0), (8.0, 8.0), (4.5, 4.5)),
+    ("Activ",     1,   (3.4, 3.4), (5.0, 5.0), (1.9, 1.9)),
+    ("GatPoly",   5,   (5.0, 1.4), (6.0, 2.5), (1.6, 1.65)),
 ]
+# Layers whose fill is fitted to each free area rather than laid on one grid
+# over the die.
+FITTED = ("Metal2", "Metal3")
+
+# The kit's I/O cells carry little Metal2 (about a tenth of their area in
+# the signal pads, none in the fillers and corners) and no marker that
+# keeps fill out, so Metal2 fill enters them, kept from their own shapes.
+# Other layers keep out of the pads by the pads' outlines.
+INTO_PADS = ("Metal2",)
+IO_CELL = re.compile(r"sg13g2_(IOPad|Filler[0-9]|Corner)")
+Placed = collections.namedtuple("Placed", "cell_index cplx_trans bbox")
+
 # Wells and implants of a cell reach its outline, so every placed cell but
 # the routed vias keeps the front-end fill out.
 FRONT_END = ("Activ", "GatPoly")
@@ -114,13 +133,15 @@ def fill_cell(layout, name, layer, size, dbu):
     return cell
 
 
-def fill(layout, top, inside, blocks, memories, seal, dbu):
-    """Fill each layer tile by tile, on one grid over the whole die.
+def fill(layout, top, inside, blocks, pads, memories, seal, dbu):
+    """Fill each layer tile by tile.
 
     Wires, vias and port pins lie in the top cell and keep the fill out by
     their shapes. A placed cell with shapes of its own on the layer, and on
     the front-end layers every placed cell, keeps it out by its outline, so
-    that no cell needs to be flattened.
+    that no standard cell needs to be flattened. The I/O cells keep the
+    layers of INTO_PADS out by their own shapes, and every other layer by
+    their outlines.
     """
     tile = int(TILE_UM / dbu)
     bounds = inside.bbox()
@@ -134,36 +155,55 @@ def fill(layout, top, inside, blocks, memories, seal, dbu):
         if layout.get_info(layer_index).datatype == 0:
             seal_keep_out += kdb.Region(seal.begin_shapes_rec(layer_index))
     seal_keep_out = seal_keep_out.merged().sized(int(round(SEAL_SPACE_UM / dbu)))
+    pad_cells = {pad.cell_index for pad in pads}
     for number, (name, layer, size, pitch, space) in enumerate(FILL_JOBS):
         drawn = layout.layer(layer, 0)
-        blocked = (blocks if name in OVER_MEMORIES else blocks + memories) + seal_keep_out
-        keep_out = kdb.Region(top.shapes(drawn)) + kdb.Region(top.shapes(layout.layer(layer, 2))) + blocked
+        blocked = blocks + seal_keep_out
+        if name not in OVER_MEMORIES:
+            blocked += memories
+        keep_out = kdb.Region(top.shapes(drawn)) + kdb.Region(top.shapes(layout.layer(layer, 2)))
+        if name in INTO_PADS:
+            # Every datatype of the layer inside the pads, pins included.
+            for layer_index in layout.layer_indexes():
+                if layout.get_info(layer_index).layer == layer:
+                    shapes = {cell_index: kdb.Region(layout.cell(cell_index).begin_shapes_rec(layer_index))
+                              for cell_index in pad_cells}
+                    for pad in pads:
+                        keep_out += shapes[pad.cell_index].transformed(pad.cplx_trans)
+        else:
+            for pad in pads:
+                blocked.insert(pad.bbox)
         owners = {cell.cell_index() for cell in layout.each_cell()
                   if cell.cell_index() not in (top.cell_index(), seal.cell_index()) and not cell.name.startswith("FILL_")
                   and (not cell.bbox(drawn).empty()
                        or (name in FRONT_END and not cell.name.lower().startswith("via")))}
         for instance in top.each_inst():
-            if instance.cell_index in owners:
+            if instance.cell_index in owners and instance.cell_index not in pad_cells:
                 keep_out.insert(instance.bbox())
-        keep_out = keep_out.merged().sized(int(round(space / dbu)))
         if name in placed:
-            keep_out += placed[name].sized(int(round(space / dbu)))
+            keep_out += placed[name]
+
+        # A shape is centred in its pitch, so the keep-out grows by what the
+        # footprint's margin leaves of the distance to drawn shapes.
+        margin = [(pitch[axis] - size[axis]) / 2 for axis in (0, 1)]
+        grow_x, grow_y = (int(round((space[axis] - margin[axis]) / dbu)) for axis in (0, 1))
+        keep_out = keep_out.merged().sized(grow_x, grow_y) + blocked.merged().sized(grow_x, grow_y)
 
         cell = fill_cell(layout, f"FILL_{name}_{number}", layer, size, dbu)
         step_x, step_y = (int(round(value / dbu)) for value in pitch)
-        margin_x = int(round((pitch[0] - size[0]) / 2 / dbu))
-        margin_y = int(round((pitch[1] - size[1]) / 2 / dbu))
+        margin_x, margin_y = (int(round(value / dbu)) for value in margin)
         footprint = kdb.Box(-margin_x, -margin_y, step_x - margin_x, step_y - margin_y)
+        origin = None if name in FITTED else kdb.Point(0, 0)
         for x in range(bounds.left, bounds.right, tile):
             for y in range(bounds.bottom, bounds.top, tile):
                 box = kdb.Box(x, y, min(x + tile, bounds.right), min(y + tile, bounds.top))
                 area = (inside & kdb.Region(box)) - (keep_out & kdb.Region(box.enlarged(step_x, step_y)))
                 if area.is_empty():
                     continue
-                top.fill_region(area, cell.cell_index(), footprint, kdb.Point(0, 0))
+                top.fill_region(area, cell.cell_index(), footprint, origin)
 
-        # Fill arrays are rows of touching footprints, so their boxes keep a
-        # later pass of the same layer clear.
+        # The boxes of the fill arrays keep a later pass of the same layer
+        # clear, as drawn shapes do.
         arrays = kdb.Region()
         count = 0
         for instance in top.each_inst():
@@ -197,20 +237,26 @@ def main():
     print(f"merge: {top.name}, die {die.width():.1f} x {die.height():.1f} um, "
           f"{top.child_instances()} instances, {time.time() - started:.0f} s")
 
-    # Pads and bond pads keep all fill out, found by their size before the
-    # seal ring joins the top cell, and the SRAMs keep out the fill of the
-    # layers that they use. A standard cell's outline reaches past its row,
-    # so the bound is well above a row's height.
+    # The I/O cells, bond pads and SRAMs are found by their size before the
+    # seal ring joins the top cell. Bond pads keep all fill out, and the
+    # SRAMs keep out the fill of the layers that they use. A standard cell's
+    # outline reaches past its row, so the bound is well above a row's
+    # height.
     blocks = kdb.Region()
     memories = kdb.Region()
+    pads = []
     block_size = int(round(BLOCK_UM / dbu))
     for instance in top.each_inst():
         if instance.cell.name.startswith("RM_IHPSG13_"):
             memories.insert(instance.bbox())
         elif instance.bbox().height() > block_size and instance.bbox().width() > block_size:
-            blocks.insert(instance.bbox())
+            if IO_CELL.match(instance.cell.name):
+                pads.append(Placed(instance.cell_index, instance.cplx_trans, instance.bbox()))
+            else:
+                blocks.insert(instance.bbox())
     blocks.merge()
     memories.merge()
+    print(f"merge: {len(pads)} I/O cells, {time.time() - started:.0f} s")
 
     seal = add_seal_ring(layout, top, die.width(), die.height(), work)
     print(f"merge: seal ring added, {time.time() - started:.0f} s")
@@ -218,7 +264,7 @@ def main():
     if not arguments.no_fill:
         offset = int(round(SEALRING_OFFSET_UM / dbu))
         inside = kdb.Region(die_box.enlarged(-offset, -offset))
-        fill(layout, top, inside, blocks, memories, seal, dbu)
+        fill(layout, top, inside, blocks, pads, memories, seal, dbu)
         print(f"merge: fill added, {time.time() - started:.0f} s")
 
     layout.write(arguments.output)
