@@ -351,13 +351,14 @@ a multiplexer.
 7  Power
 ========
 
-The figures below come from sign-off run 4, at the typical corner (1.2 V,
-25 C). The power is that of the workload's 20,000-cycle window
+The figures below come from sign-off run 5, whose power, current and
+voltage results are equal, file for file, to those of run 4, at the
+typical corner (1.2 V, 25 C). The power is that of the workload's 20,000-cycle window
 (Ovada-TDFE plan, section 9.3), and the static IR analysis fed each core
 rail only at its six supply pads.
 
 ===================================  ===========================  =====================
-Figure                               Sign-off run 4               Limit
+Figure                               Sign-off run 5               Limit
 ===================================  ===========================  =====================
 Core power (VDD)                     65.1 mW
 Standard cells                       47.3 mW
@@ -662,7 +663,10 @@ Each view, its target and its limits are listed below.
      - ovada_tdfe.gds
      - The whole chip with the kit's cell, pad and memory layouts, the bond
        pads, the kit's seal ring and metal and active fill.
-     - The design rule and density items of section 13 stand open.
+     - The design rule and density checks of sign-off run 5 passed. The
+       command does not look inside the kit's I/O cells, SRAMs and bond
+       pads; the Metal2 fill that enters the I/O cells was checked against
+       their shapes by the kit's back-end deck on the whole GDS.
    * - Abstract
      - views
      - ovada_tdfe.lef
@@ -684,7 +688,10 @@ Each view, its target and its limits are listed below.
        afe_rx_clk to afe_tx_clk and the clock insertion delays of the clock
        inputs.
      - Mode func only, and no power data. The board loads, port delays and
-       derates of the constraints are left out. test_mode and scan_en carry
+       derates of the constraints are left out: a fast-corner model written
+       from the same database without the board driver and load came out
+       identical. Each corner is written in a session of its own, so that
+       no corner's model carries another corner's delays. test_mode and scan_en carry
        no arc. The DSP bus registers are clocked by the divided clock made
        inside the chip, so their checks and delays are not referred to the
        dsp_clk pin, and the DSP bus must be timed with the netlist, SPEF
@@ -721,31 +728,18 @@ Each view, its target and its limits are listed below.
 13  Open items
 ==============
 
-The design is not signed off. The items below were open after sign-off
-run 4, each with its figure.
+The design is signed off: sign-off run 5 ended SIGNOFF PASS and the
+pending list is empty. The items below are open against the plan, not
+against a sign-off limit.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 34 22 20
 
    * - Item
-     - Figure (sign-off run 4)
-     - Limit or target
+     - Figure
+     - Plan
      - Source
-   * - Global Metal2 density (M2.j)
-     - 32.75%, after three fills
-     - at least 35%
-     - density check, sign-off run 4
-   * - Metal2 and Metal3 density in 800 um windows (M2Fil.h, M3Fil.h)
-     - four Metal2 windows at 21.5 to 24.4% and one Metal3 window at
-       23.9%, over the densest logic of the middle column and the south band
-     - at least 25%
-     - density check, sign-off run 4
-   * - GatPoly fill at the seal ring's corners (GFil.d)
-     - four markers in run 4, mended in the release's fill and checked on
-       clips of the corners, not yet by a whole run
-     - no marker, no waiver
-     - design rule check, sign-off run 4
    * - Cell count
      - 58,510 at synthesis, pads and memories included, the plan's estimate
        corrected
@@ -755,3 +749,9 @@ run 4, each with its figure.
      - 79.3% after routing, with the capture registers at the pin edges
      - 54% budget
      - region report, final layout
+   * - Resampler rejection at 8.5 MHz
+     - 4.3 dB in the interpolator, 3.4 dB in the decimator, with the
+       shipped coefficients
+     - 12 dB assumed by the design review; the AFE adds the rest
+       (section 11)
+     - bit-exact model
