@@ -25,10 +25,10 @@ GDS_FILES = ["sg13g2_stdcell.gds", "sg13g2_io.gds", "bondpad_70x70.gds",
 # from a fill shape to the nearest drawn shape. A shape sits centred in its
 # pitch, so half the difference of pitch and size is already clear on each
 # side, and the keep-out is grown only by the rest. Metal gets a coarse pass
-# and then a fine one between the wires. Metal2 and Metal3, the sparsest
-# layers over the logic, come 0.45 um from the wires (the kit's minimum is
-# 0.42 um), with each pass fitted to each free area, and Metal2 has a last
-# pass of upright bars between its wires. Metal1, Metal4 and Metal5, whose
+# and then a fine one between the wires, no narrower than the kit's 1 um
+# fill width. Metal2 and Metal3, the sparsest layers over the logic, come
+# 0.45 um from the wires (the kit's minimum is 0.42 um), with each pass
+# fitted to each free area. Metal1, Metal4 and Metal5, whose
 # densities pass with room, keep the wider distances of the earlier fill,
 # which also keeps Metal4 and Metal5 clear of the 60% maximum. Activ and
 # GatPoly fill overlap, as the kit's own filler draws them.
@@ -37,7 +37,6 @@ FILL_JOBS = [
     ("Metal1",    8,   (1.0, 1.0), (1.5, 1.5), (0.7, 0.7)),
     ("Metal2",    10,  (3.0, 3.0), (3.6, 3.6), (0.45, 0.45)),
     ("Metal2",    10,  (1.0, 1.0), (1.5, 1.5), (0.45, 0.45)),
-    ("Metal2",    10,  (0.8, 2.4), (1.4, 3.0), (0.45, 0.45)),
     ("Metal3",    30,  (3.0, 3.0), (3.6, 3.6), (0.45, 0.45)),
     ("Metal3",    30,  (1.0, 1.0), (1.5, 1.5), (0.45, 0.45)),
     ("Metal4",    50,  (3.0, 3.0), (3.9, 3.9), (0.9, 0.9)),
