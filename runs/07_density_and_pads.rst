@@ -80,7 +80,10 @@ leave little room for fill at the kit's spacing, and a third of the die
 fills, the three items stand in the pending list with these figures. The
 final GDS also lets the front-end fill pass under the routed vias of the
 grid and the empty corner, which the third fill had kept clear; its
-figures are those of the final whole run (run record 8).
+figures are those of the final whole run (run record 8). A fourth fill,
+which lets Metal2 fill into the I/O cells and sets Metal2 and Metal3 fill
+0.45 um from the wires, closed all three items in sign-off run 5 (run
+record 9).
 
 2  Pad exits
 ============

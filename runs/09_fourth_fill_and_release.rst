@@ -1,12 +1,14 @@
-===================================================
-Sign-off run 5: the fourth fill and the release run
-===================================================
+============================================================
+Sign-off runs 5 and 6: the fourth fill and the release run
+============================================================
 
 Sign-off run 4 left three density items open after three fills: global
 Metal2 at 32.75% against the kit's 35%, four 800 um Metal2 windows at 21.5
 to 24.4% and one Metal3 window at 23.9% against 25%. This record gives the
-diagnosis that led to a fourth fill, the fill, and the whole sign-off run
-made with it from a clean checkout.
+diagnosis that led to a fourth fill, the fill, the whole sign-off run made
+with it from a clean checkout (run 5), the narrow Metal2 bars dropped
+after it, and the release run made from a clean checkout of the release
+commit (run 6).
 
 1  Diagnosis
 ============
@@ -55,6 +57,8 @@ scripts/gds_merge.py (commit 5753d37):
   3.6 um pitch (0.6 um between squares) in place of 3.9 um.
 - Metal2 and Metal3 fill is fitted to each free area (KLayout's
   fill_region without a fixed origin) instead of one grid over the die.
+- Run 5 kept the third fill's upright Metal2 bars of 0.8 x 2.4 um as a
+  last pass. Commit fd8aa3c, after run 5, drops them (section 6).
 - Metal1, Metal4, Metal5, the top metals, Activ and GatPoly keep the
   distances of the third fill, written out as such, so their fill is
   shape for shape that of run 4; Metal4 and Metal5 at 51 to 53% would
@@ -64,35 +68,36 @@ The merge of the routed DEF with this fill took 6.1 minutes in run 5's
 build, against 5.4 for the third fill. The own count on the GDS of the
 same DEF, by the method of section 1, gave:
 
-=========================  ==================  ==================
-Figure                     Third fill (run 4)  Fourth fill
-=========================  ==================  ==================
-Metal2, global             32.75%              48.98%
-Metal2, lowest window      21.5% (1200, 400)   28.9% (800, 1600)
-Metal2, highest window     46.4%               64.7% (0, 400)
-Metal3, global             48.60%              52.80%
-Metal3, lowest window      23.9% (1200, 400)   30.6% (1200, 400)
-Metal3, highest window     63.0%               68.4% (0, 0)
-=========================  ==================  ==================
+=========================  ====================  ====================  ====================
+Figure                     Third fill (run 4)    Fourth fill (run 5)   Without bars (run 6)
+=========================  ====================  ====================  ====================
+Metal2, global             32.75%                48.98%                48.29%
+Metal2, lowest window      21.5% (1200, 400)     28.9% (800, 1600)     27.6% (800, 1600)
+Metal2, highest window     46.4%                 64.7% (0, 400)        64.5% (0, 400)
+Metal3, global             48.60%                52.80%                52.80%
+Metal3, lowest window      23.9% (1200, 400)     30.6% (1200, 400)     30.6% (1200, 400)
+Metal3, highest window     63.0%                 68.4% (0, 0)          68.4% (0, 0)
+=========================  ====================  ====================  ====================
 
 Windows are named by their lower left corner in um. The kit asks at least
 35% and at most 60% globally, and at least 25% and at most 75% in every
 800 um window. Metal2 fill went from 14.7% to 31.9% of the die inside the
-fill boundary, and Metal3 fill from 14.5% to 18.9%. Every other layer's
+fill boundary (31.2% once the bars were dropped), and Metal3 fill from 14.5% to 18.9%. Every other layer's
 fill came out shape for shape as in run 4.
 
 The command's drc check treats the kit's I/O cells as black boxes and
 does not look inside them, so the new fill over them is not judged by it
 against the cells' own Metal2. The kit's back-end deck was therefore run
-directly on the whole GDS, cells included (every back-end table, deep
-mode, 4 parts). It found no marker of the metal, metal filler, via, slit,
-passivation or top-metal tables; the 804 Pad.fR markers where the kit's
-bond pad meets its I/O cell, as in run 4; and 11,264 off-grid Metal1 pin
-markers, all inside the kit's SRAM layouts (1,024 in each instance). Its
-angle tables had not ended when this record was written.
+directly on run 5's whole GDS, cells included (every back-end table,
+deep mode, 4 parts). It found no marker in its metal, metal filler, via,
+slit, passivation, top-metal, seal ring, angle and pin tables; the 804
+Pad.fR markers where the kit's bond pad meets its I/O cell, as in run 4;
+and 11,264 off-grid Metal1 pin markers, all inside the kit's SRAM
+layouts (1,024 in each instance). Its full deck (the extra rules) had
+not ended; see section 8.
 
-3  The whole run
-================
+3  Sign-off run 5
+=================
 
 Sign-off run 5 is `make signoff SIGNOFF_FLAGS=--record` in a clean
 checkout of commit e18ac79, which holds the fourth fill and an empty
@@ -143,8 +148,8 @@ setup +0.929 ns, worst hold +0.059 ns), electrical 28 of 28, LVS 23 of
 3.28 mV worst (0.273%, VSS), coverage 98.6% of lines and 97.8% of
 branches, mutants 28 of 30 and 20 of 20 with the same two survivors.
 
-4  Own checks on the same database
-==================================
+4  Own checks on run 5's database
+================================
 
 ==========================  ================================================================
 Check                       Result
@@ -175,3 +180,73 @@ that the fast model carries no slow delays. A fast-corner model was also
 written from the routed database with the board driver and load taken out
 of the constraints; it came out identical to the one with them, so the
 views carry no board-side delay.
+
+6  The Metal2 bars
+=================
+
+The third fill's last Metal2 pass drew bars of 0.8 x 2.4 um between the
+wires. The kit's full deck (the extra rules, which the command leaves out
+in a design of over 10,000 cells) holds a minimum width of 1 um for metal
+fill (M2Fil.a1), so each bar broke it; the tables that the command runs
+have no such rule, and runs 4 and 5 passed with them. This was found by
+reading the deck after run 5, not by a marker. With the fill fitted to
+each free area, a 1 um square fits wherever a 1 um bar would, so commit
+fd8aa3c drops the bars rather than widening them. Counted in run 5's GDS,
+they were 29,598 shapes, 0.7% of the die and 1.1 to 2.1% of the six
+lowest Metal2 windows; without them the own count gives Metal2 48.29%
+globally and 27.6% in its lowest window (section 2). Every other layer's
+fill is unchanged.
+
+7  The release run
+==================
+
+Sign-off run 6 is `make signoff SIGNOFF_FLAGS=--release` in a clean
+checkout of commit fd8aa3c, the release commit: the whole run with the
+release bars, in which an open item fails. It rebuilt every stage from
+synthesis to the GDS and the hand-off views, and its record check
+compared its figures with runs/signoff.csv as written by run 5.
+
+The run passed 30 checks, the record check among them (20 of 20 figures
+equal to runs/signoff.csv), and ended SIGNOFF PASS with the release bars.
+It took 102 minutes with 12 threads for the command and 8 for the layout;
+the drc check alone took 81 of them, most in the single-threaded density
+deck.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4830 s
+           note: the kit's extra rules were not run: this is a release of over
+                 10,000 cells
+           note: not counted: 804 markers inside black boxes, where a bond pad meets
+                 its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1,
+                 Pad.fR_TM2)
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ovada_tdfe: 30 passed; not applicable: frozen, rebuilt, levels,
+                faults
+
+Each check's line is in signoff6_report.txt. Of the 121 figures in the
+command's report, all but the RTL simulation's run time equal run 5's;
+the IR voltage files are equal byte for byte. Metal2 density in the run
+is 48.29% and no window rule failed; every other layer reads as in run 5.
+The wells deck lists the same 2,580 NW.b1 markers inside the memories as
+before, not counted. The project's own checks passed on the same build
+with run 5's figures (section 4): scan shift on every chain, the reset
+check, skew 0.558 ns, pin channels 79.3%, floorplan and scan check at 0
+violations, 327 gcells over their adjusted capacity, the memory well
+check at 11 of 11, and the largest read-data load 8.31 fF.
+
+A clean clone of commit fd8aa3c with an empty HOME passed `.ci/run` in
+21 minutes 36 seconds on three cores, while run 6 was running (16 minutes
+46 seconds on four cores at commit f85390c).
+
+8  Not checked
+==============
+
+- The kit's full deck (its extra rules) is not part of the command's run
+  at this size. A direct run of it on run 5's GDS (with the bars) had been
+  running for about four hours in one thread when this record was written
+  and gave no result.
+- The command does not look inside the kit's I/O cells, SRAMs and bond
+  pads. The fill over the I/O cells was checked by the kit's back-end
+  tables on run 5's GDS (section 2), which holds run 6's fill and the
+  bars; the bars' removal takes shapes away and adds none.

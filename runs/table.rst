@@ -31,9 +31,12 @@ Run   Record                            Stage         WNS (ns)  TNS (ns)  Hold (
 15    07_density_and_pads.rst           route         +0.839    0         +0.070     0         0           75,218    1.192
 16    08_final_signoff.rst              sign-off 4    +0.929    0         +0.059     0         10 deck     75,218    1.192
 17    08_final_signoff.rst              drc only      n/a       n/a       n/a        n/a       0 counted   75,218    1.192
+18    09_fourth_fill_and_release.rst    sign-off 5    +0.929    0         +0.059     0         0 deck      75,218    1.192
+19    09_fourth_fill_and_release.rst    sign-off 6    +0.929    0         +0.059     0         0 deck      75,218    1.192
 ====  ================================  ============  ========  ========  =========  ========  ==========  ========  ===========
 
-Rows 6, 9, 10 and 16 are whole sign-off runs; "met" means that the slack
+Rows 6, 9, 10, 16, 18 and 19 are whole sign-off runs, row 19 with the
+release bars; "met" means that the slack
 check passed in every mode at every corner. Rows 12 and 14 ran only the
 command's slack and electrical checks, and give its worst slack over all
 modes. Overflow from row 11 on counts tracks over the real capacity: the
@@ -44,7 +47,9 @@ cell count and area of rows 15 and 16 are sign-off run 4's placed cells
 without fillers. Row 16's ten deck markers are four GFil.d markers, which
 commit 6ad907b mends, and the six density items of the pending list. Row
 17 is a drc run of the command on the GDS of commit 6ad907b, stopped in its
-density rules; its front-end, back-end and well decks counted no marker. Run 6 stopped at the extraction fault
+density rules; its front-end, back-end and well decks counted no marker. Row 18 is the first whole run with SIGNOFF PASS; its
+layout is row 16's with the fourth fill. Row 19 is the release run at
+commit fd8aa3c, whose fill drops row 18's narrow Metal2 bars. Run 6 stopped at the extraction fault
 that its record describes, so it gave no slack. Row 10's cell count is the
 placed count of the same layout; its routed flow figures are +0.950 ns setup
 and +0.051 ns hold.
