@@ -351,14 +351,14 @@ a multiplexer.
 7  Power
 ========
 
-The figures below come from sign-off run 5, whose power, current and
-voltage results are equal, file for file, to those of run 4, at the
-typical corner (1.2 V, 25 C). The power is that of the workload's 20,000-cycle window
+The figures below come from sign-off run 6, the release run, whose power,
+current and voltage results equal those of runs 4 and 5, at the typical
+corner (1.2 V, 25 C). The power is that of the workload's 20,000-cycle window
 (Ovada-TDFE plan, section 9.3), and the static IR analysis fed each core
 rail only at its six supply pads.
 
 ===================================  ===========================  =====================
-Figure                               Sign-off run 5               Limit
+Figure                               Sign-off run 6               Limit
 ===================================  ===========================  =====================
 Core power (VDD)                     65.1 mW
 Standard cells                       47.3 mW
@@ -663,7 +663,7 @@ Each view, its target and its limits are listed below.
      - ovada_tdfe.gds
      - The whole chip with the kit's cell, pad and memory layouts, the bond
        pads, the kit's seal ring and metal and active fill.
-     - The design rule and density checks of sign-off run 5 passed. The
+     - The design rule and density checks of sign-off run 6 passed. The
        command does not look inside the kit's I/O cells, SRAMs and bond
        pads; the Metal2 fill that enters the I/O cells was checked against
        their shapes by the kit's back-end deck on the whole GDS.
@@ -728,8 +728,9 @@ Each view, its target and its limits are listed below.
 13  Open items
 ==============
 
-The design is signed off: sign-off run 5 ended SIGNOFF PASS and the
-pending list is empty. The items below are open against the plan, not
+The design is signed off: sign-off run 6, the release run from a clean
+checkout of the release commit, ended SIGNOFF PASS with the release bars,
+and the pending list is empty. The items below are open against the plan, not
 against a sign-off limit.
 
 .. list-table::
