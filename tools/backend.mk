@@ -2,7 +2,7 @@
 # backend.mk  Scan, clock tree, routing, GDS and scan and reset checks
 # ============================================================================
 
-BACKEND_THREADS ?= 4
+BACKEND_THREADS ?= 8
 BACKEND_CPUS    ?= 0-$(shell expr $(BACKEND_THREADS) - 1)
 BACKEND_PIN     := taskset -c $(BACKEND_CPUS)
 BACKEND_LAYOUT   = $(BACKEND_PIN) laypnr -threads $(BACKEND_THREADS) -exit

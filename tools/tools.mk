@@ -2,7 +2,7 @@
 # tools.mk  Tool commands behind the flow's make targets
 # ============================================================================
 
-THREADS ?= 8
+THREADS ?= 12
 CPUS    ?= 0-$(shell expr $(THREADS) - 1)
 PIN     := taskset -c $(CPUS)
 
