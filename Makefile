@@ -144,6 +144,21 @@ ci: ci-function ci-flow ci-early test-check-floorplan test-ir-hotspots
 test-ir-hotspots:
 	$(PYTHON) tests/ir_hotspots_test.py
 
+# The bench's SRAM models against the kit's behavioural models, and the same
+# comparison on altered copies of the bench's models, which must fail
+SRAM_KIT_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                     RM_IHPSG13_1P_64x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+
+.PHONY: test-sram-models test-sram-models-bad
+
+test-sram-models:
+	$(PYTHON) tests/sram_model_compare.py --simulator "$(SIMULATE)" --work $(CHECK_DIR)/sram_models \
+	  --kit-models $(SRAM_KIT_MODELS)
+
+test-sram-models-bad:
+	PYTHON=$(PYTHON) tests/sram_model_compare_bad.sh $(CHECK_DIR)/sram_models/bad --simulator "$(SIMULATE)" \
+	  --kit-models $(SRAM_KIT_MODELS)
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
