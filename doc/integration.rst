@@ -521,7 +521,9 @@ Step  Frame        Action
 3     0x0200_0000  Read STATUS until mbist_done (bit 13) is 1. mbist_busy is then 0, and
                    mbist_fail (bit 14) is 1 if any memory failed.
 4     0x2100_0000  Read MBIST_FAIL (address 0x21). Bits 10 to 0 flag the failing memories.
-5     0x8200_2000  Clear STATUS.mbist_done.
+5     0x2200_0000  From release 1.1, if mbist_fail is 1: read MBIST_DIAG (address 0x22) for the
+                   memory, March element and address of the first failing read (section 9.4).
+6     0x8200_2000  Clear STATUS.mbist_done.
 ====  ===========  ========================================================================
 
 A start while MBIST runs is ignored. At the end both ports leave reset as
@@ -581,6 +583,33 @@ Bit    Memory                                       Instance
 =====  ===========================================  ======================
 
 Bits 0 to 9 are 512x64 macros and bit 10 is the 64x64 macro.
+
+
+9.4  First-failure diagnosis
+----------------------------
+
+From release 1.1 the controller also records the first failing read of a
+run in MBIST_DIAG (address 0x22, read only). Release 1.0 reads 0 there. The
+register holds three fields, listed below, and is cleared by each start
+and by rst_n. It is meaningful while STATUS.mbist_fail is 1.
+
+=====  ========  ================================================================
+Bits   Field     Value
+=====  ========  ================================================================
+15:12  memory    MBIST_FAIL bit number of the failing memory (table in 9.3)
+11:9   element   March C- pass of the failing read, 1 to 5 in the order of 9.2
+8:0    address   word address of the failing read (tap store 0 to 63)
+=====  ========  ================================================================
+
+Passes 1 and 3 expect 0 and passes 2 and 4 expect 1, each reading an
+address before writing it, and pass 5 reads 0. Pass 0 only writes. A single
+cell stuck at 1 therefore shows in pass 1 at its address, and a cell stuck
+at 0 in pass 2. When reads of several memories fail in the same cycle, the
+lowest bit number is reported. The capture follows the read, not the bus,
+so the address is exact even though the fail flag rises four cycles later.
+A test program that maps failures across a wafer reads MBIST_FAIL for every
+failing memory and MBIST_DIAG for the first one; to locate a second fault
+in the same memory it must repair or mask the first and run again.
 
 10  Southwest corner
 ====================

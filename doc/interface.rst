@@ -341,6 +341,7 @@ Addr   Name                Access  Reset   Fields
 0x1C   REF_CTRL            WS      n/a     0: restart the reference write address at 0
 0x20   MBIST_CTRL          WS      n/a     0: start MBIST
 0x21   MBIST_FAIL          RO      0       10:0 fail bit per memory (section 7.7)
+0x22   MBIST_DIAG          RO      0       first failing read, from release 1.1 (section 7.8)
 =====  ==================  ======  ======  ====================================================
 
 7.2  CTRL
@@ -462,6 +463,58 @@ Bit    Memory
 8-9    reference store, samples 0 to 2047 and 2048 to 4095
 10     tap store
 =====  ==================================================
+
+7.8  MBIST_DIAG
+---------------
+
+MBIST_DIAG holds the first failing read of the last MBIST run: the memory,
+the March C- element and the address of that read. It exists from release
+1.1 on. Release 1.0 reads 0 at address 0x22, and since a captured value is
+never 0, a host can tell the two releases apart after any failing run.
+
+=====  ========  ================================================================
+Bits   Field     Value
+=====  ========  ================================================================
+15:12  memory    MBIST_FAIL bit number of the failing memory (0 to 10)
+11:9   element   March C- element of the failing read (1 to 5, listed below)
+8:0    address   word address of the failing read (0 to 511, tap store 0 to 63)
+=====  ========  ================================================================
+
+The elements are numbered in the order in which they run. Element 0 only
+writes, so it never appears in the register.
+
+=======  =========  ==========  ============
+Element  Order      Operations  Read expects
+=======  =========  ==========  ============
+0        up         w0          none
+1        up         r0, w1      0
+2        up         r1, w0      1
+3        down       r0, w1      0
+4        down       r1, w0      1
+5        up         r0          0
+=======  =========  ==========  ============
+
+Up runs from address 0 to 511 and down from 511 to 0. The tap store takes
+part only at addresses 0 to 63, so its last read of element 5 is at 63 and
+its last read of element 3 is at 0. A read fails when any of its 64 bits
+differs from the expected value.
+
+The register is captured once per run, in the first cycle in which any
+memory's fail flag is set, and then holds until the next start. The flag
+of a memory rises four core cycles after its failing read was issued, while
+the test goes on to later addresses, so the element and address are those
+of the read that failed and not those on the BIST bus at that time. When
+reads of several memories fail in the same cycle, the memory with the
+lowest bit number is reported, and the others show only in MBIST_FAIL.
+Later failures, in the same or in other memories, leave the register
+unchanged.
+
+A start clears the register together with MBIST_FAIL, within two core
+cycles after it takes effect, and rst_n clears it at once. A start while
+MBIST runs is ignored and clears nothing. The register is meaningful while
+STATUS.mbist_fail is 1 and reads 0 when no read of the last run failed.
+During a run it can already hold the first failure, but a host should read
+it only after mbist_done is set.
 
 8  Datapath arithmetic
 ======================
