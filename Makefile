@@ -15,6 +15,22 @@ RTL_SOURCES   := $(shell sed -e 's/[\#].*//' -e '/^ *\/\//d' $(RTL_LIST) 2>/dev/
 CONSTRAINTS   := $(wildcard constraints/*.sdc)
 LAYOUT_COMMON := flow/settings.tcl flow/views.tcl
 
+# Release 1.1, an ECO on the routed release 1.0 layout
+ECO_DIR        := $(BUILD)/eco
+ECO_SRC        := $(ECO_DIR)/src
+ECO_PATCHES    := $(sort $(wildcard eco/*.patch))
+ECO_SYNTH_DIR  := $(ECO_DIR)/synth
+ECO_ROUTE_DIR  := $(ECO_DIR)/route
+ECO_FINAL_DIR  := $(ECO_DIR)/final
+ECO_GDS_DIR    := $(ECO_DIR)/gds
+ECO_CHECK_DIR  := $(ECO_DIR)/checks
+ECO_VIEWS_DIR  := $(ECO_DIR)/views
+ECO_CONFIG     := signoff/ovada_tdfe_eco.toml
+ECO_LIBERTY    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+
 # ----------------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------------
@@ -33,7 +49,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 
 .PHONY: all synth floorplan place check-floorplan test-check-floorplan region-density congestion-map test-congestion-map memory-wells test-memory-wells picture picture-route doc-picture \
-        ci ci-function ci-flow ci-early signoff signoff-run views test-ir-hotspots clean FORCE
+        ci ci-function ci-function-eco ci-flow ci-early signoff signoff-run views test-ir-hotspots clean FORCE
 all: place
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
@@ -133,13 +149,19 @@ SIGNOFF_CONFIG := signoff/ovada_tdfe.toml
 SIGNOFF_DIR    := $(BUILD)/signoff
 EARLY_DEF      := $(STITCH_DIR)/ovada_tdfe.def
 
+# Only the ECO's RTL and testbench can change after release 1.0, so coverage
+# and mutants run on the ECO. The frozen RTL's run in the whole sign-off.
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_DIR)/function
+
+ci-function-eco: $(ECO_SRC)/files.f
+	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function_eco
 
 ci-early: scan-stitch
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(EARLY_DEF) --out $(SIGNOFF_DIR)/early
 
-ci: ci-function ci-flow ci-early test-check-floorplan test-ir-hotspots
+ci: ci-function ci-function-eco ci-flow ci-early test-check-floorplan test-ir-hotspots test-sram-models \
+    test-sram-models-bad
 
 test-ir-hotspots:
 	$(PYTHON) tests/ir_hotspots_test.py
@@ -170,8 +192,9 @@ SIGNOFF_CHECKS := scan-sim reset-xcheck skew region-density check-floorplan cong
 
 signoff:
 	@test "$(BUILD)" = build || { echo "signoff: $(SIGNOFF_CONFIG) reads build/, run without BUILD"; exit 1; }
-	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory -k signoff-run $(SIGNOFF_CHECKS) FLOORPLAN_DEF=$(ROUTE_DIR)/ovada_tdfe.def
+	$(MAKE) --no-print-directory views eco-views
+	$(MAKE) --no-print-directory -k signoff-run $(SIGNOFF_CHECKS) eco-signoff-run $(ECO_CHECKS) \
+	  FLOORPLAN_DEF=$(ROUTE_DIR)/ovada_tdfe.def
 
 # SIGNOFF_FLAGS may add --record or --release to the whole run.
 signoff-run:
@@ -194,3 +217,152 @@ clean:
 	  $(FINAL_DIR) $(GDS_DIR) $(CHECK_DIR) $(VIEWS_DIR)
 
 FORCE:
+
+# ============================================================================
+# Release 1.1: MBIST first-failure capture, an ECO on release 1.0
+# ============================================================================
+# The frozen RTL and testbench are copied and patched under build/eco/src.
+# The patched RTL is synthesized, and the registers whose logic changed get
+# their cones copied into release 1.0's routed layout.
+.PHONY: eco-frozen-list eco-frozen-list-write eco-src eco-synth eco-route eco-finish eco-gds eco-views eco-scan-sim eco-reset-xcheck eco-skew \
+        eco-region-density eco-check-floorplan eco-memory-wells eco-memory-loads eco-picture eco-signoff-run
+
+# ----------------------------------------------------------------------------
+# Patched sources and their synthesis
+# ----------------------------------------------------------------------------
+eco-src: $(ECO_SRC)/files.f
+
+$(ECO_SRC)/inputs.sha256: FORCE
+	$(call stamp,$(RTL_LIST) $(RTL_SOURCES) $(sort $(wildcard tb/*)) $(ECO_PATCHES))
+
+$(ECO_SRC)/files.f: $(ECO_SRC)/inputs.sha256
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	sed 's|^rtl/|$(ECO_SRC)/rtl/|' $(ECO_SRC)/rtl/files.f > $@
+
+eco-synth: $(ECO_SYNTH_DIR)/ovada_tdfe.v
+
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_SRC)/files.f FORCE
+	$(call stamp,$(ECO_SRC)/inputs.sha256 $(CONSTRAINTS) tools/synth.tcl)
+
+$(ECO_SYNTH_DIR)/ovada_tdfe.v: $(ECO_SYNTH_DIR)/inputs.sha256
+	$(SYNTHESIZE) $(ECO_SRC)/files.f $(ECO_SYNTH_DIR) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "registers, area" $(ECO_SYNTH_DIR)/synth.log || true
+
+# ----------------------------------------------------------------------------
+# Patch on the routed layout
+# ----------------------------------------------------------------------------
+eco-route: $(ECO_ROUTE_DIR)/ovada_tdfe.odb
+
+$(ECO_ROUTE_DIR)/inputs.sha256: $(ROUTE_DIR)/ovada_tdfe.odb $(ECO_SYNTH_DIR)/ovada_tdfe.v $(FINAL_DIR)/ovada_tdfe_slow.lib FORCE
+	$(call stamp,$(ROUTE_DIR)/ovada_tdfe.odb $(SYNTH_DIR)/ovada_tdfe.v $(ECO_SYNTH_DIR)/ovada_tdfe.v $(FINAL_DIR)/ovada_tdfe.v \
+	  $(STITCH_DIR)/scan_chains.txt $(CONSTRAINTS) flow/settings.tcl flow/eco.tcl scripts/eco_cones.py tools/eco_route_hook.tcl)
+
+$(ECO_ROUTE_DIR)/ovada_tdfe.odb: $(ECO_ROUTE_DIR)/inputs.sha256
+	$(PYTHON) scripts/eco_cones.py --old $(SYNTH_DIR)/ovada_tdfe.v --new $(ECO_SYNTH_DIR)/ovada_tdfe.v \
+	  --layout $(FINAL_DIR)/ovada_tdfe.v --liberty $(ECO_LIBERTY) --tcl $(@D)/edit.tcl --report $(@D)/edit.rpt \
+	  > $(@D)/edit.log 2>&1 || { tail -20 $(@D)/edit.log; exit 1; }
+	@sed -n '1,7p' $(@D)/edit.rpt
+	STAGE_DIR=$(@D) DATABASE=$(ROUTE_DIR)/ovada_tdfe.odb EDIT=$(@D)/edit.tcl CHAINS_IN=$(STITCH_DIR)/scan_chains.txt \
+	  ROUTE_HOOK=tools/eco_route_hook.tcl $(BACKEND_LAYOUT) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
+	@grep -h "^\(eco\|placed\|repaired\|global_route\|route\):" $(@D)/eco.log | grep -v "clock of"
+
+# ----------------------------------------------------------------------------
+# Final views and GDS of the ECO
+# ----------------------------------------------------------------------------
+eco-finish: $(ECO_FINAL_DIR)/ovada_tdfe_typ.lib $(ECO_FINAL_DIR)/ovada_tdfe.lef
+
+$(ECO_FINAL_DIR)/inputs.sha256: $(ECO_ROUTE_DIR)/ovada_tdfe.odb FORCE
+	$(call stamp,$< $(CONSTRAINTS) flow/finish.tcl)
+
+$(ECO_FINAL_DIR)/ovada_tdfe_slow.lib: $(ECO_FINAL_DIR)/inputs.sha256
+	STAGE_DIR=$(@D) DATABASE=$(ECO_ROUTE_DIR)/ovada_tdfe.odb CORNER=slow \
+	  $(BACKEND_LAYOUT) flow/finish.tcl > $(@D)/finish_slow.log 2>&1 || { tail -20 $(@D)/finish_slow.log; exit 1; }
+	@grep -h "^finish:" $(@D)/finish_slow.log
+
+$(ECO_FINAL_DIR)/ovada_tdfe_fast.lib: $(ECO_FINAL_DIR)/ovada_tdfe_slow.lib
+	STAGE_DIR=$(@D) DATABASE=$(ECO_ROUTE_DIR)/ovada_tdfe.odb CORNER=fast \
+	  $(BACKEND_LAYOUT) flow/finish.tcl > $(@D)/finish_fast.log 2>&1 || { tail -20 $(@D)/finish_fast.log; exit 1; }
+	@grep -h "^finish:" $(@D)/finish_fast.log
+
+$(ECO_FINAL_DIR)/ovada_tdfe_typ.lib: $(ECO_FINAL_DIR)/ovada_tdfe_fast.lib
+	STAGE_DIR=$(@D) DATABASE=$(ECO_ROUTE_DIR)/ovada_tdfe.odb CORNER=typ \
+	  $(BACKEND_LAYOUT) flow/finish.tcl > $(@D)/finish_typ.log 2>&1 || { tail -20 $(@D)/finish_typ.log; exit 1; }
+	@grep -h "^finish:" $(@D)/finish_typ.log
+
+$(ECO_FINAL_DIR)/ovada_tdfe.lef: $(ECO_FINAL_DIR)/ovada_tdfe_slow.lib flow/abstract.tcl
+	DEF=$(ECO_FINAL_DIR)/ovada_tdfe.def LEF=$@ $(ABSTRACT) flow/abstract.tcl > $(ECO_FINAL_DIR)/abstract.log 2>&1 || { tail -20 $(ECO_FINAL_DIR)/abstract.log; exit 1; }
+
+eco-gds: $(ECO_GDS_DIR)/ovada_tdfe.gds
+
+$(ECO_GDS_DIR)/inputs.sha256: $(ECO_FINAL_DIR)/ovada_tdfe_fast.lib FORCE
+	$(call stamp,$(ECO_FINAL_DIR)/ovada_tdfe.def scripts/gds_merge.py)
+
+$(ECO_GDS_DIR)/ovada_tdfe.gds: $(ECO_GDS_DIR)/inputs.sha256
+	$(BACKEND_PIN) $(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(ECO_FINAL_DIR)/ovada_tdfe.def \
+	  --work $(@D) --output $@ > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	@tail -3 $(@D)/gds.log
+
+eco-views: $(ECO_GDS_DIR)/ovada_tdfe.gds $(ECO_FINAL_DIR)/ovada_tdfe.lef $(ECO_FINAL_DIR)/ovada_tdfe_typ.lib
+	rm -rf $(ECO_VIEWS_DIR) && mkdir -p $(ECO_VIEWS_DIR)
+	cp $(ECO_GDS_DIR)/ovada_tdfe.gds $(ECO_FINAL_DIR)/ovada_tdfe.lef $(ECO_FINAL_DIR)/ovada_tdfe.v $(ECO_FINAL_DIR)/ovada_tdfe_pg.v \
+	  $(foreach corner,slow typ fast,$(ECO_FINAL_DIR)/ovada_tdfe_$(corner).lib $(ECO_FINAL_DIR)/ovada_tdfe_$(corner).spef) \
+	  $(foreach mode,func shift mbist,$(ECO_FINAL_DIR)/ovada_tdfe_$(mode).sdc) $(ECO_VIEWS_DIR)
+	cd $(ECO_VIEWS_DIR) && sha256sum * > SHA256SUMS && ls -l
+
+# Map of the patched area for the run record, committed with this rule
+eco-picture: $(ECO_ROUTE_DIR)/ovada_tdfe.odb scripts/eco_map.py
+	$(PYTHON) scripts/eco_map.py --def $(ECO_ROUTE_DIR)/ovada_tdfe.def --lef-dir $(FLOW_HOME)/platforms/ihp-sg13g2/lef \
+	  --added $(ECO_ROUTE_DIR)/added_cells.txt --removed $(ECO_ROUTE_DIR)/removed_cells.txt --png runs/eco_patch_area.png
+
+# ----------------------------------------------------------------------------
+# Own checks on the ECO
+# ----------------------------------------------------------------------------
+# The frozen table of the ECO's configuration lists what the patch removed
+# and added to the clock tree. The first target checks it against this
+# build's lists, the second writes it anew.
+eco-frozen-list: $(ECO_ROUTE_DIR)/ovada_tdfe.odb
+	$(PYTHON) scripts/eco_except.py --removed $(ECO_ROUTE_DIR)/removed_cells.txt --added $(ECO_ROUTE_DIR)/added_cells.txt \
+	  --output signoff/ovada_tdfe_eco.frozen.toml --check
+
+eco-frozen-list-write: $(ECO_ROUTE_DIR)/ovada_tdfe.odb
+	$(PYTHON) scripts/eco_except.py --removed $(ECO_ROUTE_DIR)/removed_cells.txt --added $(ECO_ROUTE_DIR)/added_cells.txt \
+	  --output signoff/ovada_tdfe_eco.frozen.toml
+
+eco-scan-sim: $(ECO_FINAL_DIR)/ovada_tdfe_slow.lib
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(ECO_FINAL_DIR)/ovada_tdfe.v \
+	  --chains $(ECO_ROUTE_DIR)/scan_chains.txt --models $(KIT_MODELS) \
+	  --simulator "$(SIMULATE)" --work $(ECO_CHECK_DIR)/scan_sim
+
+eco-reset-xcheck: $(ECO_FINAL_DIR)/ovada_tdfe_slow.lib
+	$(PYTHON) scripts/reset_xcheck.py --files $(KIT_MODELS) $(ECO_FINAL_DIR)/ovada_tdfe.v \
+	  --simulator "$(SIMULATE)" --work $(ECO_CHECK_DIR)/reset_xcheck
+
+eco-skew: $(ECO_FINAL_DIR)/ovada_tdfe_slow.lib scripts/skew_report.tcl
+	for corner in slow fast; do \
+	  DATABASE=$(ECO_ROUTE_DIR)/ovada_tdfe.odb SPEF=$(ECO_FINAL_DIR)/ovada_tdfe_$$corner.spef CORNER=$$corner \
+	    REPORT=$(ECO_FINAL_DIR)/skew_$$corner.rpt $(BACKEND_LAYOUT) scripts/skew_report.tcl \
+	    > $(ECO_FINAL_DIR)/skew_$$corner.log 2>&1 || { tail -20 $(ECO_FINAL_DIR)/skew_$$corner.log; exit 1; }; \
+	  cat $(ECO_FINAL_DIR)/skew_$$corner.rpt; \
+	done
+
+eco-region-density: $(ECO_ROUTE_DIR)/ovada_tdfe.odb
+	$(PYTHON) scripts/region_density.py --def $(ECO_ROUTE_DIR)/ovada_tdfe.def --settings flow/settings.tcl
+
+eco-check-floorplan: $(ECO_ROUTE_DIR)/ovada_tdfe.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(ECO_ROUTE_DIR)/ovada_tdfe.def --settings flow/settings.tcl --chains $(SCAN_CHAINS)
+
+eco-memory-wells: $(ECO_GDS_DIR)/ovada_tdfe.gds
+	$(KLAYOUT_PYTHON) scripts/check_memory_wells.py --gds $(ECO_GDS_DIR)/ovada_tdfe.gds --work $(ECO_CHECK_DIR)/memory_wells \
+	  --threads 3
+
+eco-memory-loads: $(ECO_FINAL_DIR)/ovada_tdfe_slow.lib
+	DEF=$(ECO_FINAL_DIR)/ovada_tdfe.def SPEF=$(BUILD)/signoff/eco/parasitics/slow_1p08V_125C.spef COUNT=10 \
+	  $(ABSTRACT) scripts/memory_loads.tcl > $(ECO_FINAL_DIR)/memory_loads.log 2>&1 || { tail -20 $(ECO_FINAL_DIR)/memory_loads.log; exit 1; }
+	@sed -n '/^Pin /,$$p' $(ECO_FINAL_DIR)/memory_loads.log
+
+ECO_CHECKS := eco-frozen-list eco-scan-sim eco-reset-xcheck eco-skew eco-region-density eco-check-floorplan eco-memory-wells eco-memory-loads
+
+eco-signoff-run: $(ECO_SRC)/files.f
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/eco
