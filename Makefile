@@ -161,7 +161,7 @@ ci-early: scan-stitch
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(EARLY_DEF) --out $(SIGNOFF_DIR)/early
 
 ci: ci-function ci-function-eco ci-flow ci-early test-check-floorplan test-ir-hotspots test-sram-models \
-    test-sram-models-bad
+    test-sram-models-bad eco-test-sram-models
 
 test-ir-hotspots:
 	$(PYTHON) tests/ir_hotspots_test.py
@@ -224,7 +224,7 @@ FORCE:
 # The frozen RTL and testbench are copied and patched under build/eco/src.
 # The patched RTL is synthesized, and the registers whose logic changed get
 # their cones copied into release 1.0's routed layout.
-.PHONY: eco-frozen-list eco-frozen-list-write eco-src eco-synth eco-route eco-finish eco-gds eco-views eco-scan-sim eco-reset-xcheck eco-skew \
+.PHONY: eco-test-sram-models eco-frozen-list eco-frozen-list-write eco-src eco-synth eco-route eco-finish eco-gds eco-views eco-scan-sim eco-reset-xcheck eco-skew \
         eco-region-density eco-check-floorplan eco-memory-wells eco-memory-loads eco-picture eco-signoff-run
 
 # ----------------------------------------------------------------------------
@@ -243,8 +243,11 @@ $(ECO_SRC)/files.f: $(ECO_SRC)/inputs.sha256
 
 eco-synth: $(ECO_SYNTH_DIR)/ovada_tdfe.v
 
+# Only the patched RTL counts here, not the patched testbench.
 $(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_SRC)/files.f FORCE
-	$(call stamp,$(ECO_SRC)/inputs.sha256 $(CONSTRAINTS) tools/synth.tcl)
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_SRC)/files.f $$(cat $(ECO_SRC)/files.f) $(CONSTRAINTS) tools/synth.tcl > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_SYNTH_DIR)/ovada_tdfe.v: $(ECO_SYNTH_DIR)/inputs.sha256
 	$(SYNTHESIZE) $(ECO_SRC)/files.f $(ECO_SYNTH_DIR) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
@@ -361,6 +364,12 @@ eco-memory-loads: $(ECO_FINAL_DIR)/ovada_tdfe_slow.lib
 	DEF=$(ECO_FINAL_DIR)/ovada_tdfe.def SPEF=$(BUILD)/signoff/eco/parasitics/slow_1p08V_125C.spef COUNT=10 \
 	  $(ABSTRACT) scripts/memory_loads.tcl > $(ECO_FINAL_DIR)/memory_loads.log 2>&1 || { tail -20 $(ECO_FINAL_DIR)/memory_loads.log; exit 1; }
 	@sed -n '/^Pin /,$$p' $(ECO_FINAL_DIR)/memory_loads.log
+
+# The ECO's memory model, with its single-cell fault, against the kit's
+eco-test-sram-models: $(ECO_SRC)/files.f
+	$(PYTHON) tests/sram_model_compare.py --simulator "$(SIMULATE)" --work $(ECO_CHECK_DIR)/sram_models \
+	  --kit-models $(SRAM_KIT_MODELS) --bench-model $(ECO_SRC)/tb/tdfe_sram_models.sv \
+	  --packages $(ECO_SRC)/rtl/tdfe_pkg.sv $(ECO_SRC)/tb/tdfe_tb_pkg.sv
 
 ECO_CHECKS := eco-frozen-list eco-scan-sim eco-reset-xcheck eco-skew eco-region-density eco-check-floorplan eco-memory-wells eco-memory-loads
 

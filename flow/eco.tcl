@@ -105,6 +105,18 @@ proc eco_pin_net {inst_name pin} {
   return $net
 }
 
+proc eco_pin_net_any {sources} {
+  set best NULL
+  foreach source $sources {
+    lassign $source inst_name pin
+    set net [eco_pin_net $inst_name $pin]
+    if {$best eq "NULL" || [llength [$net getITerms]] < [llength [$best getITerms]]} {
+      set best $net
+    }
+  }
+  return $best
+}
+
 proc eco_load_net {inst_name pin} {
   set inst [[ord::get_db_block] findInst $inst_name]
   if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL" || [[$inst findITerm $pin] getNet] eq "NULL"} {
@@ -309,28 +321,43 @@ proc tree_root {net} {
   error "eco: buffer tree above [$net getName] not traced"
 }
 
-# Nets of a buffer tree that reach the given pin of registers
+# Last nets of a buffer tree, which drive the given pin of registers and no
+# further buffer, by their depth below the root. A net that also drives
+# buffers feeds a register early on purpose, such as the clock divider.
 proc tree_leaves {root pin} {
   set leaves {}
-  set pending [list $root]
+  set pending [list $root 0]
   while {[llength $pending] > 0} {
-    set pending [lassign $pending net]
+    set pending [lassign $pending net depth]
     set flops 0
+    set buffers 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[string match sg13g2_buf* $master] && [[$iterm getMTerm] getName] eq "A"} {
-        lappend pending [[$inst findITerm X] getNet]
+        lappend pending [[$inst findITerm X] getNet] [expr {$depth + 1}]
+        set buffers 1
       } elseif {[[$iterm getMTerm] getName] eq $pin && [[$inst getMaster] isSequential]} {
         set flops 1
       }
     }
-    if {$flops} {
-      lappend leaves $net
+    if {$flops && !$buffers} {
+      dict set leaves [$net getName] $depth
     }
   }
   return $leaves
+}
+
+# Leaves at the given depth, or every leaf for a depth below 0
+proc leaves_at {leaves depth} {
+  set nets {}
+  dict for {name level} $leaves {
+    if {$depth < 0 || $level == $depth} {
+      lappend nets [[ord::get_db_block] findNet $name]
+    }
+  }
+  return $nets
 }
 
 # The leaf with room under the fanout limit whose driver is nearest
@@ -365,17 +392,24 @@ set leaf_cache {}
 foreach inst $new_registers {
   set name [$inst getName]
   set sibling [$block findInst [lindex [dict get $clock_siblings $name] 0]]
-  set root [tree_root [[$sibling findITerm CLK] getNet]]
+  set sibling_net [[$sibling findITerm CLK] getNet]
+  set root [tree_root $sibling_net]
   if {![dict exists $leaf_cache [$root getName]]} {
     dict set leaf_cache [$root getName] [tree_leaves $root CLK]
   }
-  lassign [nearest_leaf [dict get $leaf_cache [$root getName]] $inst $max_fanout] best best_distance
+  set leaves [dict get $leaf_cache [$root getName]]
+  if {![dict exists $leaves [$sibling_net getName]]} {
+    error "eco: clock of [$sibling getName] is not a leaf of [$root getName]"
+  }
+  set depth [dict get $leaves [$sibling_net getName]]
+  lassign [nearest_leaf [leaves_at $leaves $depth] $inst $max_fanout] best best_distance
   if {$best eq "NULL"} {
     error "eco: no leaf of [$root getName] has room for $name"
   }
   [$inst findITerm CLK] connect $best
   dict set touched_nets [$best getName] 1
-  puts [format "eco: clock of %s from %s, %.1f um away" $name [$best getName] [expr {$best_distance / double($dbu)}]]
+  puts [format "eco: clock of %s from %s at depth %d, %.1f um away" $name [$best getName] $depth \
+    [expr {$best_distance / double($dbu)}]]
 }
 
 # New registers take their reset from the nearest net of their peer's reset
@@ -386,7 +420,7 @@ foreach inst $new_registers {
   if {![dict exists $reset_peers $name]} continue
   set root [tree_root [eco_load_net [dict get $reset_peers $name] RESET_B]]
   if {![dict exists $reset_cache [$root getName]]} {
-    dict set reset_cache [$root getName] [tree_leaves $root RESET_B]
+    dict set reset_cache [$root getName] [leaves_at [tree_leaves $root RESET_B] -1]
   }
   lassign [nearest_leaf [dict get $reset_cache [$root getName]] $inst $max_fanout] best best_distance
   if {$best eq "NULL"} {
@@ -465,7 +499,7 @@ while {[llength $left] > 0} {
   lappend order $next
   lassign [$next getLocation] x y
 }
-set enable_leaves [tree_leaves [tree_root $scan_enable] SCE]
+set enable_leaves [leaves_at [tree_leaves [tree_root $scan_enable] SCE] -1]
 set previous $scan_in_net
 foreach inst $order {
   [$inst findITerm SCD] connect $previous
@@ -514,11 +548,11 @@ puts "eco: [llength $order] registers spliced into '[lrange $header 0 1]' ahead 
 # Legal places
 # ----------------------------------------------------------------------------
 # Fill cells give way to the new cells and come back in the gaps that are
-# left. Every start cell is locked while the new ones are legalized. Two
+# left. Every start cell is locked while the new ones are legalized. Four
 # sites on each side of a new cell leave the router room for its pins, which
 # keeps it off the wires of the release's nets nearby.
 remove_fillers
-set_placement_padding -instances [lmap inst $new_insts {$inst getName}] -left 2 -right 2
+set_placement_padding -instances [lmap inst $new_insts {$inst getName}] -left 4 -right 4
 foreach inst [$block getInsts] {
   if {[dict exists $start_insts [$inst getName]] && [$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
     $inst setPlacementStatus LOCKED
@@ -565,8 +599,10 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------------
 # Routes of the touched nets
 # ----------------------------------------------------------------------------
-# Nets whose pins changed lose their wires, and the incremental global route
-# gives them new guides. Every other wire stays for the detailed route.
+# The incremental global route gives the nets whose pins changed new guides
+# and takes off the parts of their wires that no longer serve. The detailed
+# route goes on from what is left, so the release's wires stay where they
+# can.
 foreach inst [$block getInsts] {
   if {![dict exists $start_insts [$inst getName]]} {
     foreach iterm [$inst getITerms] {
@@ -576,17 +612,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set rerouted 0
+set touched_count 0
 foreach name [dict keys $touched_nets] {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
+  incr touched_count
 }
-puts "eco: $rerouted nets rerouted"
+puts "eco: $touched_count nets touched"
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_stage global_route

@@ -260,7 +260,7 @@ def reusable_nets(new, new_values, layout, layout_values, gates_of_cones):
         ones = bin(word).count("1")
         if ones < 16 or ones > WIDTH - 16:
             continue
-        by_word.setdefault(word, source)
+        by_word.setdefault(word, []).append(source)
     # A net whose word is the complement of one in the layout is reused
     # through one new inverter.
     reuse = {}
@@ -269,10 +269,16 @@ def reusable_nets(new, new_values, layout, layout_values, gates_of_cones):
             if new.driver.get(net) != (cell, pin) or net not in new_values:
                 continue
             if new_values[net] in by_word:
-                reuse[net] = by_word[new_values[net]] + (False,)
+                reuse[net] = (by_word[new_values[net]], False)
             elif new_values[net] ^ MASK in by_word:
-                reuse[net] = by_word[new_values[net] ^ MASK] + (True,)
+                reuse[net] = (by_word[new_values[net] ^ MASK], True)
     return reuse
+
+
+# Equal nets of the layout, such as those of cloned gates, all stand for a
+# reused net, and the edit takes the one with the fewest loads.
+def any_of(sources):
+    return "[eco_pin_net_any {" + " ".join("{" + tcl_word(cell) + " " + pin + "}" for cell, pin in sources[:8]) + "}]"
 
 
 # ----------------------------------------------------------------------------
@@ -308,7 +314,7 @@ def write_edit(path, netlist, directions, changed, new_anchors, scan_twins, pref
     inverters = []
     for cell in list(gates) + list(changed):
         for pin, net in netlist.cells[cell][1].items():
-            if net in reuse and reuse[net][2] and net not in net_names:
+            if net in reuse and reuse[net][1] and net not in net_names:
                 net_names[net] = f"{prefix}_n{len(net_names)}"
                 inverters.append(net)
 
@@ -316,10 +322,10 @@ def write_edit(path, netlist, directions, changed, new_anchors, scan_twins, pref
         if net in net_names:
             return f"[eco_net {tcl_word(net_names[net])}]"
         if net in reuse:
-            cell, pin, inverted = reuse[net]
+            sources, inverted = reuse[net]
             if inverted:
                 return f"[eco_net {tcl_word(net_names[net])}]"
-            return f"[eco_pin_net {tcl_word(cell)} {pin}]"
+            return any_of(sources)
         source = netlist.driver.get(net)
         if source is None:
             if net in netlist.ports:
@@ -345,8 +351,7 @@ def write_edit(path, netlist, directions, changed, new_anchors, scan_twins, pref
     lines.append("")
     lines.append("# Gate pins")
     for index, net in enumerate(inverters):
-        cell, pin, inverted = reuse[net]
-        lines.append(f"eco_connect {prefix}_i{index} A [eco_pin_net {tcl_word(cell)} {pin}]")
+        lines.append(f"eco_connect {prefix}_i{index} A {any_of(reuse[net][0])}")
         lines.append(f"eco_connect {prefix}_i{index} Y [eco_net {tcl_word(net_names[net])}]")
     for cell in gates:
         for pin, net in sorted(netlist.cells[cell][1].items()):

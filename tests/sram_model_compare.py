@@ -279,12 +279,13 @@ def parse_results(output, expected_cycles):
 def run(arguments):
     work = pathlib.Path(arguments.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
-    for path in PACKAGES + [arguments.bench_model, TESTBENCH]:
+    packages = [pathlib.Path(path).resolve() for path in arguments.packages]
+    for path in packages + [arguments.bench_model, TESTBENCH]:
         if not pathlib.Path(path).is_file():
             raise CannotRun(f"{path} not found")
 
     kit_copies = copy_kit_models(arguments.kit_models, work)
-    bench_model = pathlib.Path(arguments.bench_model)
+    bench_model = pathlib.Path(arguments.bench_model).resolve()
     if arguments.mutate:
         bench_model = mutate_bench_model(bench_model, arguments.mutate, work)
         print(f"bench model altered: {arguments.mutate}")
@@ -306,7 +307,7 @@ def run(arguments):
         if absent:
             raise CannotRun(f"{size}: stimulus holds no {', '.join(absent)}; raise --cycles")
 
-    output = simulate(arguments, PACKAGES + [bench_model] + kit_copies + [TESTBENCH], work)
+    output = simulate(arguments, packages + [bench_model] + kit_copies + [TESTBENCH], work)
     results, mismatches = parse_results(output, expected)
 
     # Report
@@ -348,6 +349,8 @@ def main():
     parser.add_argument("--kit-models", nargs="+", required=True,
                         help="the kit's 512x64 and 64x64 wrappers and its behavioural core")
     parser.add_argument("--bench-model", default=str(BENCH_MODEL))
+    parser.add_argument("--packages", nargs="+", default=[str(path) for path in PACKAGES],
+                        help="packages that the bench's model imports")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--cycles", type=int, default=20000, help="clock edges a size")
     parser.add_argument("--mutate", choices=sorted(MUTANTS), help="compare an altered copy of the bench model")
