@@ -173,3 +173,91 @@ the plan and the interface specification.
        restarts at 0 after every training reset.
      - +test=train (a port 0 reset in the middle of the reference load,
        then a reload from sample 0)
+
+3  Review of release 1.1
+========================
+
+Release 1.1 adds MBIST_DIAG, the first failing read of an MBIST run, as an
+ECO on the routed release 1.0 layout. Its plan was reviewed in the same way
+before the patch was written. The cases below were found, and each is
+covered as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 27 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The dead-gate sweep removes start cells, which the frozen placement
+       check counts as changes, and the new registers join the release's
+       clock tree, which the frozen clock-tree check counts too. Left
+       unlisted, either check fails; listed by pattern, either hides a
+       change that was not planned.
+     - serious
+     - The ECO stage writes every removed cell and every new register, and
+       the frozen table lists each by name. A make target compares the
+       committed table with each build's lists and fails on a difference.
+     - frozen check of the ECO sign-off, make eco-frozen-list
+   * - E2
+     - The fail flag rises four cycles after the failing read. A capture
+       one stage short still reports the right element and address in
+       elements 1 to 4, because each address there is read and then
+       written, so a test that stops there passes a wrong pipeline. The
+       last read of element 5 is followed by no read of another address
+       (511 stays on the bus), so only element 5 below address 511, or the
+       tap store at 63, shows a short pipeline. A capture one stage long
+       shows at the first address of elements 1 to 4.
+     - serious
+     - The capture takes the element and address four stages behind the
+       address counter. The bench places single-cell faults in every
+       element, at mid addresses, at the ends of elements and in the tap
+       store at 63 of element 5.
+     - +test=mbist +then=mbist_diag
+   * - E3
+     - After release only the ECO's RTL and testbench change, but CI ran
+       coverage and mutants only on the frozen RTL, so a change of the
+       patch could lose its tests unseen.
+     - moderate
+     - CI runs lock, design, bench, coverage and mutants on the ECO
+       configuration, and lock, design and bench on release 1.0.
+     - CI
+   * - E4
+     - Reads of two memories can fail in the same cycle, which the
+       register must resolve.
+     - moderate
+     - The lowest MBIST_FAIL bit number is reported, as the interface
+       specification states.
+     - +test=mbist +then=mbist_diag (memories 4 and 8, and 6, 9 and 10,
+       failing at one address)
+   * - E5
+     - Software cannot tell release 1.0 from 1.1 by the ID register, which
+       is unchanged.
+     - minor
+     - A captured MBIST_DIAG is never 0, since element 0 has no reads, so
+       a failing run that reads 0 there identifies release 1.0. Stated in
+       the interface specification.
+     - +test=mbist +then=mbist_diag, and the read of 0x22 after each
+       chip reset
+   * - E6
+     - The element field taken one stage early cannot be seen at the
+       register, because the operation after each failing read is a write
+       in the same element, or no operation at all after the last read of
+       element 5.
+     - minor
+     - None needed: no element boundary follows a read directly, so both
+       pipelines report the same element. The address field, which does
+       differ, is tested.
+     - none, by reasoning on the March order
+   * - E7
+     - The bench's twelve runs take 36.1 s of simulation against the
+       command's 40 s, and it allows no thirteenth run, so the new cases
+       share the mbist run.
+     - minor
+     - The mbist run goes on with the diagnosis test (+then=). Further
+       tests need time taken from other runs.
+     - sign-off bench check
+
