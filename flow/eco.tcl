@@ -299,8 +299,8 @@ foreach inst $new_insts {
 # ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
-# New registers join leaf nets of their siblings' tree that have room under
-# the fanout limit of 8, nearest first. The tree's buffers stay as built.
+# The tree's buffers stay as built, and new registers join it below new
+# leaf buffers.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -388,28 +388,88 @@ proc net_fanout {net} {
 }
 
 set max_fanout 8
-set leaf_cache {}
-foreach inst $new_registers {
-  set name [$inst getName]
-  set sibling [$block findInst [lindex [dict get $clock_siblings $name] 0]]
+
+# Depth of every net of a buffer tree below its root
+proc tree_depths {root} {
+  set depths {}
+  set pending [list $root 0]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net depth]
+    dict set depths [$net getName] $depth
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm X] getNet] [expr {$depth + 1}]
+      }
+    }
+  }
+  return $depths
+}
+
+# Groups of up to seven new registers, each a register and its nearest
+# neighbours, get a leaf buffer of their own. It is the same cell as their
+# sibling's leaf buffer and hangs from the nearest net one level up with
+# room, so its registers are clocked like the sibling's.
+set pending_registers $new_registers
+set group_index 0
+while {[llength $pending_registers] > 0} {
+  set first [lindex $pending_registers 0]
+  set sibling [$block findInst [lindex [dict get $clock_siblings [$first getName]] 0]]
   set sibling_net [[$sibling findITerm CLK] getNet]
   set root [tree_root $sibling_net]
-  if {![dict exists $leaf_cache [$root getName]]} {
-    dict set leaf_cache [$root getName] [tree_leaves $root CLK]
+  set depths [tree_depths $root]
+  set depth [dict get $depths [$sibling_net getName]]
+  set leaf_master [[[net_driver $sibling_net] getInst] getMaster]
+
+  lassign [$first getLocation] x y
+  set ranked {}
+  foreach inst $pending_registers {
+    lassign [$inst getLocation] inst_x inst_y
+    lappend ranked [list [expr {abs($inst_x - $x) + abs($inst_y - $y)}] $inst]
   }
-  set leaves [dict get $leaf_cache [$root getName]]
-  if {![dict exists $leaves [$sibling_net getName]]} {
-    error "eco: clock of [$sibling getName] is not a leaf of [$root getName]"
+  set group {}
+  foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$max_fanout - 2}]] {
+    lappend group [lindex $entry 1]
   }
-  set depth [dict get $leaves [$sibling_net getName]]
-  lassign [nearest_leaf [leaves_at $leaves $depth] $inst $max_fanout] best best_distance
-  if {$best eq "NULL"} {
-    error "eco: no leaf of [$root getName] has room for $name"
+  set pending_registers [lmap inst $pending_registers {expr {[lsearch -exact $group $inst] < 0 ? $inst : [continue]}}]
+
+  set sum_x 0
+  set sum_y 0
+  foreach inst $group {
+    lassign [$inst getLocation] inst_x inst_y
+    incr sum_x $inst_x
+    incr sum_y $inst_y
   }
-  [$inst findITerm CLK] connect $best
-  dict set touched_nets [$best getName] 1
-  puts [format "eco: clock of %s from %s at depth %d, %.1f um away" $name [$best getName] $depth \
-    [expr {$best_distance / double($dbu)}]]
+  set center_x [expr {$sum_x / [llength $group]}]
+  set center_y [expr {$sum_y / [llength $group]}]
+
+  set parents {}
+  dict for {name level} $depths {
+    if {$level == $depth - 1} {
+      lappend parents [$block findNet $name]
+    }
+  }
+  set buffer [odb::dbInst_create $block $leaf_master eco_clkbuf_$group_index]
+  $buffer setLocation $center_x $center_y
+  $buffer setPlacementStatus PLACED
+  lassign [nearest_leaf $parents $buffer $max_fanout] parent distance
+  if {$parent eq "NULL"} {
+    error "eco: no net at depth [expr {$depth - 1}] of [$root getName] has room for a leaf buffer"
+  }
+  set leaf [odb::dbNet_create $block eco_clknet_$group_index]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm X] connect $leaf
+  foreach inst $group {
+    [$inst findITerm CLK] connect $leaf
+  }
+  lappend new_insts $buffer
+  dict set touched_nets [$parent getName] 1
+  dict set touched_nets [$leaf getName] 1
+  puts [format "eco: leaf buffer %s (%s) for %d registers, from %s at depth %d, %.1f um away" \
+    [$buffer getName] [$leaf_master getName] [llength $group] [$parent getName] [expr {$depth - 1}] \
+    [expr {$distance / double($dbu)}]]
+  incr group_index
 }
 
 # New registers take their reset from the nearest net of their peer's reset

@@ -18,7 +18,7 @@ HEADER = """# ==================================================================
 [frozen]
 start  = "build/route/ovada_tdfe.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "The patch sweeps the gates of the old read-data cones that no load reads any more, and its new registers join leaf nets of the core clock tree; no other start cell moves, goes or changes its clock"
+reason = "The patch sweeps the gates of the old read-data cones that no load reads any more, and its new registers join the core clock tree below leaf buffers of their own; no other start cell moves, goes or changes its clock"
 except = [
 """
 
@@ -46,15 +46,18 @@ def main():
     arguments = parser.parse_args()
 
     removed = read_list(arguments.removed)
-    registers = [name for name, master in read_list(arguments.added) if master.startswith("sg13g2_sdf")]
+    added = read_list(arguments.added)
+    registers = [name for name, master in added if master.startswith("sg13g2_sdf")]
+    clock_buffers = [name for name, master in added if name.startswith("eco_clkbuf_")]
     if not removed or not registers:
         sys.exit("eco_except: the lists hold no removed cell or no new register")
 
     lines = [HEADER.rstrip("\n")]
     lines.append("  # gates and antenna diodes of the old cones, swept as dead logic")
     lines += [f'  "{name}",' for name, master in sorted(removed)]
-    lines.append("  # new registers on the core clock tree")
+    lines.append("  # new registers on the core clock tree, and their leaf buffers")
     lines += [f'  "{name}",' for name in sorted(registers)]
+    lines += [f'  "{name}",' for name in sorted(clock_buffers)]
     lines.append("]")
     text = "\n".join(lines) + "\n"
 
@@ -66,11 +69,13 @@ def main():
         if committed != text:
             sys.exit(f"eco_except: {arguments.output} differs from the lists of this run; "
                      f"{len(removed)} removed cells and {len(registers)} new registers")
-        print(f"eco_except: {arguments.output} matches, {len(removed)} removed cells and {len(registers)} new registers")
+        print(f"eco_except: {arguments.output} matches, {len(removed)} removed cells, {len(registers)} new registers "
+              f"and {len(clock_buffers)} leaf buffers")
     else:
         with open(arguments.output, "w") as handle:
             handle.write(text)
-        print(f"eco_except: wrote {arguments.output}, {len(removed)} removed cells and {len(registers)} new registers")
+        print(f"eco_except: wrote {arguments.output}, {len(removed)} removed cells, {len(registers)} new registers "
+              f"and {len(clock_buffers)} leaf buffers")
 
 
 if __name__ == "__main__":
