@@ -33,6 +33,7 @@ Run   Record                            Stage         WNS (ns)  TNS (ns)  Hold (
 17    08_final_signoff.rst              drc only      n/a       n/a       n/a        n/a       0 counted   75,218    1.192
 18    09_fourth_fill_and_release.rst    sign-off 5    +0.929    0         +0.059     0         0 deck      75,218    1.192
 19    09_fourth_fill_and_release.rst    sign-off 6    +0.929    0         +0.059     0         0 deck      75,218    1.192
+20    10_release_1_1_eco.rst            sign-off 7    +0.922    0         +0.058     0         0 deck      75,333    1.196
 ====  ================================  ============  ========  ========  =========  ========  ==========  ========  ===========
 
 Rows 6, 9, 10, 16, 18 and 19 are whole sign-off runs, row 19 with the
@@ -49,7 +50,10 @@ commit 6ad907b mends, and the six density items of the pending list. Row
 17 is a drc run of the command on the GDS of commit 6ad907b, stopped in its
 density rules; its front-end, back-end and well decks counted no marker. Row 18 is the first whole run with SIGNOFF PASS; its
 layout is row 16's with the fourth fill. Row 19 is the release run at
-commit fd8aa3c, whose fill drops row 18's narrow Metal2 bars. Run 6 stopped at the extraction fault
+commit fd8aa3c, whose fill drops row 18's narrow Metal2 bars. Row 20 is the
+release 1.1 ECO's configuration at commit 1ec41b7, run on release 1.0's
+layout with the patch; its overflow is that of the incremental global
+route. Run 6 stopped at the extraction fault
 that its record describes, so it gave no slack. Row 10's cell count is the
 placed count of the same layout; its routed flow figures are +0.950 ns setup
 and +0.051 ns hold.
