@@ -590,9 +590,14 @@ set header_at $anchor_at
 while {![string match "chain *" [lindex $lines $header_at]]} {
   incr header_at -1
 }
+# The header is edited as text: as a Tcl list its port names would gain
+# braces (afe_rx_data[4]), and the file would differ from the stitching
+# stage's format.
 set header [lindex $lines $header_at]
-set flops_at [expr {[lsearch -exact $header flops] + 1}]
-set header [lreplace $header $flops_at $flops_at [expr {[lindex $header $flops_at] + [llength $order]}]]
+if {![regexp {^(.* flops )([0-9]+)(( .*)?)$} $header -> before count after]} {
+  error "eco: no flop count in the chain header '$header'"
+}
+set header "$before[expr {$count + [llength $order]}]$after"
 set inserted {}
 foreach inst $order {
   lappend inserted "flop [$inst getName]"
@@ -602,7 +607,7 @@ set lines [linsert $lines $anchor_at {*}$inserted]
 set chains_out [open $stage_dir/scan_chains.txt w]
 puts $chains_out [join $lines "\n"]
 close $chains_out
-puts "eco: [llength $order] registers spliced into '[lrange $header 0 1]' ahead of [$anchor getName]"
+puts "eco: [llength $order] registers spliced into '[join [lrange [split $header " "] 0 1] " "]' ahead of [$anchor getName]"
 
 # ----------------------------------------------------------------------------
 # Legal places
