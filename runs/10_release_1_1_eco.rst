@@ -1,6 +1,6 @@
-================================================================
-Release 1.1: MBIST first-failure diagnosis as an ECO (run 7)
-================================================================
+=========================================================================
+Release 1.1: MBIST first-failure diagnosis as an ECO (runs 7 and 8)
+=========================================================================
 
 Release 1.1 adds MBIST_DIAG at address 0x22, the memory, March element and
 address of the first failing read of an MBIST run (interface
@@ -9,7 +9,8 @@ release 1.0: the frozen RTL and testbench stay as they are, the change is
 two patches in ``eco/``, and ``flow/eco.tcl`` applies the synthesized
 difference to release 1.0's routed layout. This record gives the two
 findings on release 1.0 that came first, the patch, the ECO flow and what
-its first runs showed, and sign-off run 7 of the ECO configuration.
+its first runs showed, sign-off run 7 of the ECO configuration, and
+sign-off run 8, which signed off both releases in one run.
 
 1  Findings on release 1.0
 ==========================
@@ -234,13 +235,44 @@ are not kept.
 7  Not checked
 ==============
 
-Run 7 is the ECO's half of ``make signoff``; the release half was run
-after it in the same checkout (section 5 of the README names its result).
-One ``make signoff`` that runs both in one invocation, as CI's successor
-will, has not been made. The field element
-taken one stage early cannot be seen at the register. The ECO stage writes
-the header of chain 4 in its chain file with Tcl braces around the port
-names (``scan_in {afe_rx_data[4]}``); the scan shift simulation reads only
-the chain number and the flop count and passed, but the format differs
-from the stitching stage's. The bench's twelve
-runs take 36.1 s of simulation against the command's 40 s.
+An element field taken one stage early in the capture cannot be seen at
+the register: in elements 1 to 4 every read is followed by the write of
+the same address in the same element, and element 5, which only reads,
+ends the run. A capture one stage short is seen through the address in
+element 5 (section 6). The bench's twelve runs took 42 s of simulation
+on release 1.0 and 48 s on the ECO in sign-off run 8, over the 40 s after
+which the command notes that gate-level simulation and mutants grow slow;
+further tests must take time from other runs. The chain file that the ECO
+stage wrote for run 7 had Tcl braces round the port names of chain 4's
+header, which the scan shift simulation does not read; from commit
+``6dcda41`` the stage edits the flop count as text and the header keeps
+the stitching stage's format.
+
+8  Sign-off run 8: both releases in one run
+===========================================
+
+Sign-off run 8 is ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+checkout of commit ``6dcda41``, with the default thread counts (12 for the
+command, 8 for the back end). It rebuilt release 1.0 from synthesis and
+the ECO on it, ran the command with the release bars on
+``signoff/ovada_tdfe.toml`` and then on ``signoff/ovada_tdfe_eco.toml``,
+and the project's own checks after each. A first invocation in the same
+checkout with ``--release --record`` built the views (27 minutes) and was
+refused by the command, which writes the record only in a run of its own;
+the run proper, from the built views, took 205 minutes and exited 0
+(excerpt in ``runs/signoff8_report.txt``)::
+
+    SIGNOFF PASS ovada_tdfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ovada_tdfe_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Both record checks passed (20 of 20 figures each): release 1.0's figures
+equal those of sign-off run 5 and the ECO's those of run 7. The rebuilt
+release 1.0 routed DEF is byte-equal to that of runs 5 to 7, the ECO's
+routed DEF to run 7's, and the ECO's abstract LEF to release 1.0's. The
+own checks passed on both databases: scan shift on all eight chains
+(chain 4 1,145 flops in release 1.0, 1,201 in the ECO), the four-state
+reset check, skew (clk_core 0.558 / 0.238 ns and 0.561 / 0.237 ns, slow /
+fast), region density, floorplan and scan check, the congestion map and
+memory well checks with their tests, memory loads, and the ECO's frozen
+table against the build (258 removed cells, 56 registers, 8 leaf
+buffers).

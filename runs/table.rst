@@ -34,10 +34,11 @@ Run   Record                            Stage         WNS (ns)  TNS (ns)  Hold (
 18    09_fourth_fill_and_release.rst    sign-off 5    +0.929    0         +0.059     0         0 deck      75,218    1.192
 19    09_fourth_fill_and_release.rst    sign-off 6    +0.929    0         +0.059     0         0 deck      75,218    1.192
 20    10_release_1_1_eco.rst            sign-off 7    +0.922    0         +0.058     0         0 deck      75,333    1.196
+21    10_release_1_1_eco.rst            sign-off 8    +0.922    0         +0.058     0         0 deck      75,333    1.196
 ====  ================================  ============  ========  ========  =========  ========  ==========  ========  ===========
 
-Rows 6, 9, 10, 16, 18 and 19 are whole sign-off runs, row 19 with the
-release bars; "met" means that the slack
+Rows 6, 9, 10, 16 and 18 to 21 are whole sign-off runs, rows 19 and 21
+with the release bars; "met" means that the slack
 check passed in every mode at every corner. Rows 12 and 14 ran only the
 command's slack and electrical checks, and give its worst slack over all
 modes. Overflow from row 11 on counts tracks over the real capacity: the
@@ -53,7 +54,9 @@ layout is row 16's with the fourth fill. Row 19 is the release run at
 commit fd8aa3c, whose fill drops row 18's narrow Metal2 bars. Row 20 is the
 release 1.1 ECO's configuration at commit 1ec41b7, run on release 1.0's
 layout with the patch; its overflow is that of the incremental global
-route. Run 6 stopped at the extraction fault
+route. Row 21 is one make signoff at commit 6dcda41 with the release
+bars: its first half repeated row 19 with equal figures, and its second,
+given here, the ECO's configuration with row 20's figures. Run 6 stopped at the extraction fault
 that its record describes, so it gave no slack. Row 10's cell count is the
 placed count of the same layout; its routed flow figures are +0.950 ns setup
 and +0.051 ns hold.
