@@ -665,8 +665,11 @@ passband ripple from 0 to 7 MHz is 0.54 dB in the transmit direction and
 ==================
 
 The target views (make views) collects the views of the finished layout
-in build/views/. The views at the slow, typical and fast corners use the
-kit's conditions below.
+in build/views/. For release 1.1 the target eco-views collects the same
+set of the patched layout in build/eco/views/. Its abstract LEF came out
+equal to release 1.0's, byte for byte, and the netlist, Liberty, SPEF and
+SDC files carry the patch. The views at the slow, typical and fast corners
+use the kit's conditions below.
 
 ======  ==================  ==========================  ==================
 Corner  Cells               Pads (core / I/O)           Memories
@@ -757,10 +760,13 @@ Each view, its target and its limits are listed below.
 13  Open items
 ==============
 
-The design is signed off: sign-off run 6, the release run from a clean
+Release 1.0 is signed off: sign-off run 6, the release run from a clean
 checkout of the release commit, ended SIGNOFF PASS with the release bars,
-and the pending list is empty. The items below are open against the plan, not
-against a sign-off limit.
+and the pending list is empty. Release 1.1, the MBIST_DIAG ECO on release
+1.0's layout, is signed off: sign-off run 8, one whole sign-off run of
+both releases with the release bars from a clean checkout, ended SIGNOFF
+PASS on release 1.0 and on the ECO's own configuration. The items below
+are open against the plan, not against a sign-off limit.
 
 .. list-table::
    :header-rows: 1

@@ -8,7 +8,9 @@ resampling, an 8-tap receive equalizer per port, extension removal, and
 training by averaging and sign-error LMS. The core runs at 117.5 MHz, the
 AFE bus at the 44.16 MHz line clock and the SPI register port at 20 MHz. The
 chip is one flat level, `ovada_tdfe`, on a 2,880 um die with 96 pads, eleven
-single-port SRAMs and 75,218 placed standard cells after routing.
+single-port SRAMs and 75,218 placed standard cells after routing. Release
+1.1 adds MBIST first-failure diagnosis (register MBIST_DIAG) as an ECO on
+the routed release 1.0 database.
 
 ![Routed layout](doc/layout.png)
 
@@ -16,10 +18,22 @@ single-port SRAMs and 75,218 placed standard cells after routing.
 signed off: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
 of that commit (sign-off run 6) ended `SIGNOFF PASS` at `ovada_tdfe`
 with the release bars, 30 checks passed and the pending list empty.**
-The plain whole run before it (sign-off run 5, `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit `e18ac79`, whose
-layout differs only by narrow Metal2 fill bars since dropped) also ended
-`SIGNOFF PASS`. Later commits change only records and documents.
+Later commits leave release 1.0's database as it was: a clean checkout of
+commit `6dcda41` rebuilt its routed DEF byte for byte, and sign-off run 8
+there ended `SIGNOFF PASS` at `ovada_tdfe` with the release bars again,
+every recorded figure equal to run 5's (record 20 of 20).
+
+**Release 1.1 is the ECO of commit `6dcda41` on that database, and it is
+signed off: one `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of that commit (sign-off run 8) rebuilt release 1.0 and the ECO,
+ended `SIGNOFF PASS` at `ovada_tdfe` (30 checks passed) and then at
+`ovada_tdfe_eco` (31 checks passed, the frozen check included), both with
+the release bars and the pending list empty, and the project's own checks
+passed on both databases.** The ECO's configuration
+(`signoff/ovada_tdfe_eco.toml`) holds the same locked limits with a frozen
+table and the ECO's own goals; its figures equal those recorded by
+sign-off run 7 (commit `1ec41b7`, the same routed DEF). Later commits
+change only records and documents.
 
 ## Targets and results
 
@@ -55,6 +69,32 @@ matched by run 6's record check.
 | MBIST on the final netlist | passes in simulation | passes (gatesim 24 of 24), with the testbench's own memory models | sign-off run 6 |
 | Coverage, mutants | 90% lines and branches; mutants at the locked bars | 98.6% of lines, 97.8% of branches; mutants 28 of 30 and 20 of 20 | sign-off run 6 |
 
+Release 1.1 is held to the same targets and to the ECO's own goals, set
+from its plan before its first run. The table gives the figures of
+sign-off runs 7 and 8, which are equal, where they differ from release
+1.0's, and the ECO's goals
+([runs/10_release_1_1_eco.rst](runs/10_release_1_1_eco.rst), excerpts in
+[runs/signoff7_eco_report.txt](runs/signoff7_eco_report.txt) and
+[runs/signoff8_report.txt](runs/signoff8_report.txt)). Every other row
+above holds for release 1.1 with the same figure, in run 8 as well.
+
+| Target | Specification or goal | Release 1.1 result | Source |
+|---|---|---|---|
+| Core clock | as above | met (slack 63 of 63), worst setup slack +0.922 ns | sign-off runs 7, 8 |
+| Hold | as above | met, worst hold slack +0.058 ns | sign-off runs 7, 8 |
+| Core skew | at most 0.6 ns | clk_core 0.561 ns slow, 0.237 ns fast, over 8,569 registers (clocks 27 of 27) | sign-off runs 7, 8, skew report |
+| Power | the workload's activity | 119.0 mW in all, 53.5 mW in the pads | sign-off runs 7, 8 |
+| Static IR drop | 1.6% at the workload | 0.272% VDD (3.26 mV), 0.275% VSS (3.30 mV) | sign-off runs 7, 8 |
+| Frozen release | ports, pins, pin order, outline, placement, clock tree kept | 7 of 7; 258 swept cells and 56 registers with 8 leaf buffers listed by name | sign-off runs 7, 8 |
+| Cells added | at most 600 (ECO goal) | 373, of them 56 registers, 8 leaf buffers and 229 copied gates | sign-off runs 7, 8 |
+| Cells removed | at most 400 (ECO goal) | 258 | sign-off runs 7, 8 |
+| Start cells moved | none (ECO goal) | 0 | sign-off runs 7, 8 |
+| Nets rerouted | at most 1,200 (ECO goal) | 1,192 | sign-off runs 7, 8 |
+| Equivalence | final netlist against the patched RTL's synthesis and the RTL | equiv 6 of 6, rtl 7 of 7 | sign-off runs 7, 8 |
+| MBIST on the final netlist | passes, with MBIST_DIAG | passes (gatesim 24 of 24), the diagnosis test included | sign-off runs 7, 8 |
+| Coverage, mutants | 90%; the locked bars | 98.6% of lines, 97.8% of branches of the patched RTL; mutants 28 of 30 and 20 of 20 | sign-off runs 7, 8 |
+| Scan | every new flop a scan flop on a chain | all 56 in chain 4 (1,201 flops); shift simulation passes on all eight chains | scan shift report |
+
 ## What is closed and what is open
 
 Closed by sign-off run 6 and the project's own checks on the same
@@ -72,7 +112,29 @@ CI. Two mutants of the draw survive, for the reasons in
 [runs/08_final_signoff.rst](runs/08_final_signoff.rst), section 5, within
 the locked bars.
 
+Closed for release 1.1 by sign-off run 8 and the project's own checks in
+the same clean checkout: MBIST_DIAG specified (interface specification,
+section 7.8; integration notes, section 9.4), modelled in the bench and
+tested in elements 1 to 5, at the ends of elements, on ties and after
+resets; the bench's SRAM model shown equal to the kit's over 40,000 random
+cycles; the thread defaults that rebuild release 1.0 byte for byte; the
+ECO as a script on release 1.0's routed database with its frozen table,
+goals, equivalence, timing, IR, DRC and LVS; both configurations signed
+off by one `make signoff`; CI with coverage and mutants on the ECO
+(`.ci/run` from a clean clone with an empty HOME passed at commit
+`c28aef8` in 14 minutes on 7 cores, and at commit `6dcda41` in 29 minutes
+on 3 cores beside a layout build and sign-off run).
+
 Nothing stands in `signoff/pending`.
+
+Open: the bench's twelve runs took 42 s of simulation on release 1.0 and
+48 s on the ECO in sign-off run 8, over the 40 s after which the command
+notes that gate-level simulation and mutants grow slow (a note, not a
+failed item); further tests must take time from other runs. An element
+field taken one stage early in the capture cannot be told apart at the
+register, since every element's last read is followed by its write in
+the same element and element 5 ends the run
+([runs/10_release_1_1_eco.rst](runs/10_release_1_1_eco.rst), section 7).
 
 Not sign-off items, and open against the plan: the cell count (58,510 at
 synthesis against the planned estimate of 32,000, with the plan corrected),
@@ -90,18 +152,42 @@ section 8).
 ## Building and testing
 
 The test command that CI runs is `make ci` (through `.ci/run`): the sign-off
-command's lock, design, bench, coverage and mutant checks, the flow through
-global placement and scan stitching with its equivalence proof, the early
-sign-off check of the constraints on the stitched layout, the floorplan and
-scan check with its bad-input test, and the test of the IR hot-spot
-script. `make signoff` rebuilds every stage from synthesis to the GDS and
-the hand-off views, runs the whole sign-off, and then the project's own
-checks and reports: scan shift simulation, four-state reset check, skew,
-region density, floorplan and scan check, congestion map, the memory well
-check with its test, and the memory-load report. `make views` builds the
-hand-off set in `build/views` ([doc/integration.rst](doc/integration.rst),
-section 12). Build results go to `build/`, which may be a link to a folder
-elsewhere.
+command's lock, design and bench checks on release 1.0 and its lock,
+design, bench, coverage and mutant checks on the release 1.1 ECO, the flow
+through global placement and scan stitching with its equivalence proof,
+the early sign-off check of the constraints on the stitched layout, the
+floorplan and scan check with its bad-input test, the test of the IR
+hot-spot script, and the comparison of the testbench's SRAM models (release
+1.0's and the ECO's) with the kit's behavioural models, with its bad-input
+test.
+
+The whole sign-off of both releases is
+
+    make signoff SIGNOFF_FLAGS=--release
+
+from a clean checkout, with the default thread counts (12 for synthesis,
+placement and the command, 8 for the back end), which built release 1.0.
+`--release` applies the release bars and compares each configuration's
+figures with those in `runs/signoff.csv`; `SIGNOFF_FLAGS=--record`, in a
+run of its own, writes them there instead (the command refuses both in one
+run). Sign-off run 8 took 205 minutes on 15 cores after the views had been
+built (27 minutes). It rebuilds
+release 1.0 from synthesis to the GDS and the hand-off views, then the ECO
+(`make eco-views`), runs the command on `signoff/ovada_tdfe.toml` and then
+on `signoff/ovada_tdfe_eco.toml`, and the project's own checks on each:
+scan shift simulation, four-state reset check, skew, region density,
+floorplan and scan check, congestion map (release 1.0), the memory well
+check with its test, the memory-load report, and for the ECO the check of
+its frozen table against the build. `make views` and `make eco-views`
+build the hand-off sets in `build/views` and `build/eco/views`
+([doc/integration.rst](doc/integration.rst), section 12). Build results go
+to `build/`, which may be a link to a folder elsewhere.
+
+The ECO is made by `make eco-route`: the patches in `eco/` are applied to
+copies of the RTL and testbench under `build/eco/src`, the patched RTL is
+synthesized, `scripts/eco_cones.py` writes the database edit, and
+`flow/eco.tcl` applies it to release 1.0's routed database. The frozen RTL,
+testbench and layout scripts of release 1.0 are not changed by it.
 
 The project needs the installed `signoff` command, which is the project's
 sign-off; only its SIGNOFF PASS is signed off. It also needs the synthesis,
@@ -121,6 +207,7 @@ with NumPy, and the IHP SG13G2 kit with its OpenROAD platform.
 | `flow/` | layout stages from floorplan to final views |
 | `scripts/` | the project's own checks and reports, GDS merge and fill |
 | `tools/` | tool commands, synthesis script and tool notes |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `eco/` | release 1.1 ECO: RTL and testbench patches, design file of the patched sources |
+| `signoff/` | sign-off configurations of both releases, locked limits, open items |
 | `doc/` | specification, plan, design review, integration notes |
 | `runs/` | run table, records, sign-off figures and excerpts |
