@@ -122,8 +122,9 @@ ECO as a script on release 1.0's routed database with its frozen table,
 goals, equivalence, timing, IR, DRC and LVS; both configurations signed
 off by one `make signoff`; CI with coverage and mutants on the ECO
 (`.ci/run` from a clean clone with an empty HOME passed at commit
-`c28aef8` in 14 minutes on 7 cores, and at commit `6dcda41` in 29 minutes
-on 3 cores beside a layout build and sign-off run).
+`c28aef8` in 14 minutes on 7 cores, at commit `6dcda41` in 29 minutes
+on 3 cores beside a layout build and sign-off run, and at commit `b0311d7`
+in 13.7 minutes with the default thread counts).
 
 Nothing stands in `signoff/pending`.
 
