@@ -15,17 +15,20 @@ RTL_SOURCES   := $(shell sed -e 's/[\#].*//' -e '/^ *\/\//d' $(RTL_LIST) 2>/dev/
 CONSTRAINTS   := $(wildcard constraints/*.sdc)
 LAYOUT_COMMON := flow/settings.tcl flow/views.tcl
 
-# Release 1.1, an ECO on the routed release 1.0 layout
+# Functional ECO on a routed base layout
+ECO_BASE       ?= $(BUILD)
+ECO_PATCH_DIR  ?= eco
 ECO_DIR        := $(BUILD)/eco
 ECO_SRC        := $(ECO_DIR)/src
-ECO_PATCHES    := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES    := $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch))
 ECO_SYNTH_DIR  := $(ECO_DIR)/synth
 ECO_ROUTE_DIR  := $(ECO_DIR)/route
 ECO_FINAL_DIR  := $(ECO_DIR)/final
 ECO_GDS_DIR    := $(ECO_DIR)/gds
 ECO_CHECK_DIR  := $(ECO_DIR)/checks
 ECO_VIEWS_DIR  := $(ECO_DIR)/views
-ECO_CONFIG     := signoff/ovada_tdfe_eco.toml
+ECO_CONFIG     ?= signoff/ovada_tdfe_eco.toml
+ECO_FROZEN     ?= signoff/ovada_tdfe_eco.frozen.toml
 ECO_LIBERTY    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
@@ -49,7 +52,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 
 .PHONY: all synth floorplan place check-floorplan test-check-floorplan region-density congestion-map test-congestion-map memory-wells test-memory-wells picture picture-route doc-picture \
-        ci ci-function ci-function-eco ci-flow ci-early signoff signoff-run views test-ir-hotspots clean FORCE
+        ci ci-function ci-flow ci-early signoff signoff-run views test-ir-hotspots clean FORCE
 all: place
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
@@ -149,19 +152,13 @@ SIGNOFF_CONFIG := signoff/ovada_tdfe.toml
 SIGNOFF_DIR    := $(BUILD)/signoff
 EARLY_DEF      := $(STITCH_DIR)/ovada_tdfe.def
 
-# Only the ECO's RTL and testbench can change after release 1.0, so coverage
-# and mutants run on the ECO. The frozen RTL's run in the whole sign-off.
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_DIR)/function
-
-ci-function-eco: $(ECO_SRC)/files.f
-	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function_eco
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function
 
 ci-early: scan-stitch
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(EARLY_DEF) --out $(SIGNOFF_DIR)/early
 
-ci: ci-function ci-function-eco ci-flow ci-early test-check-floorplan test-ir-hotspots test-sram-models \
-    test-sram-models-bad eco-test-sram-models
+ci: ci-function ci-flow ci-early test-check-floorplan test-ir-hotspots test-sram-models test-sram-models-bad
 
 test-ir-hotspots:
 	$(PYTHON) tests/ir_hotspots_test.py
@@ -192,9 +189,8 @@ SIGNOFF_CHECKS := scan-sim reset-xcheck skew region-density check-floorplan cong
 
 signoff:
 	@test "$(BUILD)" = build || { echo "signoff: $(SIGNOFF_CONFIG) reads build/, run without BUILD"; exit 1; }
-	$(MAKE) --no-print-directory views eco-views
-	$(MAKE) --no-print-directory -k signoff-run $(SIGNOFF_CHECKS) eco-signoff-run $(ECO_CHECKS) \
-	  FLOORPLAN_DEF=$(ROUTE_DIR)/ovada_tdfe.def
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory -k signoff-run $(SIGNOFF_CHECKS) FLOORPLAN_DEF=$(ROUTE_DIR)/ovada_tdfe.def
 
 # SIGNOFF_FLAGS may add --record or --release to the whole run.
 signoff-run:
@@ -219,11 +215,14 @@ clean:
 FORCE:
 
 # ============================================================================
-# Release 1.1: MBIST first-failure capture, an ECO on release 1.0
+# Functional ECO on a routed base
 # ============================================================================
-# The frozen RTL and testbench are copied and patched under build/eco/src.
-# The patched RTL is synthesized, and the registers whose logic changed get
-# their cones copied into release 1.0's routed layout.
+# The base build (ECO_BASE) holds the routed layout, its synthesis, final
+# netlist and scan chains. The RTL and testbench are copied and patched
+# with ECO_PATCH_DIR/*.patch under build/eco/src, the patched RTL is
+# synthesized, and the registers whose logic changed get their cones copied
+# into the base's routed layout. ECO_CONFIG signs the result off, with the
+# frozen table in ECO_FROZEN.
 .PHONY: eco-test-sram-models eco-frozen-list eco-frozen-list-write eco-src eco-synth eco-route eco-finish eco-gds eco-views eco-scan-sim eco-reset-xcheck eco-skew \
         eco-region-density eco-check-floorplan eco-memory-wells eco-memory-loads eco-picture eco-signoff-run
 
@@ -258,16 +257,16 @@ $(ECO_SYNTH_DIR)/ovada_tdfe.v: $(ECO_SYNTH_DIR)/inputs.sha256
 # ----------------------------------------------------------------------------
 eco-route: $(ECO_ROUTE_DIR)/ovada_tdfe.odb
 
-$(ECO_ROUTE_DIR)/inputs.sha256: $(ROUTE_DIR)/ovada_tdfe.odb $(ECO_SYNTH_DIR)/ovada_tdfe.v $(FINAL_DIR)/ovada_tdfe_slow.lib FORCE
-	$(call stamp,$(ROUTE_DIR)/ovada_tdfe.odb $(SYNTH_DIR)/ovada_tdfe.v $(ECO_SYNTH_DIR)/ovada_tdfe.v $(FINAL_DIR)/ovada_tdfe.v \
-	  $(STITCH_DIR)/scan_chains.txt $(CONSTRAINTS) flow/settings.tcl flow/eco.tcl scripts/eco_cones.py tools/eco_route_hook.tcl)
+$(ECO_ROUTE_DIR)/inputs.sha256: $(ECO_BASE)/route/ovada_tdfe.odb $(ECO_SYNTH_DIR)/ovada_tdfe.v $(ECO_BASE)/final/ovada_tdfe_slow.lib FORCE
+	$(call stamp,$(ECO_BASE)/route/ovada_tdfe.odb $(ECO_BASE)/synth/ovada_tdfe.v $(ECO_SYNTH_DIR)/ovada_tdfe.v $(ECO_BASE)/final/ovada_tdfe.v \
+	  $(ECO_BASE)/stitch/scan_chains.txt $(CONSTRAINTS) flow/settings.tcl flow/eco.tcl scripts/eco_cones.py tools/eco_route_hook.tcl)
 
 $(ECO_ROUTE_DIR)/ovada_tdfe.odb: $(ECO_ROUTE_DIR)/inputs.sha256
-	$(PYTHON) scripts/eco_cones.py --old $(SYNTH_DIR)/ovada_tdfe.v --new $(ECO_SYNTH_DIR)/ovada_tdfe.v \
-	  --layout $(FINAL_DIR)/ovada_tdfe.v --liberty $(ECO_LIBERTY) --tcl $(@D)/edit.tcl --report $(@D)/edit.rpt \
+	$(PYTHON) scripts/eco_cones.py --old $(ECO_BASE)/synth/ovada_tdfe.v --new $(ECO_SYNTH_DIR)/ovada_tdfe.v \
+	  --layout $(ECO_BASE)/final/ovada_tdfe.v --liberty $(ECO_LIBERTY) --tcl $(@D)/edit.tcl --report $(@D)/edit.rpt \
 	  > $(@D)/edit.log 2>&1 || { tail -20 $(@D)/edit.log; exit 1; }
 	@sed -n '1,7p' $(@D)/edit.rpt
-	STAGE_DIR=$(@D) DATABASE=$(ROUTE_DIR)/ovada_tdfe.odb EDIT=$(@D)/edit.tcl CHAINS_IN=$(STITCH_DIR)/scan_chains.txt \
+	STAGE_DIR=$(@D) DATABASE=$(ECO_BASE)/route/ovada_tdfe.odb EDIT=$(@D)/edit.tcl CHAINS_IN=$(ECO_BASE)/stitch/scan_chains.txt \
 	  ROUTE_HOOK=tools/eco_route_hook.tcl $(BACKEND_LAYOUT) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
 	@grep -h "^\(eco\|placed\|repaired\|global_route\|route\):" $(@D)/eco.log | grep -v "clock of"
 
@@ -327,11 +326,11 @@ eco-picture: $(ECO_ROUTE_DIR)/ovada_tdfe.odb scripts/eco_map.py
 # build's lists, the second writes it anew.
 eco-frozen-list: $(ECO_ROUTE_DIR)/ovada_tdfe.odb
 	$(PYTHON) scripts/eco_except.py --removed $(ECO_ROUTE_DIR)/removed_cells.txt --added $(ECO_ROUTE_DIR)/added_cells.txt \
-	  --output signoff/ovada_tdfe_eco.frozen.toml --check
+	  --output $(ECO_FROZEN) --check
 
 eco-frozen-list-write: $(ECO_ROUTE_DIR)/ovada_tdfe.odb
 	$(PYTHON) scripts/eco_except.py --removed $(ECO_ROUTE_DIR)/removed_cells.txt --added $(ECO_ROUTE_DIR)/added_cells.txt \
-	  --output signoff/ovada_tdfe_eco.frozen.toml
+	  --output $(ECO_FROZEN)
 
 eco-scan-sim: $(ECO_FINAL_DIR)/ovada_tdfe_slow.lib
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $(ECO_FINAL_DIR)/ovada_tdfe.v \
@@ -365,7 +364,7 @@ eco-memory-loads: $(ECO_FINAL_DIR)/ovada_tdfe_slow.lib
 	  $(ABSTRACT) scripts/memory_loads.tcl > $(ECO_FINAL_DIR)/memory_loads.log 2>&1 || { tail -20 $(ECO_FINAL_DIR)/memory_loads.log; exit 1; }
 	@sed -n '/^Pin /,$$p' $(ECO_FINAL_DIR)/memory_loads.log
 
-# The ECO's memory model, with its single-cell fault, against the kit's
+# The patched memory model against the kit's
 eco-test-sram-models: $(ECO_SRC)/files.f
 	$(PYTHON) tests/sram_model_compare.py --simulator "$(SIMULATE)" --work $(ECO_CHECK_DIR)/sram_models \
 	  --kit-models $(SRAM_KIT_MODELS) --bench-model $(ECO_SRC)/tb/tdfe_sram_models.sv \

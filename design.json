@@ -81,7 +81,7 @@
       "+test=tx_path",
       "+test=rx_path",
       "+test=train",
-      "+test=mbist",
+      "+test=mbist +then=mbist_diag",
       "+test=reset_line",
       "+test=reset_port",
       "+test=reset_spi",

@@ -23,7 +23,8 @@ module mbist_ctrl (
   // Status
   output logic        busy,
   output logic        done,
-  output logic [10:0] fail
+  output logic [10:0] fail,
+  output logic [15:0] diag
 );
 
   typedef enum logic [2:0] {
@@ -60,6 +61,20 @@ module mbist_ctrl (
   logic        cmp_d1;
   logic        expect_d1;
   logic        done_reg;
+
+  logic [2:0]  bus_element_reg;
+  logic [8:0]  read_addr_d2;
+  logic [8:0]  read_addr_d3;
+  logic [8:0]  read_addr_d4;
+  logic [2:0]  read_element_d2;
+  logic [2:0]  read_element_d3;
+  logic [2:0]  read_element_d4;
+  logic        any_fail;
+  logic [3:0]  first_memory;
+  logic        diag_valid_reg;
+  logic [3:0]  diag_memory_reg;
+  logic [2:0]  diag_element_reg;
+  logic [8:0]  diag_addr_reg;
 
   // ---------------------------------------------------------------------------
   // March C- element decode
@@ -185,6 +200,63 @@ module mbist_ctrl (
   end
 
   // ---------------------------------------------------------------------------
+  // First failure capture
+  // ---------------------------------------------------------------------------
+  // A sticky flag rises four cycles after the address counter issued the
+  // failing read (bus register, macro read, read-data and compare registers,
+  // flag), so the element and address follow the bus through that many stages.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_element_reg <= 3'd0;
+      read_addr_d2    <= 9'd0;
+      read_addr_d3    <= 9'd0;
+      read_addr_d4    <= 9'd0;
+      read_element_d2 <= 3'd0;
+      read_element_d3 <= 3'd0;
+      read_element_d4 <= 3'd0;
+    end else begin
+      bus_element_reg <= element_reg;
+      read_addr_d2    <= bus_addr_reg;
+      read_addr_d3    <= read_addr_d2;
+      read_addr_d4    <= read_addr_d3;
+      read_element_d2 <= bus_element_reg;
+      read_element_d3 <= read_element_d2;
+      read_element_d4 <= read_element_d3;
+    end
+  end
+
+  // Lowest memory number wins when several flags rise in one cycle
+  assign any_fail = |bist_fail;
+
+  always_comb begin
+    first_memory = 4'd0;
+    for (int m = 10; m >= 0; m--) begin
+      if (bist_fail[m]) begin
+        first_memory = 4'(m);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      diag_valid_reg   <= 1'b0;
+      diag_memory_reg  <= 4'd0;
+      diag_element_reg <= 3'd0;
+      diag_addr_reg    <= 9'd0;
+    end else if (clear_reg) begin
+      diag_valid_reg   <= 1'b0;
+      diag_memory_reg  <= 4'd0;
+      diag_element_reg <= 3'd0;
+      diag_addr_reg    <= 9'd0;
+    end else if (any_fail && !diag_valid_reg) begin
+      diag_valid_reg   <= 1'b1;
+      diag_memory_reg  <= first_memory;
+      diag_element_reg <= read_element_d4;
+      diag_addr_reg    <= read_addr_d4;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Outputs
   // ---------------------------------------------------------------------------
   assign bist_hold   = hold_reg;
@@ -200,5 +272,6 @@ module mbist_ctrl (
   assign busy        = hold_reg;
   assign done        = done_reg;
   assign fail        = bist_fail;
+  assign diag        = {diag_memory_reg, diag_element_reg, diag_addr_reg};
 
 endmodule

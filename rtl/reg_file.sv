@@ -69,6 +69,7 @@ module reg_file
   input  logic        mbist_busy,
   input  logic        mbist_done,
   input  logic [10:0] mbist_fail,
+  input  logic [15:0] mbist_diag,
 
   // Status events
   input  logic        line_ready,
@@ -254,6 +255,7 @@ module reg_file
       REG_TAP_INDEX:         read_value = {12'd0, tap_index_reg};
       REG_TAP_DATA:          read_value = tap_rd_data;
       REG_MBIST_FAIL:        read_value = {5'd0, mbist_fail};
+      REG_MBIST_DIAG:        read_value = mbist_diag;
       default:               read_value = 16'd0;
     endcase
   end

@@ -68,6 +68,7 @@ module spi_regs (
   input  logic        mbist_busy,
   input  logic        mbist_done,
   input  logic [10:0] mbist_fail,
+  input  logic [15:0] mbist_diag,
 
   // Status events
   input  logic        line_ready,
@@ -146,6 +147,7 @@ module spi_regs (
     .mbist_busy        (mbist_busy),
     .mbist_done        (mbist_done),
     .mbist_fail        (mbist_fail),
+    .mbist_diag        (mbist_diag),
     .line_ready        (line_ready),
     .tx_underrun       (tx_underrun),
     .rx_overflow       (rx_overflow)

@@ -97,6 +97,7 @@ module tdfe_core
   logic        mbist_busy;
   logic        mbist_done;
   logic [10:0] mbist_fail;
+  logic [15:0] mbist_diag;
   logic        line_ready;
   logic [1:0]  tx_underrun;
   logic [1:0]  afe_rx_overflow;
@@ -152,6 +153,7 @@ module tdfe_core
     .mbist_busy        (mbist_busy),
     .mbist_done        (mbist_done),
     .mbist_fail        (mbist_fail),
+    .mbist_diag        (mbist_diag),
     .line_ready        (line_ready),
     .tx_underrun       (tx_underrun),
     .rx_overflow       (afe_rx_overflow | dsp_rx_overflow)
@@ -202,7 +204,8 @@ module tdfe_core
     .bist_fail   (bist_fail),
     .busy        (mbist_busy),
     .done        (mbist_done),
-    .fail        (mbist_fail)
+    .fail        (mbist_fail),
+    .diag        (mbist_diag)
   );
 
   // ---------------------------------------------------------------------------

@@ -41,6 +41,7 @@ package tdfe_pkg;
   localparam logic [6:0] REG_REF_CTRL          = 7'h1C;
   localparam logic [6:0] REG_MBIST_CTRL        = 7'h20;
   localparam logic [6:0] REG_MBIST_FAIL        = 7'h21;
+  localparam logic [6:0] REG_MBIST_DIAG        = 7'h22;
 
   localparam logic [15:0] CHIP_ID = 16'h7DFE;
 

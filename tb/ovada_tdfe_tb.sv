@@ -855,10 +855,15 @@ module ovada_tdfe_tb;
     $finish;
   endtask
 
+  // +then names a second test that runs after the first in the same
+  // simulation, which keeps the number of runs down.
+  string test_list [$];
+  string then_name;
+
   initial begin
-    watchdog_ns = 3000.0 * US;
-    wait (test_name != "");
-    if (test_name == "dft") watchdog_ns = 5000.0 * US;
+    wait (test_list.size() != 0);
+    watchdog_ns = 0.0;
+    foreach (test_list[i]) watchdog_ns += (test_list[i] == "dft") ? 5000.0 * US : 3000.0 * US;
     #(watchdog_ns);
     report_error($sformatf("watchdog: test %s still running after %0.1f us", test_name, watchdog_ns / US));
     finish_run();
@@ -927,23 +932,31 @@ module ovada_tdfe_tb;
     bench_ready = 1'b1;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "regs";
+    test_list.push_back(test_name);
+    if ($value$plusargs("then=%s", then_name)) begin
+      test_list.push_back(then_name);
+      test_name = {test_name, " then ", then_name};
+    end
     load_cases();
     $display("RUN test=%s core_period_ns=%0.3f", test_name, core_period_ns);
-    case (test_name)
-      "regs":              test_regs();
-      "tx_path":           test_tx_path();
-      "rx_path":           test_rx_path();
-      "train":             test_train();
-      "mbist":             test_mbist();
-      "reset_line":        test_reset_line();
-      "reset_port":        test_reset_port();
-      "reset_spi":         test_reset_spi();
-      "dsp_greedy":        test_dsp_greedy();
-      "overlap_fullscale": test_overlap_fullscale();
-      "workload":          test_workload();
-      "dft":               test_dft();
-      default:             report_error($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (test_list[i]) begin
+      case (test_list[i])
+        "regs":              test_regs();
+        "tx_path":           test_tx_path();
+        "rx_path":           test_rx_path();
+        "train":             test_train();
+        "mbist":             test_mbist();
+        "mbist_diag":        test_mbist_diag();
+        "reset_line":        test_reset_line();
+        "reset_port":        test_reset_port();
+        "reset_spi":         test_reset_spi();
+        "dsp_greedy":        test_dsp_greedy();
+        "overlap_fullscale": test_overlap_fullscale();
+        "workload":          test_workload();
+        "dft":               test_dft();
+        default:             report_error($sformatf("unknown test %s", test_list[i]));
+      endcase
+    end
     finish_run();
   end
 

@@ -37,12 +37,12 @@
   localparam int RW_SECOND  [RW_COUNT] = '{'h0002, 'h0055, 'h0155, 'h002A, 'h00AA, 'h0055, 'h0015, 'h0AAA, 'h0555, 'h002A,
                                            'h0100, 'h0005, 'h0005, 'h0055, 'hAAAA, 'h5555, 'h0005};
 
-  localparam int RO_COUNT = 5;
-  localparam int RO_ADDRESS [RO_COUNT] = '{'h00, 'h16, 'h17, 'h18, 'h21};
-  localparam int RO_RESET   [RO_COUNT] = '{'h7DFE, 0, 0, 0, 0};
+  localparam int RO_COUNT = 6;
+  localparam int RO_ADDRESS [RO_COUNT] = '{'h00, 'h16, 'h17, 'h18, 'h21, 'h22};
+  localparam int RO_RESET   [RO_COUNT] = '{'h7DFE, 0, 0, 0, 0, 0};
 
-  localparam int UNUSED_COUNT = 12;
-  localparam int UNUSED_ADDRESS [UNUSED_COUNT] = '{'h0D, 'h0E, 'h0F, 'h1D, 'h1E, 'h1F, 'h22, 'h23, 'h30, 'h41, 'h5A, 'h7F};
+  localparam int UNUSED_COUNT = 11;
+  localparam int UNUSED_ADDRESS [UNUSED_COUNT] = '{'h0D, 'h0E, 'h0F, 'h1D, 'h1E, 'h1F, 'h23, 'h30, 'h41, 'h5A, 'h7F};
 
   task automatic expect_no_overflow(input string label);
     spi_expect_masked(REG_STATUS, STATUS_OVERFLOW, 0, label);
@@ -816,6 +816,246 @@
     mbist_expect(0, "faults removed");
     if (error_count == errors)
       report_note($sformatf("dft: MBIST found every injected fault in %0d runs, and only those", 66 + CODE_RUNS));
+  endtask
+
+  // ===========================================================================
+  // mbist_diag
+  // ===========================================================================
+  localparam bit [6:0] MBIST_DIAG_ADDRESS = 7'h22;
+  localparam realtime  MBIST_HOST_WAIT_NS = 50.0 * US;
+
+  function automatic string diag_text(int value);
+    if (value == 0) return "0000 (no failure)";
+    return $sformatf("%04h (memory %0d, element %0d, address %0d)", value, value >> 12, (value >> 9) & 7,
+                     value & 'h1FF);
+  endfunction
+
+  task automatic clear_memory_faults();
+    for (int m = 0; m < MEMORIES; m++) begin
+      fault_on[m] = 1'b0;
+      cell_on[m]  = 1'b0;
+    end
+  endtask
+
+  task automatic stick_cell(input int memory, input int address, input int bit_index, input bit value,
+                            input int element);
+    cell_on[memory]      = 1'b1;
+    cell_address[memory] = address;
+    cell_bit[memory]     = bit_index;
+    cell_value[memory]   = value;
+    cell_element[memory] = element;
+  endtask
+
+  task automatic expect_diag(input int expected, input string label);
+    int value;
+    spi_read(MBIST_DIAG_ADDRESS, value);
+    if (value != expected)
+      report_error($sformatf("mbist_diag: %s: MBIST_DIAG reads %s, expected %s", label, diag_text(value),
+                             diag_text(expected)));
+  endtask
+
+  task automatic expect_mbist_fail(input int expected, input string label);
+    int value;
+    spi_read(REG_MBIST_FAIL, value);
+    if (value != expected)
+      report_error($sformatf("mbist_diag: %s: MBIST_FAIL reads %03h, expected %03h", label, value, expected));
+  endtask
+
+  // Polls STATUS from start_ns on until mbist_done is set and mbist_busy is
+  // clear. The run must end within the host's 50 us wait after the start.
+  task automatic wait_mbist_done(input realtime start_ns, input string label, output int status, output bit ended);
+    ended = 1'b0;
+    do begin
+      spi_read(REG_STATUS, status);
+      if ((status & (STATUS_MBIST_BUSY | STATUS_MBIST_DONE)) == STATUS_MBIST_DONE) ended = 1'b1;
+    end while (!ended && $realtime - start_ns < 2.0 * MBIST_HOST_WAIT_NS);
+    if (!ended)
+      report_error($sformatf("mbist_diag: %s: STATUS %04h, MBIST not done %0.1f us after the start", label, status,
+                             ($realtime - start_ns) / US));
+    else if ($realtime - start_ns > MBIST_HOST_WAIT_NS)
+      report_error($sformatf("mbist_diag: %s: MBIST done only %0.1f us after the start", label,
+                             ($realtime - start_ns) / US));
+  endtask
+
+  // Result registers after a run against the faults set in the models
+  task automatic check_mbist_result(input int status, input string label);
+    int want_fail;
+    int want_diag;
+    int errors;
+    errors = error_count;
+    expect_mbist(want_fail, want_diag);
+    expect_diag(want_diag, label);
+    expect_mbist_fail(want_fail, label);
+    if (((status & STATUS_MBIST_FAIL) != 0) != (want_fail != 0))
+      report_error($sformatf("mbist_diag: %s: STATUS.mbist_fail is %0d with MBIST_FAIL expected at %03h", label,
+                             (status & STATUS_MBIST_FAIL) != 0, want_fail));
+    if (error_count == errors)
+      report_note($sformatf("mbist_diag: %s: MBIST_DIAG %s, MBIST_FAIL %03h", label, diag_text(want_diag), want_fail));
+  endtask
+
+  task automatic diag_run(input string label);
+    int status;
+    bit ended;
+    realtime start_ns;
+    spi_write(REG_MBIST_CTRL, 1);
+    start_ns = $realtime;
+    wait_mbist_done(start_ns, label, status, ended);
+    if (ended) check_mbist_result(status, label);
+    spi_write(REG_STATUS, STATUS_MBIST_DONE);
+  endtask
+
+  // A chip reset whose first SPI access reads MBIST_DIAG, with its first
+  // spi_sck edge 55 ns after rst_n rises
+  task automatic diag_chip_reset(input string label);
+    chip_reset(200.0);
+    wait_ns(30.0);
+    expect_diag(0, {"first access after the chip reset ", label});
+    expect_mbist_fail(0, {"after the chip reset ", label});
+    spi_expect_masked(REG_STATUS, STATUS_MBIST_BUSY | STATUS_MBIST_DONE | STATUS_MBIST_FAIL, 0,
+                      {"mbist_diag: STATUS after the chip reset ", label});
+  endtask
+
+  // Single stuck cells: mid addresses in every element, the first and last
+  // reads of the elements, and a cell that no read sees (element -1)
+  localparam int CELL_CASES = 21;
+  localparam int CELL_MEMORY  [CELL_CASES] = '{  2,   6,   9,   0,   4,  10,  10,   5,   1,   3,   7,
+                                                 6,   8,   2,   9,   5,   3,  10,  10,  10,   4};
+  localparam int CELL_ADDRESS [CELL_CASES] = '{300, 137, 222, 401, 256,  29,  37,   0, 511,   0, 511,
+                                               511,   0, 511,   0,   0, 511,   0,  63,  63, 100};
+  localparam int CELL_BIT     [CELL_CASES] = '{ 17,  40,  63,   0,  31,   9,  54,   3,  62,  12,  25,
+                                                 1,  44,  58,  36,  20,   7,  11,   2,  48,   5};
+  localparam int CELL_VALUE   [CELL_CASES] = '{  1,   0,   1,   0,   1,   0,   0,   1,   1,   0,   0,
+                                                 1,   1,   0,   0,   1,   1,   1,   0,   1,   0};
+  localparam int CELL_ARMED   [CELL_CASES] = '{  0,   0,   3,   3,   5,   0,   3,   0,   0,   2,   0,
+                                                 3,   3,   4,   3,   5,   5,   3,   3,   5,   5};
+  localparam int CELL_AIM     [CELL_CASES] = '{  1,   2,   3,   4,   5,   2,   4,   1,   1,   2,   2,
+                                                 3,   3,   4,   4,   5,   5,   3,   4,   5,  -1};
+
+  // Several stuck cells in one run: reads failing in the same cycle, and a
+  // higher memory number failing one or two cycles first
+  localparam int ORDER_CASES = 5;
+  localparam int ORDER_CELLS = 11;
+  localparam int ORDER_CASE    [ORDER_CELLS] = '{  0,   0,   1,   1,   1,   2,   2,   3,   3,   4,   4};
+  localparam int ORDER_MEMORY  [ORDER_CELLS] = '{  4,   8,  10,   9,   6,   7,   3,   9,   1,  10,   0};
+  localparam int ORDER_ADDRESS [ORDER_CELLS] = '{100, 100,  63,  63,  63, 200, 201,   0, 511,  50,  51};
+  localparam int ORDER_BIT     [ORDER_CELLS] = '{  8,  60,  33,   0,  19,  14,  14,  27,  27,  41,  41};
+  localparam int ORDER_VALUE   [ORDER_CELLS] = '{  1,   1,   1,   1,   1,   1,   1,   1,   0,   0,   0};
+  localparam int ORDER_ARMED   [ORDER_CELLS] = '{  3,   3,   5,   5,   5,   5,   5,   3,   4,   0,   0};
+
+  localparam int    ORDER_AIM   [ORDER_CASES] = '{'h4664, 'h6A3F, 'h7AC8, 'h9600, 'hA432};
+  localparam string ORDER_LABEL [ORDER_CASES] = '{"memories 4 and 8 in the same read",
+                                                  "memories 6, 9 and 10 in the same read",
+                                                  "memory 7 one cycle before memory 3",
+                                                  "memory 9 ending element 3 before memory 1 starting element 4",
+                                                  "memory 10 one read before memory 0"};
+
+  // The register value that a case aims at is checked against the bench's
+  // own expectation first, so that no case passes by aiming wrong.
+  task automatic check_aim(input int aim, input string label);
+    int want_fail;
+    int want_diag;
+    expect_mbist(want_fail, want_diag);
+    if (want_diag != aim)
+      report_error($sformatf("mbist_diag: %s: bench expects %s, the case aims at %s", label, diag_text(want_diag),
+                             diag_text(aim)));
+  endtask
+
+  task automatic test_mbist_diag();
+    int errors;
+    int status;
+    int aim;
+    bit ended;
+    string label;
+    realtime start_ns;
+
+    // Quiet bench, as another test may have run before
+    for (int source = 0; source < 3; source++) drop_dsp_queue(source);
+    for (int port = 0; port < 2; port++) rx_mode[port] = RX_ZERO;
+    dsp_junk = 1'b0;
+    clear_memory_faults();
+
+    errors = error_count;
+    diag_chip_reset("at the start");
+    wait_ns(2.0 * US);
+    for (int m = 0; m < MEMORIES; m++)
+      if (memory_models[m] != 1)
+        report_error($sformatf("mbist_diag: %0d models with hooks found for memory %s, expected 1", memory_models[m],
+                               MEMORY_NAME[m]));
+    if (error_count != errors) return;
+
+    diag_run("no fault");
+
+    // Single cells
+    for (int c = 0; c < CELL_CASES; c++) begin
+      label = $sformatf("memory %0d address %0d bit %0d stuck at %0d from element %0d", CELL_MEMORY[c],
+                        CELL_ADDRESS[c], CELL_BIT[c], CELL_VALUE[c], CELL_ARMED[c]);
+      clear_memory_faults();
+      stick_cell(CELL_MEMORY[c], CELL_ADDRESS[c], CELL_BIT[c], CELL_VALUE[c][0], CELL_ARMED[c]);
+      aim = (CELL_AIM[c] < 0) ? 0 : (CELL_MEMORY[c] << 12) | (CELL_AIM[c] << 9) | CELL_ADDRESS[c];
+      check_aim(aim, label);
+      diag_run(label);
+    end
+
+    // Order between memories
+    for (int c = 0; c < ORDER_CASES; c++) begin
+      clear_memory_faults();
+      for (int i = 0; i < ORDER_CELLS; i++)
+        if (ORDER_CASE[i] == c)
+          stick_cell(ORDER_MEMORY[i], ORDER_ADDRESS[i], ORDER_BIT[i], ORDER_VALUE[i][0], ORDER_ARMED[i]);
+      check_aim(ORDER_AIM[c], ORDER_LABEL[c]);
+      diag_run(ORDER_LABEL[c]);
+    end
+
+    // A cell ending element 1 before a read lane failing at the start of element 2
+    clear_memory_faults();
+    stick_cell(2, 511, 5, 1'b1, 0);
+    fault_on[5]    = 1'b1;
+    fault_lane[5]  = 22;
+    fault_value[5] = 1'b0;
+    check_aim('h23FF, "cell of memory 2 before read lane of memory 5");
+    diag_run("cell of memory 2 before read lane of memory 5");
+
+    // A start clears the register, and a start during the run clears nothing
+    clear_memory_faults();
+    stick_cell(8, 511, 52, 1'b1, 5);
+    spi_write(REG_MBIST_CTRL, 1);
+    start_ns = $realtime;
+    expect_diag(0, "first read after a start");
+    expect_mbist_fail(0, "first read after a start");
+    wait_mbist_done(start_ns, "cleared by the start", status, ended);
+    if (ended) check_mbist_result(status, "cleared by the start");
+    spi_write(REG_STATUS, STATUS_MBIST_DONE);
+
+    clear_memory_faults();
+    stick_cell(0, 4, 30, 1'b1, 0);
+    spi_write(REG_MBIST_CTRL, 1);
+    start_ns = $realtime;
+    wait_ns(10.0 * US);
+    expect_diag('h0204, "during the run");
+    spi_write(REG_MBIST_CTRL, 1);
+    expect_diag('h0204, "after a start during the run");
+    expect_mbist_fail('h001, "after a start during the run");
+    wait_mbist_done(start_ns, "start during the run", status, ended);
+    if (ended) check_mbist_result(status, "start during the run");
+    spi_write(REG_STATUS, STATUS_MBIST_DONE);
+
+    clear_memory_faults();
+    diag_run("clean run after a failing one");
+
+    // rst_n during a run, then the same fault in a full run
+    stick_cell(3, 2, 45, 1'b1, 0);
+    spi_write(REG_MBIST_CTRL, 1);
+    wait_ns(10.0 * US);
+    expect_diag('h3202, "before rst_n");
+    diag_chip_reset("during MBIST");
+    wait_ns(2.0 * US);
+    diag_run("full run after the reset");
+
+    // rst_n after a failing run
+    diag_chip_reset("after a failing run");
+    clear_memory_faults();
+    if (error_count == errors)
+      report_note("mbist_diag: every first failure was reported with its memory, element and address");
   endtask
 
   // ===========================================================================

@@ -9,8 +9,9 @@
 // ============================================================================
 // Write with bit mask, registered read and write-through, and the BIST port
 // taking over every input while A_BIST_EN is 1. A bench can count the
-// functional accesses and hold one read data lane at a fixed value through
-// tdfe_tb_pkg, which the model finds by its own instance path.
+// functional accesses, hold one read data lane at a fixed value and stick
+// one cell during MBIST through tdfe_tb_pkg, which the model finds by its
+// own instance path.
 module tdfe_sram_array #(
   parameter int ADDR_WIDTH = 9
 ) (
@@ -34,9 +35,12 @@ module tdfe_sram_array #(
 
   import tdfe_tb_pkg::*;
 
-  logic [63:0] words [2**ADDR_WIDTH];
+  localparam int WORDS = 2**ADDR_WIDTH;
+
+  logic [63:0] words [WORDS];
   logic [63:0] read_reg;
   int          index = -1;
+  longint      bist_operations = 0;
 
   wire                  clock  = A_BIST_EN ? A_BIST_CLK  : A_CLK;
   wire                  enable = A_BIST_EN ? A_BIST_MEN  : A_MEN;
@@ -52,14 +56,28 @@ module tdfe_sram_array #(
     if (index >= 0) memory_models[index]++;
   end
 
+  // Stuck cell
+  // The March C- element comes from the BIST operations counted since
+  // A_BIST_EN rose, because the model cannot see the controller.
+  function automatic logic [63:0] cell_read(logic [63:0] word);
+    logic [63:0] result;
+    result = word;
+    if (index >= 0 && cell_on[index] && A_BIST_EN === 1'b1 && int'(address) == cell_address[index] &&
+        march_element(bist_operations, WORDS) >= cell_element[index])
+      result[cell_bit[index]] = cell_value[index];
+    return result;
+  endfunction
+
   // Array
   always @(posedge clock) begin
     if (enable && write) begin
       words[address] <= merged;
-      if (read) read_reg <= merged;
+      if (read) read_reg <= cell_read(merged);
     end else if (enable && read) begin
-      read_reg <= words[address];
+      read_reg <= cell_read(words[address]);
     end
+    if (A_BIST_EN !== 1'b1) bist_operations = 0;
+    else if (enable && (write || read)) bist_operations++;
   end
 
   // Access counts

@@ -578,14 +578,24 @@ package tdfe_tb_pkg;
   localparam string MEMORY_NAME [MEMORIES] = '{"u_txbuf0_0", "u_txbuf0_1", "u_txbuf0_2",
                                                "u_txbuf1_0", "u_txbuf1_1", "u_txbuf1_2",
                                                "u_avg_0", "u_avg_1", "u_ref_0", "u_ref_1", "u_tapstore"};
+  localparam int MEMORY_WORDS [MEMORIES] = '{512, 512, 512, 512, 512, 512, 512, 512, 512, 512, 64};
 
   int      memory_models [MEMORIES] = '{default: 0};
   bit      memory_count_on          = 1'b0;
   longint  memory_reads  [MEMORIES] = '{default: 0};
   longint  memory_writes [MEMORIES] = '{default: 0};
+
+  // Read lane stuck at every address
   bit      fault_on      [MEMORIES] = '{default: 1'b0};
   int      fault_lane    [MEMORIES] = '{default: 0};
   bit      fault_value   [MEMORIES] = '{default: 1'b0};
+
+  // One stuck cell, acting during MBIST from element cell_element on
+  bit      cell_on       [MEMORIES] = '{default: 1'b0};
+  int      cell_address  [MEMORIES] = '{default: 0};
+  int      cell_bit      [MEMORIES] = '{default: 0};
+  bit      cell_value    [MEMORIES] = '{default: 1'b0};
+  int      cell_element  [MEMORIES] = '{default: 0};
 
   function automatic int find_text(string path, string text);
     for (int i = 0; i + text.len() <= path.len(); i++)
@@ -597,6 +607,83 @@ package tdfe_tb_pkg;
     foreach (MEMORY_NAME[m])
       if (find_text(path, {MEMORY_NAME[m], "."}) >= 0) return m;
     return -1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // March C-
+  // ---------------------------------------------------------------------------
+  // Elements in run order. The bus walks 512 addresses, and the tap store
+  // takes part only at its own 64.
+  localparam int MARCH_ELEMENTS  = 6;
+  localparam int MARCH_BUS_WORDS = 512;
+
+  localparam int MARCH_OPERATIONS [MARCH_ELEMENTS] = '{1, 2, 2, 2, 2, 1};
+  localparam bit MARCH_DOWN       [MARCH_ELEMENTS] = '{1'b0, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0};
+  localparam int MARCH_EXPECT     [MARCH_ELEMENTS] = '{-1, 0, 1, 0, 1, 0};
+
+  // Element of a memory's next BIST operation, from the operations it has
+  // made since A_BIST_EN rose
+  function automatic int march_element(longint operations, int words);
+    longint boundary;
+    boundary = 0;
+    for (int element = 0; element < MARCH_ELEMENTS; element++) begin
+      boundary += longint'(MARCH_OPERATIONS[element] * words);
+      if (operations < boundary) return element;
+    end
+    return MARCH_ELEMENTS;
+  endfunction
+
+  // Bus cycle of the read of an address, counted from the first operation
+  function automatic int march_read_cycle(int element, int address);
+    int cycle;
+    cycle = 0;
+    for (int previous = 0; previous < element; previous++)
+      cycle += MARCH_OPERATIONS[previous] * MARCH_BUS_WORDS;
+    return cycle + MARCH_OPERATIONS[element] * (MARCH_DOWN[element] ? MARCH_BUS_WORDS - 1 - address : address);
+  endfunction
+
+  // First element from first_element on whose reads expect the complement
+  // of a stuck value, or -1 when no read can see it
+  function automatic int march_fail_element(int first_element, bit value);
+    for (int element = (first_element < 1) ? 1 : first_element; element < MARCH_ELEMENTS; element++)
+      if (MARCH_EXPECT[element] == int'(!value)) return element;
+    return -1;
+  endfunction
+
+  // MBIST_FAIL and MBIST_DIAG that the faults now set in the models must give.
+  // The earliest failing read is reported, the lowest memory number among
+  // reads of the same cycle.
+  function automatic void expect_mbist(output int fail, output int diag);
+    int element;
+    int address;
+    int cycle;
+    int first_cycle;
+    fail = 0;
+    diag = 0;
+    first_cycle = -1;
+    for (int m = 0; m < MEMORIES; m++) begin
+      if (fault_on[m]) begin
+        element = march_fail_element(1, fault_value[m]);
+        address = MARCH_DOWN[element] ? MEMORY_WORDS[m] - 1 : 0;
+        cycle   = march_read_cycle(element, address);
+        fail |= 1 << m;
+        if (first_cycle < 0 || cycle < first_cycle) begin
+          first_cycle = cycle;
+          diag = (m << 12) | (element << 9) | address;
+        end
+      end
+      if (cell_on[m]) begin
+        element = march_fail_element(cell_element[m], cell_value[m]);
+        if (element >= 0) begin
+          cycle = march_read_cycle(element, cell_address[m]);
+          fail |= 1 << m;
+          if (first_cycle < 0 || cycle < first_cycle) begin
+            first_cycle = cycle;
+            diag = (m << 12) | (element << 9) | cell_address[m];
+          end
+        end
+      end
+    end
   endfunction
 
   // ---------------------------------------------------------------------------
