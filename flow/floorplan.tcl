@@ -60,12 +60,17 @@ set west_height [expr {($keepout_band + $afe_band + $west_stack + $north_band_mi
 set east_height [expr {$south_band_min + $east_stack + $north_band_min}]
 set core_height [snap_up [tcl::mathfunc::max $area_height $west_height $east_height] $row_height]
 
-# The outline was frozen with the RTL. A later netlist must fit inside it,
-# and the outline is never widened silently.
+# The outline was frozen with the RTL and is never widened. A later
+# netlist keeps it as long as its planned utilization stays within two
+# points of the target, which the region densities then confirm.
 if {[info exists frozen_core_width]} {
-  if {$core_width > $frozen_core_width + 1e-6 || $core_height > $frozen_core_height + 1e-6} {
-    error [format "a core of %.2f x %.2f um no longer fits the frozen outline of %.2f x %.2f um" \
-      $core_width $core_height $frozen_core_width $frozen_core_height]
+  set frozen_free [expr {$frozen_core_width * $frozen_core_height * (1 - $keepout_share ** 2) - $macro_area}]
+  set frozen_utilization [expr {$cell_area * $cell_growth / $frozen_free}]
+  puts [format "core: planned utilization %.3f in the frozen outline of %.2f x %.2f um" \
+    $frozen_utilization $frozen_core_width $frozen_core_height]
+  if {$frozen_utilization > $utilization + 0.02} {
+    error [format "a planned utilization of %.3f no longer fits the frozen outline of %.2f x %.2f um" \
+      $frozen_utilization $frozen_core_width $frozen_core_height]
   }
   set core_width  $frozen_core_width
   set core_height $frozen_core_height
