@@ -184,7 +184,7 @@ test-sram-models-bad:
 # The configuration names its files under build/, so sign-off runs only with
 # the default BUILD. Every check runs, even after one has failed, and the
 # target fails if any did.
-SIGNOFF_CHECKS := scan-sim reset-xcheck skew region-density check-floorplan congestion-map test-congestion-map \
+SIGNOFF_CHECKS := scan-sim reset-xcheck skew-cts skew test-skew-report region-density check-floorplan congestion-map test-congestion-map \
                   memory-wells test-memory-wells memory-loads
 
 signoff:
@@ -342,12 +342,15 @@ eco-reset-xcheck: $(ECO_FINAL_DIR)/ovada_tdfe_slow.lib
 	  --simulator "$(SIMULATE)" --work $(ECO_CHECK_DIR)/reset_xcheck
 
 eco-skew: $(ECO_FINAL_DIR)/ovada_tdfe_slow.lib scripts/skew_report.tcl
+	failed=0; \
 	for corner in slow fast; do \
+	  rm -f $(ECO_FINAL_DIR)/skew_$$corner.rpt; \
 	  DATABASE=$(ECO_ROUTE_DIR)/ovada_tdfe.odb SPEF=$(ECO_FINAL_DIR)/ovada_tdfe_$$corner.spef CORNER=$$corner \
 	    REPORT=$(ECO_FINAL_DIR)/skew_$$corner.rpt $(BACKEND_LAYOUT) scripts/skew_report.tcl \
-	    > $(ECO_FINAL_DIR)/skew_$$corner.log 2>&1 || { tail -20 $(ECO_FINAL_DIR)/skew_$$corner.log; exit 1; }; \
-	  cat $(ECO_FINAL_DIR)/skew_$$corner.rpt; \
-	done
+	    > $(ECO_FINAL_DIR)/skew_$$corner.log 2>&1 || failed=1; \
+	  cat $(ECO_FINAL_DIR)/skew_$$corner.rpt 2>/dev/null || tail -20 $(ECO_FINAL_DIR)/skew_$$corner.log; \
+	done; \
+	exit $$failed
 
 eco-region-density: $(ECO_ROUTE_DIR)/ovada_tdfe.odb
 	$(PYTHON) scripts/region_density.py --def $(ECO_ROUTE_DIR)/ovada_tdfe.def --settings flow/settings.tcl

@@ -488,6 +488,8 @@ if {$visited != $flop_count} {
 }
 puts "scan: $flop_count flops in $chain_count chains, $lockups lockup latches"
 
+source flow/spares.tcl
+
 # ----------------------------------------------------------------------------
 # Legal placement
 # ----------------------------------------------------------------------------

@@ -26,6 +26,12 @@ SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 SCAN_FLOP = re.compile(r"sg13g2_sdf")
 BUFFERS = ("sg13g2_buf", "sg13g2_dlygate")
 PLAIN_FLOP = re.compile(r"sg13g2_df")
+REGISTERS = ("sg13g2_sdf", "sg13g2_df", "sg13g2_dl")
+CLOCK_INPUTS = [
+    (("sg13g2_buf", "sg13g2_inv", "sg13g2_dlygate"), ("A",)),
+    (("sg13g2_slgcp", "sg13g2_lgcp"), ("CLK",)),
+    (("sg13g2_mux2",), ("A0", "A1")),
+]
 
 
 class Failure(Exception):
@@ -55,6 +61,21 @@ def read_lef_sizes(paths):
             elif macro and len(words) >= 4 and words[0] == "SIZE":
                 sizes[macro] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def read_lef_outputs(paths):
+    outputs = defaultdict(set)
+    for path in paths:
+        macro = pin = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif macro and pin and words[:2] == ["DIRECTION", "OUTPUT"]:
+                outputs[macro].add(pin)
+    return outputs
 
 
 def read_def(path):
@@ -143,7 +164,7 @@ def component_box(design, sizes, name):
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-def check(design, sizes, settings, chains, report):
+def check(design, sizes, outputs, settings, chains, report):
     violations = []
     dbu = design["dbu"]
 
@@ -264,6 +285,22 @@ def check(design, sizes, settings, chains, report):
     if captured != 64 * len(macros):
         violations.append(f"{captured} memory read bits found, {64 * len(macros)} expected")
 
+    # Clock drivers clear of macros and halos
+    drivers = clock_drivers(design, outputs)
+    if not drivers:
+        raise Failure("no clock drivers found upstream of the register clock pins")
+    gates = sum(1 for master in drivers.values() if master.startswith("sg13g2_slgcp"))
+    report.append(f"{len(drivers)} clock drivers ({gates} clock gates) checked against macros and halos")
+    for name, master in sorted(drivers.items()):
+        if design["components"][name][1] is None:
+            violations.append(f"clock driver {name} ({master}) is not placed")
+            continue
+        box = component_box(design, sizes, name)
+        for macro, macro_box in macros.items():
+            if overlap(box, [macro_box[0] - halo, macro_box[1] - halo, macro_box[2] + halo, macro_box[3] + halo]):
+                violations.append(f"clock driver {name} ({master}) at {box[0]:.1f} {box[1]:.1f}"
+                                  f" lies over {macro} or its {halo:g} um halo")
+
     # Utilization of the area left by macros, halos and the keep-out
     cell_area = 0.0
     for name, (master, x, y, orient) in design["components"].items():
@@ -312,14 +349,20 @@ def check(design, sizes, settings, chains, report):
     if settings.get("signal_layers") != "Metal1-Metal5":
         violations.append(f"signal layers are set to {settings.get('signal_layers')}")
 
-    # Scan flops and chains
+    # Scan flops and chains. Spare flops, with Q open and data, shift data
+    # and enable on tie cells, belong to no chain.
     flops = {name: master for name, (master, *_) in design["components"].items()
              if SCAN_FLOP.match(master) or PLAIN_FLOP.match(master)}
+    pins_by_net = design["connections"]
+    masters = {name: master for name, (master, *_) in design["components"].items()}
+    spares = [name for name in flops if is_spare_flop(name, pins_by_net, masters)]
+    for name in spares:
+        del flops[name]
+    if spares:
+        report.append(f"spare flops {len(spares)}, left out of the scan rules")
     plain = [name for name, master in flops.items() if PLAIN_FLOP.match(master)]
     if plain:
         violations.append(f"{len(plain)} flops are not scan flops, such as {plain[0]}")
-    pins_by_net = design["connections"]
-    masters = {name: master for name, (master, *_) in design["components"].items()}
     roots = {enable_root(net, pins_by_net, masters) for net, pins in pins_by_net.items()
              if any(pin == "SCE" and instance in flops for instance, pin in pins)}
     if len(roots) != 1 or not next(iter(roots)).endswith("/p2c"):
@@ -337,6 +380,40 @@ def check(design, sizes, settings, chains, report):
     else:
         report.append("scan chains: not checked (not stitched at this stage)")
     return violations
+
+
+def is_clock_sink(master, pin):
+    if master.startswith("RM_IHPSG13"):
+        return pin in ("A_CLK", "A_BIST_CLK")
+    if master.startswith(("sg13g2_sdf", "sg13g2_df", "sg13g2_slgcp", "sg13g2_lgcp")):
+        return pin == "CLK"
+    if master.startswith("sg13g2_dll"):
+        return pin == "GATE_N"
+    return master.startswith("sg13g2_dlh") and pin == "GATE"
+
+
+def clock_drivers(design, outputs):
+    """Cells met walking up from every register, gate and memory clock pin to a pad or a register."""
+    masters = {name: master for name, (master, *_) in design["components"].items()}
+    pins_by_net = design["connections"]
+    pending = [net for net, pins in pins_by_net.items()
+               if any(is_clock_sink(masters.get(instance, ""), pin) for instance, pin in pins)]
+    seen = set(pending)
+    drivers = {}
+    while pending:
+        net = pending.pop()
+        for instance, pin in pins_by_net[net]:
+            master = masters.get(instance, "")
+            if pin not in outputs.get(master, ()) or master.startswith(("sg13g2_IOPad", "sg13g2_tie") + REGISTERS):
+                continue
+            drivers[instance] = master
+            inputs = next((names for prefixes, names in CLOCK_INPUTS if master.startswith(prefixes)), ())
+            for name in inputs:
+                upstream = net_of_pin(pins_by_net).get((instance, name))
+                if upstream is not None and upstream not in seen:
+                    seen.add(upstream)
+                    pending.append(upstream)
+    return drivers
 
 
 def net_of_pin(pins_by_net, cache={}):
@@ -363,6 +440,19 @@ def enable_root(net, pins_by_net, masters):
         if net is None:
             return f"{instance}/A (open)"
     return f"{net} (buffer chain too deep)"
+
+
+def is_spare_flop(name, pins_by_net, masters):
+    nets = net_of_pin(pins_by_net)
+    output = nets.get((name, "Q"))
+    if output is not None and len(pins_by_net[output]) > 1:
+        return False
+    for pin in ("D", "SCD", "SCE"):
+        net = nets.get((name, pin))
+        if net is None or not any(masters.get(instance, "").startswith("sg13g2_tie")
+                                  for instance, _ in pins_by_net[net]):
+            return False
+    return True
 
 
 def scan_source(net, pins_by_net, flops, masters):
@@ -418,9 +508,10 @@ def main():
     report = []
     try:
         sizes = read_lef_sizes(lefs)
+        outputs = read_lef_outputs(lefs)
         settings = read_settings(arguments.settings)
         design = read_def(arguments.def_file)
-        violations = check(design, sizes, settings, arguments.chains, report)
+        violations = check(design, sizes, outputs, settings, arguments.chains, report)
     except (OSError, KeyError, ValueError, IndexError, Failure) as error:
         print(f"check_floorplan: cannot check {arguments.def_file}: {error!r}")
         return 2

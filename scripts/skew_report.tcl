@@ -21,14 +21,18 @@ foreach memory {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} 
 }
 read_db $::env(DATABASE)
 
+# Without SPEF the wires are estimated from placement, as at the clock tree
+# stage.
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-if {[info exists ::env(SPEF)]} {
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
+  set parasitics "SPEF [file tail $::env(SPEF)]"
 } else {
   estimate_parasitics -placement
+  set parasitics "estimated from placement"
 }
 
 set report [open $::env(REPORT) w]
@@ -39,14 +43,29 @@ proc say {line} {
 }
 
 # ----------------------------------------------------------------------------
-# Registers by clock
+# Goals
 # ----------------------------------------------------------------------------
-# Arrivals are the late rising arrivals at each flop's clock pin that the
-# clock reaches under the mode's case analysis. Lockup latches open on the
-# falling edge, and the tree clocks a divider's flop early on purpose to
-# align the divided clock, so both are left out of the skew.
+# The release goals hold for the core clock at the slow corner. Arrivals are
+# late rising arrivals from the clock port, pad and derates included.
+set goal_clock     [expr {[info exists ::env(GOAL_CLOCK)] ? $::env(GOAL_CLOCK) : "clk_core"}]
+set skew_goal      [expr {[info exists ::env(SKEW_GOAL)] ? $::env(SKEW_GOAL) : 0.45}]
+set insertion_goal [expr {[info exists ::env(INSERTION_GOAL)] ? $::env(INSERTION_GOAL) : 2.2}]
+
+# ----------------------------------------------------------------------------
+# Dividers and clock gates
+# ----------------------------------------------------------------------------
 # A divider is the register found upstream of a generated clock's source,
-# through buffers and inverters.
+# through buffers and inverters. The tree clocks it early on purpose to align
+# the divided clock, so it is left out of the skew.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 proc upstream_register {inst} {
   for {set depth 0} {$depth < 16 && $inst ne "NULL"} {incr depth} {
     if {[[$inst getMaster] isSequential]} {
@@ -60,13 +79,39 @@ proc upstream_register {inst} {
     }
     if {$input eq "NULL"} break
     set inst NULL
-    foreach driver [[$input getNet] getITerms] {
-      if {[$driver isOutputSignal]} {
-        set inst [$driver getInst]
-      }
+    set driver [net_driver [$input getNet]]
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
     }
   }
   return {}
+}
+
+# The clock gate that a clock net hangs from, through buffers and inverters,
+# or nothing for a free branch.
+set gate_of_net {}
+proc clock_gate_of {net} {
+  upvar #0 gate_of_net known
+  set name [$net getName]
+  if {[dict exists $known $name]} {
+    return [dict get $known $name]
+  }
+  set gate {}
+  set driver [net_driver $net]
+  if {$driver ne "NULL"} {
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*lgcp* $master]} {
+      set gate [$inst getName]
+    } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} {
+      set input [[$inst findITerm A] getNet]
+      if {$input ne "NULL"} {
+        set gate [clock_gate_of $input]
+      }
+    }
+  }
+  dict set known $name $gate
+  return $gate
 }
 
 set block [ord::get_db_block]
@@ -81,34 +126,94 @@ foreach object [all_clocks] {
   }
 }
 
-say "Clock skew and insertion delay, mode $mode, corner $corner (ns)"
-say ""
-say [format "%-12s %8s %8s %8s %8s %8s" clock registers earliest mean latest skew]
-foreach clock [lsort [lmap object [all_clocks] {get_name $object}]] {
-  set pins [all_registers -clock $clock -edge_triggered -clock_pins]
-  if {[llength $pins] == 0} continue
-  set arrivals {}
-  foreach pin $pins {
-    if {[lsearch -exact [lmap object [get_property $pin clocks] {get_name $object}] $clock] < 0} continue
-    if {[lsearch -exact $dividers [get_name [get_property $pin instance]]] >= 0} continue
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne "" && $arrival > -1e20 && $arrival < 1e20} {
-      lappend arrivals $arrival
-    }
+# ----------------------------------------------------------------------------
+# Register clock pins by clock
+# ----------------------------------------------------------------------------
+# Every edge-triggered clock pin of a flop or memory counts. Lockup latches
+# open on the falling edge and are left out. A pin that no clock reaches in
+# this mode, or that a clock reaches with no arrival, fails the report.
+set unclocked {}
+set no_arrival {}
+set arrivals_of {}
+set goal_sinks {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set instance [get_name [get_property $pin instance]]
+  set clocks [lmap object [get_property $pin clocks] {get_name $object}]
+  if {[llength $clocks] == 0} {
+    lappend unclocked [get_full_name $pin]
+    continue
   }
-  if {[llength $arrivals] == 0} continue
-  set arrivals [lsort -real $arrivals]
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set skew [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
-  say [format "%-12s %8d %8.3f %8.3f %8.3f %8.3f" $clock [llength $arrivals] \
-    [lindex $arrivals 0] $mean [lindex $arrivals end] $skew]
-  dict set clock_skew $clock $skew
+  if {[lsearch -exact $dividers $instance] >= 0} continue
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival <= -1e20 || $arrival >= 1e20} {
+    lappend no_arrival [get_full_name $pin]
+    continue
+  }
+  foreach clock $clocks {
+    dict lappend arrivals_of $clock $arrival
+  }
+  if {[lsearch -exact $clocks $goal_clock] >= 0} {
+    lappend goal_sinks [list [get_full_name $pin] $instance $arrival]
+  }
 }
 
+proc spread {arrivals} {
+  set arrivals [lsort -real $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  return [list [llength $arrivals] [lindex $arrivals 0] $mean [lindex $arrivals end] \
+    [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+}
+
+say "Clock skew and insertion delay, mode $mode, corner $corner (ns)"
+say "Database [file tail [file dirname $::env(DATABASE)]]/[file tail $::env(DATABASE)], parasitics $parasitics"
+say ""
+say [format "%-12s %8s %8s %8s %8s %8s" clock sinks earliest mean latest skew]
+foreach clock [lsort [dict keys $arrivals_of]] {
+  say [format "%-12s %8d %8.3f %8.3f %8.3f %8.3f" $clock {*}[spread [dict get $arrivals_of $clock]]]
+}
 foreach divider $dividers {
   set arrival [get_property [get_pins "$divider/CLK"] arrival_max_rise]
   say [format "divider %s left out, clocked at %.3f" $divider $arrival]
 }
+
+# ----------------------------------------------------------------------------
+# Core clock sinks in detail
+# ----------------------------------------------------------------------------
+# Memory clock pins hang on the same tree as the flops, and their arrival
+# starts the read path and ends the input checks as a flop's does, so they
+# count in the goals. Flops alone are given for comparison.
+set flop_arrivals {}
+set memory_arrivals {}
+set gated 0
+set gates {}
+foreach sink $goal_sinks {
+  lassign $sink pin instance arrival
+  set inst [$block findInst $instance]
+  if {[[$inst getMaster] isBlock]} {
+    lappend memory_arrivals $arrival
+    continue
+  }
+  lappend flop_arrivals $arrival
+  set clock_net [[$inst findITerm [lindex [split $pin /] end]] getNet]
+  set gate [clock_gate_of $clock_net]
+  if {$gate ne {}} {
+    incr gated
+    dict set gates $gate 1
+  }
+}
+
+say ""
+say [format "%-22s %8s %8s %8s %8s %8s" "$goal_clock sinks" count earliest mean latest skew]
+foreach {label arrivals} [list flops $flop_arrivals "memory clock pins" $memory_arrivals \
+                               "all, as checked" [concat $flop_arrivals $memory_arrivals]] {
+  if {[llength $arrivals] == 0} {
+    say [format "%-22s %8d" $label 0]
+  } else {
+    say [format "%-22s %8d %8.3f %8.3f %8.3f %8.3f" $label {*}[spread $arrivals]]
+  }
+}
+say [format "%d flops behind %d clock gates, %d on free branches" \
+  $gated [dict size $gates] [expr {[llength $flop_arrivals] - $gated}]]
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins against their capture registers
@@ -139,4 +244,42 @@ foreach inst [$block getInsts] {
   set mean [expr {[tcl::mathop::+ {*}$capture] / [llength $capture]}]
   say [format "%-36s %8.3f %10.3f %8.3f" [$inst getName] $macro_clock $mean [expr {$macro_clock - $mean}]]
 }
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+say ""
+set failures {}
+foreach {label pins} [list "register clock pins without a clock" $unclocked \
+                           "clocked register pins without an arrival" $no_arrival] {
+  if {[llength $pins] > 0} {
+    lappend failures "[llength $pins] $label, such as [join [lrange [lsort $pins] 0 4] {, }]"
+    foreach pin [lsort $pins] {
+      puts $report "  $pin"
+    }
+  }
+}
+set checked [concat $flop_arrivals $memory_arrivals]
+if {[llength $checked] == 0} {
+  lappend failures "no register clocked by $goal_clock"
+} elseif {$corner ne "slow"} {
+  say [format "goals apply at the slow corner only, not checked at %s" $corner]
+} else {
+  lassign [spread $checked] count earliest mean latest skew
+  say [format "%s skew %.3f ns (goal %.3f), mean insertion %.3f ns (goal %.3f), over %d sinks" \
+    $goal_clock $skew $skew_goal $mean $insertion_goal $count]
+  if {$skew > $skew_goal} {
+    lappend failures [format "%s skew %.3f ns is above the %.3f ns goal" $goal_clock $skew $skew_goal]
+  }
+  if {$mean > $insertion_goal} {
+    lappend failures [format "%s mean insertion %.3f ns is above the %.3f ns goal" $goal_clock $mean $insertion_goal]
+  }
+}
+foreach failure $failures {
+  say "skew_report: FAIL $failure"
+}
+if {[llength $failures] == 0} {
+  say "skew_report: PASS"
+}
 close $report
+exit [expr {[llength $failures] > 0}]

@@ -47,3 +47,22 @@ if [ "$chains" -gt 0 ]; then
 fi
 expect_violation far_capture_register "A_DOUT\[46\]: capture register" \
   "s/\(- u_core.u_tapstore.rdata_reg\\\\\[46\\\\\]\$_DFF_P_ [a-z0-9_]* + [A-Z]*\) ( [0-9]* [0-9]* )/\1 ( 950880 2218860 )/"
+
+# A clock gate over a memory, and the DSP clock buffer in a halo just below
+# one. Both are found through the clock pins they drive, not by name.
+read -r macro_x macro_y < <(awk '$2 == "u_core.u_avg_0.u_macro" { print $(NF - 4), $(NF - 3); exit }' "$placed")
+gate_line=$(grep -n -m1 " sg13g2_slgcp_1 + PLACED" "$placed" | cut -d: -f1)
+expect_violation clock_gate_over_macro "clock driver .*(sg13g2_slgcp_1) .* lies over u_core.u_avg_0.u_macro" \
+  "${gate_line}s/( [0-9-]* [0-9-]* )/( $((macro_x + 100000)) $((macro_y + 50000)) )/"
+expect_violation clock_buffer_in_halo "clock driver u_core.u_clk_rst.u_dsp_clk_buf.u_cell .* lies over u_core.u_avg_0.u_macro" \
+  "/^ *- u_core.u_clk_rst.u_dsp_clk_buf.u_cell / s/( [0-9-]* [0-9-]* )/( $((macro_x + 200000)) $((macro_y - 5000)) )/"
+
+# A working flop whose scan enable is moved onto a spare's tie net is no
+# spare, since its Q still drives the chain.
+if grep -q "^ *- spare_0_low_2 " "$placed"; then
+  enable_line=$(grep -n -m1 "( u_core[^ ]* SCE )" "$placed" | cut -d: -f1)
+  enable_pin=$(sed -n "${enable_line}p" "$placed" | grep -o -m1 "( u_core[^ ]* SCE )" | head -1)
+  tie_line=$(grep -n -m1 "^ *- spare_0_low_2 " "$placed" | cut -d: -f1)
+  expect_violation flop_enable_on_spare_tie "scan enables of the flops come from" \
+    "${enable_line}s/( u_core[^ ]* SCE )//;${tie_line}s|+ USE|$(printf '%s' "$enable_pin" | sed 's/[\\&|]/\\&/g') + USE|"
+fi
