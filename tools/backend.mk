@@ -32,7 +32,7 @@ KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.
 # Each stage hashes the database it starts from and its own scripts, as the
 # front stages do, and reruns only when that sum changes.
 $(STITCH_DIR)/inputs.sha256: $(PLACE_DIR)/ovada_tdfe.odb FORCE
-	$(call stamp,$< $(CONSTRAINTS) $(LAYOUT_COMMON) flow/scan_stitch.tcl flow/integration.tcl)
+	$(call stamp,$< $(CONSTRAINTS) $(LAYOUT_COMMON) flow/scan_stitch.tcl flow/spares.tcl flow/integration.tcl)
 
 $(CTS_DIR)/inputs.sha256: $(STITCH_DIR)/ovada_tdfe.odb FORCE
 	$(call stamp,$< $(CONSTRAINTS) flow/settings.tcl flow/cts.tcl)
@@ -107,13 +107,36 @@ memory-loads: $(FINAL_DIR)/ovada_tdfe_slow.lib
 	  $(ABSTRACT) scripts/memory_loads.tcl > $(FINAL_DIR)/memory_loads.log 2>&1 || { tail -20 $(FINAL_DIR)/memory_loads.log; exit 1; }
 	@sed -n '/^Pin /,$$p' $(FINAL_DIR)/memory_loads.log
 
+# Core clock skew and insertion against the release goals (SKEW_GOAL and
+# INSERTION_GOAL in the environment, 0.45 and 2.2 ns by default), at the slow
+# corner. The routed layout is read with its SPEF at both corners, the clock
+# tree stage with wires estimated from placement. A report is shown whether
+# it passes or not, and a missing one shows the log.
+.PHONY: skew-cts test-skew-report
+
 skew: $(FINAL_DIR)/ovada_tdfe_slow.lib scripts/skew_report.tcl
+	failed=0; \
 	for corner in slow fast; do \
+	  rm -f $(FINAL_DIR)/skew_$$corner.rpt; \
 	  DATABASE=$(ROUTE_DIR)/ovada_tdfe.odb SPEF=$(FINAL_DIR)/ovada_tdfe_$$corner.spef CORNER=$$corner \
 	    REPORT=$(FINAL_DIR)/skew_$$corner.rpt $(BACKEND_LAYOUT) scripts/skew_report.tcl \
-	    > $(FINAL_DIR)/skew_$$corner.log 2>&1 || { tail -20 $(FINAL_DIR)/skew_$$corner.log; exit 1; }; \
-	  cat $(FINAL_DIR)/skew_$$corner.rpt; \
-	done
+	    > $(FINAL_DIR)/skew_$$corner.log 2>&1 || failed=1; \
+	  cat $(FINAL_DIR)/skew_$$corner.rpt 2>/dev/null || tail -20 $(FINAL_DIR)/skew_$$corner.log; \
+	done; \
+	exit $$failed
+
+skew-cts: $(CTS_DIR)/ovada_tdfe.odb scripts/skew_report.tcl
+	rm -f $(CTS_DIR)/skew_slow.rpt
+	DATABASE=$(CTS_DIR)/ovada_tdfe.odb CORNER=slow REPORT=$(CTS_DIR)/skew_slow.rpt \
+	  $(BACKEND_LAYOUT) scripts/skew_report.tcl > $(CTS_DIR)/skew_slow.log 2>&1; \
+	status=$$?; \
+	cat $(CTS_DIR)/skew_slow.rpt 2>/dev/null || tail -20 $(CTS_DIR)/skew_slow.log; \
+	exit $$status
+
+# The report on copies of the clock tree database with a late leaf and an
+# open clock pin, which must fail
+test-skew-report: $(CTS_DIR)/ovada_tdfe.odb scripts/skew_report.tcl
+	LAYOUT="$(BACKEND_LAYOUT)" tests/skew_report_bad.sh $(CTS_DIR)/ovada_tdfe.odb $(CHECK_DIR)/skew_report_bad
 
 # ----------------------------------------------------------------------------
 # Chip GDS with seal ring and fill
