@@ -158,7 +158,8 @@ ci-function:
 ci-early: scan-stitch
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(EARLY_DEF) --out $(SIGNOFF_DIR)/early
 
-ci: ci-function ci-flow ci-early test-check-floorplan test-ir-hotspots test-sram-models test-sram-models-bad
+ci: ci-function ci-flow ci-early test-check-floorplan test-ir-hotspots test-sram-models test-sram-models-bad \
+    test-enable-activity
 
 test-ir-hotspots:
 	$(PYTHON) tests/ir_hotspots_test.py
@@ -177,6 +178,22 @@ test-sram-models:
 test-sram-models-bad:
 	PYTHON=$(PYTHON) tests/sram_model_compare_bad.sh $(CHECK_DIR)/sram_models/bad --simulator "$(SIMULATE)" \
 	  --kit-models $(SRAM_KIT_MODELS)
+
+# ----------------------------------------------------------------------------
+# Clock gating analysis
+# ----------------------------------------------------------------------------
+# Load enable duty of every register group in the workload's power window,
+# with the testbench's own memory models, which the workload's memory counts
+# need
+.PHONY: enable-activity test-enable-activity
+
+enable-activity:
+	$(PYTHON) scripts/enable_activity.py --simulator "$(SIMULATE)" \
+	  --models $(filter %sg13g2_udp.v %sg13g2_stdcell.v %sg13g2_io.v,$(KIT_MODELS)) tb/tdfe_sram_models.sv \
+	  --work $(CHECK_DIR)/enable_activity --output runs/enable_activity.txt
+
+test-enable-activity:
+	$(PYTHON) tests/activity/enable_activity_test.py
 
 # ----------------------------------------------------------------------------
 # Sign-off

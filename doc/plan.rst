@@ -523,3 +523,152 @@ flat and reject their images 0.66 MHz away. The passband ripple from 0 to
 7 MHz is 0.54 dB (interpolator) and 1.00 dB (decimator), and the gain at
 8.5 MHz is -4.6 dB in both. The AFE's analog filters must supply the rest
 of the rejection near the band edge.
+
+11  Power
+=========
+
+Release 1.1 spends 65.5 mW in the core in the power window (sign-off run 8,
+power_mw less pad_power_mw), of which 36.89 mW is sequential and 15.68 mW is
+the clock network. Most datapath registers load only on a sample, a step or
+a register write, but in release 1.1 only the coefficient registers and the
+FIFO entries sit behind clock gates. Release 2.0 sets the goals below.
+
+=========================================================  ===========  ========
+Figure                                                     Release 1.1  Goal
+=========================================================  ===========  ========
+Core power in the power window (power_mw - pad_power_mw)   65.5 mW      55.0 mW
+Clock network power (clock_power_mw)                       15.68 mW     11.0 mW
+=========================================================  ===========  ========
+
+11.1  Clock gating candidates
+-----------------------------
+
+A register group is a candidate for a clock gate when it holds its value in
+the cycles in which it does not load, so that synthesis builds an enable
+multiplexer for it, and when it has at least 8 flops on one load condition.
+Its gate is enabled by exactly the condition under which it loads or clears
+in release 1.1, so no register ever takes another value. A group that loads
+under A or clears under B is enabled by A or B. Registers that return to a
+default on the next edge (valid, done and clear strobes, request and enable
+pulses to the memories) have no hold multiplexer and stay on the free clock.
+No unit is gated as a whole on being idle, because a unit's own status
+registers must still see their clear (gating the MBIST sequencer on busy
+would freeze done_reg at 1).
+
+The candidates were found by reading the release 1.1 RTL against the enable
+registers that an elaboration of it infers, and every one is listed in
+runs/enable_activity.txt with its instance, flop count, load condition, duty
+and expected saving. The coefficient registers (72 groups of 16 flops) and
+the entries of the receive and transmit FIFOs (2 x 16 entries of 28 flops)
+were already gated in release 1.x and are listed there as gated.
+
+11.2  Enable duty in the workload
+---------------------------------
+
+The duty of a group is the fraction of its clock's edges inside the power
+window of +test=workload at which its load condition is 1.
+scripts/enable_activity.py binds a small counter to every load condition,
+written in the names of the group's own module, runs the locked testbench's
+workload test in the simulator and counts the edges between FIGURE
+power_start_ns and FIGURE power_end_ns (780,325 to 950,525 ns, 20,000 core
+cycles). It fails when the run does not end with BENCH PASS, when a counter
+is missing, when a condition is unknown at a counted edge, or when the window
+that the run prints differs from the one counted. The make target
+enable-activity writes runs/enable_activity.txt. Runs of the script on
+release 1.1's RTL and on the gated RTL gave identical duties.
+
+The saving of a group is the clock power that a gate at its duty removes,
+less the power of its gate clones. Each figure is taken at 117.5 MHz and
+scaled by the group's own edge count for the line and SPI clocks.
+
+=========================================  ========  ===========================================
+Quantity                                   Value     Source
+=========================================  ========  ===========================================
+Clock power of a holding flop               5.04 uW   median internal power of the equalizers'
+                                                      staged taps and the register file settings
+                                                      in run 8's per-instance table
+Clock net charge of one flop                0.50 uW   CLK pin of sg13g2_sdfrbpq_1 (2.94 fF) at
+                                                      1.2 V, leaf wire left out
+One gate clone (at most 8 flops)            2.59 uW   internal power of the coefficient gates in
+                                                      run 8 and the CLK pin of sg13g2_slgcp_1
+                                                      (4.98 fF)
+=========================================  ========  ===========================================
+
+The per-instance table was preferred to the Liberty tables because it holds
+the flops' clock-pin power at the slews and the activity of the signed-off
+layout. The staged taps and the register file settings never change in the
+window, so their internal power is clock-pin power alone, and its median is
+5.04 uW in both sets (256 and 94 flops). A flop whose gate stays closed
+shows almost none in the same table (1,096 of the 1,152 coefficient flops
+below 0.05 uW). The leaf wire is left out of the net charge, so the savings
+are lower bounds in that respect.
+
+The groups are summarized by unit in the table below (both ports summed).
+Duty is weighted by flop count.
+
+================================  ================  =====  =====  ======  ===================================
+Instance                          Group             Gates  Flops  Duty    Load condition
+================================  ================  =====  =====  ======  ===================================
+u_rx_eq0, u_rx_eq1                taps_staged[i]    16     256    0.000   tap_wr_en && tap_wr_index == i
+u_rx_eq0, u_rx_eq1                taps_active       2      256    0.000   swap
+u_rx_eq0, u_rx_eq1                delay_line        2      256    0.150   clear || accept
+u_rx_eq0, u_rx_eq1                g_mult[*].u_mult  2      384    0.601   \|stage_valid[4:1]
+u_rx_eq0, u_rx_eq1                group_sum         2      68     0.451   \|stage_valid[5:3]
+u_rx_eq0, u_rx_eq1                accumulator       2      70     0.451   stage_valid[4], [5] or [6]
+u_rx_eq0, u_rx_eq1                out_data          2      32     0.150   stage_valid[7]
+u_train.u_lms                     weights[i]        8      192    0.125   step update, set load or write of i
+u_train.u_lms                     window            1      144    0.125   shift
+u_train.u_lms                     g_mult[*].u_mult  1      192    0.500   S_STEP, phase 0 to 3
+u_train.u_lms                     group_sum, acc.   2      69     0.375   S_STEP, phases 2 to 4 and 3 to 5
+u_train.u_lms                     error and sums    4      102    0.071   S_STEP phase 6, update, pass end
+u_train.u_lms, u_train            reference words   7      102    0.021   load, ref_accept by lane, restart
+u_train ports and fetch           store requests    8      296    0.018   req_en, req_we, read_stage[2]
+u_train.u_tap_store               tap set words     3      150    0.000   S_SAVE, read_stage[2], S_APPLY
+u_train.u_averager                averaging         6      82     0.000   sample, word_end, lane, symbol end
+u_tx_ext0, u_tx_ext1              word_a, word_b    4      256    0.019   access_3.load_a, access_3.load_b
+u_tx_ext0, u_tx_ext1              u_window_mult     2      136    0.301   job_4.valid || valid_5
+u_tx_ext0, u_tx_ext1              output stages     14     210    0.075   job_4.valid, valid_5, valid_6, grant
+u_tx_ext*.u_writer                packing           12     322    0.051   accept by lane, claim, clear
+u_tx_ext*.u_reader                tags and base     6      66     0.013   load_a, load_b, symbol start
+u_interp0, u_interp1              history_reg       2      256    0.150   clear || (start && shift_in)
+u_interp0, u_interp1              output and acc.   6      134    0.558   product_valid_reg, queue moves
+u_decim0, u_decim1                history_reg       2      256    0.188   clear || accept
+u_decim0, u_decim1                acc, out_data     4      102    0.460   product_valid_reg, result_valid
+u_rx_align0, u_rx_align1          output, position  4      86     0.150   in_valid, clear || in_valid
+u_dsp_if                          stages and FIFO   10     162    0.096   strobe, pops, push by entry
+u_afe_if                          rx0/rx1_data_reg  2      32     0.188   rx_pop while the port runs
+u_spi_regs                        settings, reads   11     142    0.001   write of the address, rd_en, request
+u_mbist                           diag registers    1      17     0.000   clear_reg || first failure
+================================  ================  =====  =====  ======  ===================================
+
+Six candidate groups stay on the free clock. The line-clock groups
+rx_first_reg and tx_second_reg in u_afe_if run at half duty and would save
+13 uW each. The SPI shift register loads at every spi_sck edge of a frame,
+and header_reg and wdata_reg would save under 15 uW because spi_sck runs only
+inside frames. The MBIST address counter (9 flops) would save 45 uW, but its
+load condition spans four sequencer states.
+
+11.3  Expected power
+--------------------
+
+The run of scripts/enable_activity.py on release 1.1's RTL gives the totals
+below for the 148 gated groups (4,828 flops at a mean duty of 0.173, in 634
+gate clones).
+
+=============================================  ===========  ==========  ==========
+Figure                                         Release 1.1  Gated       Goal
+=============================================  ===========  ==========  ==========
+Sequential power                               36.89 mW     16.77 mW
+Clock network power                            15.68 mW     15.34 mW    11.0 mW
+Core power (power_mw - pad_power_mw)           65.5 mW      45.0 mW     55.0 mW
+=============================================  ===========  ==========  ==========
+
+Gating removes 20.12 mW of flop clock power and 1.99 mW of leaf net charge,
+and its gate clones add 1.64 mW to the clock network. The core goal is met
+by gating alone, with about 10 mW to spare for the error of this estimate
+and the combinational power, which is not estimated here. The clock network
+goal is not, because gating removes only the leaf charge behind each gate
+and leaves every clock buffer above the gates in place. The planned clock
+distribution must cut at least 4.34 mW of the remaining 15.34 mW, which is
+28% of the 15.64 mW that the clock buffers drew in run 8. These figures are
+estimates until the power check of the gated layout replaces them.
