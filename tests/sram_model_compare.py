@@ -61,7 +61,7 @@ LEFT_OUT = [
 
 # Altered copies of the bench model
 MUTANTS = {
-    "write_through": (r"\n[ \t]*if \(read\) read_reg <= merged;", "\n"),
+    "write_through": (r"\n[ \t]*if \(read\) read_reg <= (?:cell_read\(merged\)|merged);", "\n"),
     "bit_mask":      (r"merged\s*=\s*\(words\[address\] & ~mask\) \| \(data & mask\);", "merged = data;"),
     "read_enable":   (r"else if \(enable && read\)", "else if (read)"),
     "bist_mask":     (r"mask\s*=\s*A_BIST_EN \? A_BIST_BM\s*: A_BM;", "mask = A_BM;"),
