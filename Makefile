@@ -158,8 +158,8 @@ ci-function:
 ci-early: scan-stitch
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(EARLY_DEF) --out $(SIGNOFF_DIR)/early
 
-ci: ci-function ci-flow ci-early test-check-floorplan test-ir-hotspots test-sram-models test-sram-models-bad \
-    test-enable-activity
+ci: ci-function ci-flow ci-early equiv-gating test-check-floorplan test-ir-hotspots test-sram-models test-sram-models-bad \
+    test-enable-activity gate-xcheck test-gate-xcheck
 
 test-ir-hotspots:
 	$(PYTHON) tests/ir_hotspots_test.py
@@ -180,12 +180,12 @@ test-sram-models-bad:
 	  --kit-models $(SRAM_KIT_MODELS)
 
 # ----------------------------------------------------------------------------
-# Clock gating analysis
+# Clock gating analysis and checks
 # ----------------------------------------------------------------------------
 # Load enable duty of every register group in the workload's power window,
 # with the testbench's own memory models, which the workload's memory counts
 # need
-.PHONY: enable-activity test-enable-activity
+.PHONY: enable-activity test-enable-activity gate-xcheck test-gate-xcheck
 
 enable-activity:
 	$(PYTHON) scripts/enable_activity.py --simulator "$(SIMULATE)" \
@@ -195,13 +195,22 @@ enable-activity:
 test-enable-activity:
 	$(PYTHON) tests/activity/enable_activity_test.py
 
+# Four-state check of every clock gate's enable from the release of rst_n
+gate-xcheck:
+	$(PYTHON) scripts/gate_xcheck.py --files $(KIT_MODELS) $(RTL_SOURCES) \
+	  --simulator "$(SIMULATE)" --work $(CHECK_DIR)/gate_xcheck
+
+test-gate-xcheck:
+	$(PYTHON) tests/activity/gate_xcheck_test.py --simulator "$(SIMULATE)" \
+	  --models $(filter %sg13g2_udp.v %sg13g2_stdcell.v,$(KIT_MODELS)) --work $(CHECK_DIR)/gate_xcheck_test
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # The configuration names its files under build/, so sign-off runs only with
 # the default BUILD. Every check runs, even after one has failed, and the
 # target fails if any did.
-SIGNOFF_CHECKS := scan-sim reset-xcheck skew-cts skew test-skew-report region-density check-floorplan congestion-map test-congestion-map \
+SIGNOFF_CHECKS := scan-sim reset-xcheck gate-xcheck skew-cts skew test-skew-report region-density check-floorplan congestion-map test-congestion-map \
                   memory-wells test-memory-wells memory-loads
 
 signoff:

@@ -672,3 +672,59 @@ and leaves every clock buffer above the gates in place. The planned clock
 distribution must cut at least 4.34 mW of the remaining 15.34 mW, which is
 28% of the 15.64 mW that the clock buffers drew in run 8. These figures are
 estimates until the power check of the gated layout replaces them.
+
+11.4  Gated RTL
+---------------
+
+Every gated group has its own clock_gate (sg13g2_slgcp_1) with test_enable
+tied to scan_en, as the coefficient registers and FIFO entries have. In shift
+every gate is open, and in capture the gates follow their functional
+enables. Each gate instance sits in the module of its group, named after the
+group (u_delay_gate in rx_eq, g_staged[i].u_gate for a staged tap), and its
+enable is the load condition above, written in that module's own signals.
+The registers keep their names and their asynchronous resets, which act
+through the reset pin as before. The one change of name is in the DSP
+receive FIFO, which synthesis of release 1.1 built as one memory with flops
+fifo_mem[p][k] (k over the 64 bits of four entries), and which now has flops
+fifo_mem[p][e][b] for entry e and bit b. A group that also clears on a soft reset
+keeps that clear as the first branch behind its gate. The multipliers of
+the equalizers, the LMS engine and the window multiply take the gated clock
+with their enable input tied high.
+
+Every gate enable is 0 or 1 from the first clock edge after reset. Where an
+enable reads a register without reset (error_nonzero in the LMS tap update),
+it is ANDed with a term that reset holds at 0. scripts/gate_xcheck.py (make target gate-xcheck)
+watches the enable and the gated clock of every clock_gate instance in the
+four-state reset simulation, from the release of rst_n for 4 us, and fails
+on an unknown value. On the gated RTL none of the 252 gates shows one.
+
+The gated RTL passes every run of the locked testbench, with 98.7% of the
+lines and 97.7% of the branches covered. The testbench catches 27 of 30
+mutants over all modules and 18 of 20 in control logic. Synthesis with the
+same command gives the figures below.
+
+=====================  ============  =========
+Figure                 Release 1.1   Gated
+=====================  ============  =========
+Cells                  58,779        50,010
+Registers              9,218         9,218
+Clock gates            104           252
+Slack estimate         0.19 ns       0.15 ns
+=====================  ============  =========
+
+The testbench's twelve runs take 82 to 88 s of processor time on the gated
+RTL, against 42 to 48 s on release 1.1. The likely cause is the 148 added
+gated clocks, but the runs were not profiled.
+
+The gated RTL is proved equal to release 1.1's (commit ``5445795``) by the
+equivalence checker, in CI (make equiv-gating). The checker reads a clock
+gate as the enable of its flip-flops only between two netlists, so three
+proofs are chained. Each release's netlist equals its own RTL, and release
+1.1's netlist equals the gated one register by register, with every gate
+read as an enable and scan_en and test_mode held at 0. Release 1.1's RTL is
+rebuilt from rtl/ by the reverse patch baseline/release_1_1.patch and
+checked against the sums of its files, so a clone without history serves.
+The patch is written again by make equiv-gating-baseline after every change
+to the RTL. A copy with the enable of u_interp0.u_history_gate inverted
+fails the gating proof (make test-equiv-gating). The proof does not cover
+shift mode, the gate latches or glitches on the gated clocks.

@@ -197,27 +197,55 @@ module afe_if (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rx0_valid_reg <= 1'b0;
-      rx0_data_reg  <= 16'h0;
       rx1_valid_reg <= 1'b0;
-      rx1_data_reg  <= 16'h0;
     end else begin
       if (core_stop || port_reset[0]) begin
         rx0_valid_reg <= 1'b0;
       end else if (rx_pop) begin
         rx0_valid_reg <= 1'b1;
-        rx0_data_reg  <= {rx_read_data[13:0], 2'b00};
       end else if (rx0_ready) begin
         rx0_valid_reg <= 1'b0;
       end
-
       if (core_stop || port_reset[1]) begin
         rx1_valid_reg <= 1'b0;
       end else if (rx_pop) begin
         rx1_valid_reg <= 1'b1;
-        rx1_data_reg  <= {rx_read_data[27:14], 2'b00};
       end else if (rx1_ready) begin
         rx1_valid_reg <= 1'b0;
       end
+    end
+  end
+
+  logic rx0_data_clk;
+  logic rx1_data_clk;
+
+  clock_gate u_rx0_data_gate (
+    .clk         (clk),
+    .enable      (!(core_stop || port_reset[0]) && rx_pop),
+    .test_enable (scan_en),
+    .gclk        (rx0_data_clk)
+  );
+
+  clock_gate u_rx1_data_gate (
+    .clk         (clk),
+    .enable      (!(core_stop || port_reset[1]) && rx_pop),
+    .test_enable (scan_en),
+    .gclk        (rx1_data_clk)
+  );
+
+  always_ff @(posedge rx0_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx0_data_reg <= 16'h0;
+    end else begin
+      rx0_data_reg <= {rx_read_data[13:0], 2'b00};
+    end
+  end
+
+  always_ff @(posedge rx1_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx1_data_reg <= 16'h0;
+    end else begin
+      rx1_data_reg <= {rx_read_data[27:14], 2'b00};
     end
   end
 

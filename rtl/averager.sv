@@ -8,6 +8,7 @@ module averager
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,
+  input  logic        scan_en,
 
   input  logic        start,
   input  logic        stop,
@@ -67,18 +68,35 @@ module averager
   // The shift k rises by one per symbol up to cfg_k, and a symbol with
   // k = 0 overwrites the store without reading it. The shift changes only
   // after the last word of a symbol is written.
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (!clear && !stop && ((state == S_IDLE && start) || (state == S_RUN && symbol_end))),
+    .test_enable (scan_en),
+    .gclk        (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol_count <= '0;
+    end else if (state == S_IDLE) begin
+      symbol_count <= '0;
+    end else begin
+      symbol_count <= symbol_count + 8'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state        <= S_IDLE;
-      symbol_count <= '0;
+      state <= S_IDLE;
     end else if (clear || stop) begin
       state <= S_IDLE;
     end else begin
       case (state)
         S_IDLE: begin
           if (start) begin
-            state        <= S_WAIT_FIRST;
-            symbol_count <= '0;
+            state <= S_WAIT_FIRST;
           end
         end
 
@@ -90,8 +108,7 @@ module averager
 
         S_RUN: begin
           if (symbol_end) begin
-            state        <= last_symbol ? S_IDLE : S_WAIT_FIRST;
-            symbol_count <= symbol_count + 8'd1;
+            state <= last_symbol ? S_IDLE : S_WAIT_FIRST;
           end
         end
 
@@ -137,13 +154,29 @@ module averager
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sample) begin
-      pending_sample <= in_data;
-    end
-    if (word_end) begin
-      write_word <= in_index[11:2];
-    end
+  logic sample_clk;
+  logic word_clk;
+
+  clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (sample),
+    .test_enable (scan_en),
+    .gclk        (sample_clk)
+  );
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_end),
+    .test_enable (scan_en),
+    .gclk        (word_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    pending_sample <= in_data;
+  end
+
+  always_ff @(posedge word_clk) begin
+    write_word <= in_index[11:2];
   end
 
   assign compute_lane = word_finish ? 2'd3 : in_index[1:0] - 2'd1;
@@ -156,9 +189,18 @@ module averager
   assign increment  = rounded >>> shift;
   assign averaged   = (shift == 3'd0) ? pending_sample : 16'(18'(old_value) + increment);
 
-  always_ff @(posedge clk) begin
-    if (sample && in_index[1:0] != 2'd0) begin
-      results[compute_lane] <= averaged;
+  for (genvar lane = 0; lane < 3; lane++) begin : g_result
+    logic result_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (sample && in_index[1:0] != 2'd0 && compute_lane == 2'(lane)),
+      .test_enable (scan_en),
+      .gclk        (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+      results[lane] <= averaged;
     end
   end
 

@@ -8,6 +8,7 @@ module decim
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,
+  input  logic        scan_en,
 
   // Input stream
   input  logic        in_valid,
@@ -90,7 +91,16 @@ module decim
   // ---------------------------------------------------------------------------
   // Input history
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic history_clk;
+
+  clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (clear || accept),
+    .test_enable (scan_en),
+    .gclk        (history_clk)
+  );
+
+  always_ff @(posedge history_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < RESAMP_TAPS; i++) begin
         history_reg[i] <= 16'sd0;
@@ -99,7 +109,7 @@ module decim
       for (int i = 0; i < RESAMP_TAPS; i++) begin
         history_reg[i] <= 16'sd0;
       end
-    end else if (accept) begin
+    end else begin
       history_reg[0] <= in_data;
       for (int i = 1; i < RESAMP_TAPS; i++) begin
         history_reg[i] <= history_reg[i - 1];
@@ -166,10 +176,19 @@ module decim
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic acc_clk;
+
+  clock_gate u_acc_gate (
+    .clk         (clk),
+    .enable      (product_valid_reg),
+    .test_enable (scan_en),
+    .gclk        (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_reg <= 35'sd0;
-    end else if (product_valid_reg) begin
+    end else begin
       acc_reg <= (product_first_reg ? ROUND : acc_reg) + 35'(product_even) + 35'(product_odd);
     end
   end
@@ -183,12 +202,25 @@ module decim
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid_reg <= 1'b0;
-      out_data_reg  <= 16'h0;
     end else begin
       out_valid_reg <= !clear && result_valid_reg;
-      if (result_valid_reg) begin
-        out_data_reg <= result;
-      end
+    end
+  end
+
+  logic out_clk;
+
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (result_valid_reg),
+    .test_enable (scan_en),
+    .gclk        (out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_data_reg <= 16'h0;
+    end else begin
+      out_data_reg <= result;
     end
   end
 

@@ -5,6 +5,7 @@
 module dsp_if (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        dsp_clk,
   input  logic        rst_dsp_n,
   input  logic        strobe,
@@ -156,10 +157,17 @@ module dsp_if (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (strobe) begin
-      tx_data_reg <= in_data_reg;
-    end
+  logic tx_data_clk;
+
+  clock_gate u_tx_data_gate (
+    .clk         (clk),
+    .enable      (strobe),
+    .test_enable (scan_en),
+    .gclk        (tx_data_clk)
+  );
+
+  always_ff @(posedge tx_data_clk) begin
+    tx_data_reg <= in_data_reg;
   end
 
   assign tx_valid  = tx_valid_reg;
@@ -199,9 +207,18 @@ module dsp_if (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (push[p] && !fifo_full[p]) begin
-        fifo_mem[p][wr_ptr_reg[p][1:0]] <= push_data[p];
+    for (genvar entry = 0; entry < 4; entry++) begin : g_entry
+      logic entry_clk;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (push[p] && !fifo_full[p] && wr_ptr_reg[p][1:0] == 2'(entry)),
+        .test_enable (scan_en),
+        .gclk        (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        fifo_mem[p][entry] <= push_data[p];
       end
     end
   end
@@ -218,17 +235,30 @@ module dsp_if (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_port_reg   <= 1'b0;
       stage_valid_reg <= 1'b0;
-      stage_port_reg  <= 1'b0;
-      stage_data_reg  <= 16'd0;
     end else if (strobe) begin
       stage_valid_reg <= pop[0] || pop[1];
-      if (pop[0] || pop[1]) begin
-        last_port_reg  <= pick_port;
-        stage_port_reg <= pick_port;
-        stage_data_reg <= fifo_mem[pick_port][rd_ptr_reg[pick_port][1:0]];
-      end
+    end
+  end
+
+  logic stage_clk;
+
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (strobe && (pop[0] || pop[1])),
+    .test_enable (scan_en),
+    .gclk        (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_port_reg  <= 1'b0;
+      stage_port_reg <= 1'b0;
+      stage_data_reg <= 16'd0;
+    end else begin
+      last_port_reg  <= pick_port;
+      stage_port_reg <= pick_port;
+      stage_data_reg <= fifo_mem[pick_port][rd_ptr_reg[pick_port][1:0]];
     end
   end
 

@@ -8,6 +8,7 @@ module interp
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,
+  input  logic        scan_en,
 
   // Input stream
   input  logic        in_valid,
@@ -107,7 +108,16 @@ module interp
   // ---------------------------------------------------------------------------
   // The shift lands on the same edge that captures the last operand pair of
   // the previous job, so a new job may start right after its last operand pair.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic history_clk;
+
+  clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (clear || (start && shift_in)),
+    .test_enable (scan_en),
+    .gclk        (history_clk)
+  );
+
+  always_ff @(posedge history_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < RESAMP_TAPS; i++) begin
         history_reg[i] <= 16'sd0;
@@ -116,7 +126,7 @@ module interp
       for (int i = 0; i < RESAMP_TAPS; i++) begin
         history_reg[i] <= 16'sd0;
       end
-    end else if (start && shift_in) begin
+    end else begin
       history_reg[0] <= in_data;
       for (int i = 1; i < RESAMP_TAPS; i++) begin
         history_reg[i] <= history_reg[i - 1];
@@ -183,10 +193,19 @@ module interp
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic acc_clk;
+
+  clock_gate u_acc_gate (
+    .clk         (clk),
+    .enable      (product_valid_reg),
+    .test_enable (scan_en),
+    .gclk        (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_reg <= 35'sd0;
-    end else if (product_valid_reg) begin
+    end else begin
       acc_reg <= (product_first_reg ? ROUND : acc_reg) + 35'(product_even) + 35'(product_odd);
     end
   end
@@ -201,22 +220,51 @@ module interp
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid_reg  <= 1'b0;
-      head_data_reg   <= 16'h0;
       spare_valid_reg <= 1'b0;
-      spare_data_reg  <= 16'h0;
     end else if (clear) begin
       head_valid_reg  <= 1'b0;
       spare_valid_reg <= 1'b0;
     end else if (pop && spare_valid_reg) begin
-      head_data_reg   <= spare_data_reg;
       spare_valid_reg <= result_valid_reg;
-      spare_data_reg  <= result;
     end else if (pop || !head_valid_reg) begin
       head_valid_reg  <= result_valid_reg;
-      head_data_reg   <= result;
     end else if (result_valid_reg) begin
       spare_valid_reg <= 1'b1;
-      spare_data_reg  <= result;
+    end
+  end
+
+  logic head_clk;
+  logic spare_clk;
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (!clear && (pop || !head_valid_reg)),
+    .test_enable (scan_en),
+    .gclk        (head_clk)
+  );
+
+  clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (!clear && ((pop && spare_valid_reg) || (!pop && head_valid_reg && result_valid_reg))),
+    .test_enable (scan_en),
+    .gclk        (spare_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_data_reg <= 16'h0;
+    end else if (pop && spare_valid_reg) begin
+      head_data_reg <= spare_data_reg;
+    end else begin
+      head_data_reg <= result;
+    end
+  end
+
+  always_ff @(posedge spare_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spare_data_reg <= 16'h0;
+    end else begin
+      spare_data_reg <= result;
     end
   end
 

@@ -8,6 +8,7 @@ module lms_engine
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic                         clear,
+  input  logic                         scan_en,
 
   input  logic                         start,
   input  logic                         stop,
@@ -107,6 +108,7 @@ module lms_engine
   sample_fetch u_avg_fetch (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .restart      (fetch_restart),
     .start_index  (PRIME_START),
     .rd_req       (avg_rd_req),
@@ -120,6 +122,7 @@ module lms_engine
   sample_fetch u_ref_fetch (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .restart      (fetch_restart),
     .start_index  (12'd0),
     .rd_req       (ref_rd_req),
@@ -164,11 +167,29 @@ module lms_engine
   assign run_end         = (cfg_passes != 16'd0 && pass_count_next >= cfg_passes)
                         || error_sum[ERROR_WIDTH-1:12] < cfg_thresh;
 
+  logic step_clk;
+
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (!clear && !stop && ((state == S_IDLE && start) || update)),
+    .test_enable (scan_en),
+    .gclk        (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_index <= '0;
+    end else if (state == S_IDLE || pass_last) begin
+      step_index <= '0;
+    end else begin
+      step_index <= step_index + 12'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= S_IDLE;
       phase       <= '0;
-      step_index  <= '0;
       prime_count <= '0;
       loaded      <= 1'b0;
       finished    <= 1'b0;
@@ -182,7 +203,6 @@ module lms_engine
           S_IDLE: begin
             if (start) begin
               state       <= S_PRIME;
-              step_index  <= '0;
               prime_count <= '0;
               loaded      <= 1'b0;
             end
@@ -211,14 +231,10 @@ module lms_engine
             phase <= phase + 3'd1;
             if (update) begin
               if (pass_last) begin
-                state      <= S_PASS_END;
-                step_index <= '0;
-              end else begin
-                step_index <= step_index + 12'd1;
-                if (!load || hold_req) begin
-                  state  <= S_WAIT;
-                  loaded <= load;
-                end
+                state <= S_PASS_END;
+              end else if (!load || hold_req) begin
+                state  <= S_WAIT;
+                loaded <= load;
               end
             end
           end
@@ -245,19 +261,32 @@ module lms_engine
   // ---------------------------------------------------------------------------
   // Sample window and reference
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (shift) begin
-      window[0] <= avg_sample;
-      for (int i = 1; i <= EQ_TAPS; i++) begin
-        window[i] <= window[i-1];
-      end
+  logic window_clk;
+  logic reference_clk;
+
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (shift),
+    .test_enable (scan_en),
+    .gclk        (window_clk)
+  );
+
+  clock_gate u_reference_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gclk        (reference_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    window[0] <= avg_sample;
+    for (int i = 1; i <= EQ_TAPS; i++) begin
+      window[i] <= window[i-1];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      reference <= ref_sample;
-    end
+  always_ff @(posedge reference_clk) begin
+    reference <= ref_sample;
   end
 
   // ---------------------------------------------------------------------------
@@ -278,13 +307,22 @@ module lms_engine
 
   assign mult_enable = state == S_STEP && phase <= 3'd3;
 
+  logic mult_clk;
+
+  clock_gate u_mult_gate (
+    .clk         (clk),
+    .enable      (mult_enable),
+    .test_enable (scan_en),
+    .gclk        (mult_clk)
+  );
+
   for (genvar j = 0; j < EQ_MULTS; j++) begin : g_mult
     mult_reg #(
       .A_WIDTH (16),
       .B_WIDTH (16)
     ) u_mult (
-      .clk     (clk),
-      .enable  (mult_enable),
+      .clk     (mult_clk),
+      .enable  (1'b1),
       .a       (operand_tap[j]),
       .b       (operand_sample[j]),
       .product (product[j])
@@ -303,16 +341,31 @@ module lms_engine
     .sum      (tree_sum)
   );
 
-  always_ff @(posedge clk) begin
-    if (state == S_STEP && phase >= 3'd2 && phase <= 3'd4) begin
-      group_sum <= tree_sum;
-    end
+  logic group_clk;
+  logic accumulate_clk;
+
+  clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (state == S_STEP && phase >= 3'd2 && phase <= 3'd4),
+    .test_enable (scan_en),
+    .gclk        (group_clk)
+  );
+
+  clock_gate u_accumulate_gate (
+    .clk         (clk),
+    .enable      (state == S_STEP && (phase == 3'd3 || phase == 3'd4 || phase == 3'd5)),
+    .test_enable (scan_en),
+    .gclk        (accumulate_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
+    group_sum <= tree_sum;
   end
 
-  always_ff @(posedge clk) begin
-    if (state == S_STEP && phase == 3'd3) begin
+  always_ff @(posedge accumulate_clk) begin
+    if (phase == 3'd3) begin
       accumulator <= SUM_WIDTH'(group_sum);
-    end else if (state == S_STEP && (phase == 3'd4 || phase == 3'd5)) begin
+    end else begin
       accumulator <= accumulator + SUM_WIDTH'(group_sum);
     end
   end
@@ -330,11 +383,18 @@ module lms_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == S_STEP && phase == 3'd6) begin
-      error         <= 17'(reference) - 17'(estimate);
-      error_nonzero <= reference != estimate;
-    end
+  logic error_clk;
+
+  clock_gate u_error_gate (
+    .clk         (clk),
+    .enable      (state == S_STEP && phase == 3'd6),
+    .test_enable (scan_en),
+    .gclk        (error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
+    error         <= 17'(reference) - 17'(estimate);
+    error_nonzero <= reference != estimate;
   end
 
   assign error_magnitude = error[16] ? 16'(-error) : error[15:0];
@@ -343,28 +403,45 @@ module lms_engine
   // ---------------------------------------------------------------------------
   // Pass error and status
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      error_sum  <= '0;
-      pass_count <= '0;
-      last_error <= '0;
-    end else begin
-      if (state == S_IDLE || state == S_PASS_END) begin
-        error_sum <= '0;
-      end else if (update) begin
-        error_sum <= error_sum + ERROR_WIDTH'(error_magnitude);
-      end
+  logic error_sum_clk;
+  logic pass_clk;
 
-      if (status_clear) begin
-        pass_count <= '0;
-        last_error <= '0;
-      end else if (state == S_PASS_END && !clear && !stop) begin
-        pass_count <= pass_count_next;
-        last_error <= error_sum;
-      end
+  clock_gate u_error_sum_gate (
+    .clk         (clk),
+    .enable      (state == S_IDLE || state == S_PASS_END || update),
+    .test_enable (scan_en),
+    .gclk        (error_sum_clk)
+  );
+
+  clock_gate u_pass_gate (
+    .clk         (clk),
+    .enable      (status_clear || (state == S_PASS_END && !clear && !stop)),
+    .test_enable (scan_en),
+    .gclk        (pass_clk)
+  );
+
+  always_ff @(posedge error_sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_sum <= '0;
+    end else if (state == S_IDLE || state == S_PASS_END) begin
+      error_sum <= '0;
+    end else begin
+      error_sum <= error_sum + ERROR_WIDTH'(error_magnitude);
     end
   end
 
+  always_ff @(posedge pass_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_count <= '0;
+      last_error <= '0;
+    end else if (status_clear) begin
+      pass_count <= '0;
+      last_error <= '0;
+    end else begin
+      pass_count <= pass_count_next;
+      last_error <= error_sum;
+    end
+  end
   // ---------------------------------------------------------------------------
   // Tap update in three groups
   // ---------------------------------------------------------------------------
@@ -422,14 +499,28 @@ module lms_engine
   // Taps change only between steps: by the step update, or by a write or a
   // tap-set load while the engine is held.
   for (genvar i = 0; i < EQ_TAPS; i++) begin : g_tap
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic step_update;
+    logic set_load;
+    logic tap_clk;
+
+    assign step_update = update_group[i%3] && error_nonzero;
+    assign set_load    = tap_load_en && 32'(tap_load_word) == i / 4;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (step_update || set_load || (tap_wr_en && 32'(tap_wr_index) == i)),
+      .test_enable (scan_en),
+      .gclk        (tap_clk)
+    );
+
+    always_ff @(posedge tap_clk or negedge rst_n) begin
       if (!rst_n) begin
         weights[i] <= (i == 0) ? 24'sh400000 : 24'sh000000;
-      end else if (update_group[i%3] && error_nonzero) begin
+      end else if (step_update) begin
         weights[i] <= weight_new[i/3];
-      end else if (tap_load_en && 32'(tap_load_word) == i / 4) begin
+      end else if (set_load) begin
         weights[i] <= {tap_load_data[16*(i%4) +: 16], 8'h00};
-      end else if (tap_wr_en && 32'(tap_wr_index) == i) begin
+      end else begin
         weights[i] <= {tap_wr_data, 8'h00};
       end
     end

@@ -5,6 +5,7 @@
 module mbist_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
 
   // Shared collar bus
@@ -237,7 +238,16 @@ module mbist_ctrl (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic diag_clk;
+
+  clock_gate u_diag_gate (
+    .clk         (clk),
+    .enable      (clear_reg || (any_fail && !diag_valid_reg)),
+    .test_enable (scan_en),
+    .gclk        (diag_clk)
+  );
+
+  always_ff @(posedge diag_clk or negedge rst_n) begin
     if (!rst_n) begin
       diag_valid_reg   <= 1'b0;
       diag_memory_reg  <= 4'd0;
@@ -248,7 +258,7 @@ module mbist_ctrl (
       diag_memory_reg  <= 4'd0;
       diag_element_reg <= 3'd0;
       diag_addr_reg    <= 9'd0;
-    end else if (any_fail && !diag_valid_reg) begin
+    end else begin
       diag_valid_reg   <= 1'b1;
       diag_memory_reg  <= first_memory;
       diag_element_reg <= read_element_d4;

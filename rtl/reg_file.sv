@@ -7,6 +7,7 @@ module reg_file
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Register access
   input  logic        wr_en,
@@ -123,44 +124,117 @@ module reg_file
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ctrl_reg        <= 3'd0;
-      lcp0_reg        <= 9'd320;
-      lcs0_reg        <= 9'd0;
-      beta0_reg       <= 7'd0;
-      lcp1_reg        <= 9'd320;
-      lcs1_reg        <= 9'd0;
-      beta1_reg       <= 7'd0;
-      rx_start0_reg   <= 13'd320;
-      rx_start1_reg   <= 13'd320;
-      train_port_reg  <= 1'b0;
-      lms_enable_reg  <= 1'b0;
-      k_reg           <= 3'd0;
-      mu_reg          <= 4'd8;
-      avg_symbols_reg <= 8'd1;
-      passes_reg      <= 16'd1;
-      thresh_reg      <= 16'd0;
+      ctrl_reg       <= 3'd0;
+      beta0_reg      <= 7'd0;
+      beta1_reg      <= 7'd0;
+      train_port_reg <= 1'b0;
+      lms_enable_reg <= 1'b0;
+      k_reg          <= 3'd0;
+      mu_reg         <= 4'd8;
     end else if (wr_en) begin
       case (addr)
-        REG_CTRL:              ctrl_reg        <= wdata[2:0];
-        REG_TX_LCP0:           lcp0_reg        <= wdata[8:0];
-        REG_TX_LCS0:           lcs0_reg        <= wdata[8:0];
-        REG_TX_BETA0:          beta0_reg       <= wdata[6:0];
-        REG_TX_LCP1:           lcp1_reg        <= wdata[8:0];
-        REG_TX_LCS1:           lcs1_reg        <= wdata[8:0];
-        REG_TX_BETA1:          beta1_reg       <= wdata[6:0];
-        REG_RX_START0:         rx_start0_reg   <= wdata[12:0];
-        REG_RX_START1:         rx_start1_reg   <= wdata[12:0];
+        REG_CTRL:     ctrl_reg  <= wdata[2:0];
+        REG_TX_BETA0: beta0_reg <= wdata[6:0];
+        REG_TX_BETA1: beta1_reg <= wdata[6:0];
         REG_TRAIN_CTRL: begin
           train_port_reg <= wdata[4];
           lms_enable_reg <= wdata[8];
         end
-        REG_TRAIN_K:           k_reg           <= wdata[2:0];
-        REG_TRAIN_MU:          mu_reg          <= wdata[3:0];
-        REG_TRAIN_AVG_SYMBOLS: avg_symbols_reg <= wdata[7:0];
-        REG_TRAIN_PASSES:      passes_reg      <= wdata;
-        REG_TRAIN_THRESH:      thresh_reg      <= wdata;
+        REG_TRAIN_K:  k_reg     <= wdata[2:0];
+        REG_TRAIN_MU: mu_reg    <= wdata[3:0];
         default: ;
       endcase
+    end
+  end
+
+  // Wider settings, each behind its own clock gate
+  localparam int SETTINGS = 9;
+
+  localparam logic [SETTINGS-1:0][6:0] SETTING_ADDR = {
+    REG_TRAIN_THRESH, REG_TRAIN_PASSES, REG_TRAIN_AVG_SYMBOLS, REG_RX_START1, REG_RX_START0,
+    REG_TX_LCS1, REG_TX_LCP1, REG_TX_LCS0, REG_TX_LCP0
+  };
+
+  logic [SETTINGS-1:0] setting_clk;
+
+  for (genvar i = 0; i < SETTINGS; i++) begin : g_setting
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (wr_en && addr == SETTING_ADDR[i]),
+      .test_enable (scan_en),
+      .gclk        (setting_clk[i])
+    );
+  end
+
+  always_ff @(posedge setting_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      lcp0_reg <= 9'd320;
+    end else begin
+      lcp0_reg <= wdata[8:0];
+    end
+  end
+
+  always_ff @(posedge setting_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      lcs0_reg <= 9'd0;
+    end else begin
+      lcs0_reg <= wdata[8:0];
+    end
+  end
+
+  always_ff @(posedge setting_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      lcp1_reg <= 9'd320;
+    end else begin
+      lcp1_reg <= wdata[8:0];
+    end
+  end
+
+  always_ff @(posedge setting_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      lcs1_reg <= 9'd0;
+    end else begin
+      lcs1_reg <= wdata[8:0];
+    end
+  end
+
+  always_ff @(posedge setting_clk[4] or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_start0_reg <= 13'd320;
+    end else begin
+      rx_start0_reg <= wdata[12:0];
+    end
+  end
+
+  always_ff @(posedge setting_clk[5] or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_start1_reg <= 13'd320;
+    end else begin
+      rx_start1_reg <= wdata[12:0];
+    end
+  end
+
+  always_ff @(posedge setting_clk[6] or negedge rst_n) begin
+    if (!rst_n) begin
+      avg_symbols_reg <= 8'd1;
+    end else begin
+      avg_symbols_reg <= wdata[7:0];
+    end
+  end
+
+  always_ff @(posedge setting_clk[7] or negedge rst_n) begin
+    if (!rst_n) begin
+      passes_reg <= 16'd1;
+    end else begin
+      passes_reg <= wdata;
+    end
+  end
+
+  always_ff @(posedge setting_clk[8] or negedge rst_n) begin
+    if (!rst_n) begin
+      thresh_reg <= 16'd0;
+    end else begin
+      thresh_reg <= wdata;
     end
   end
 
@@ -262,10 +336,19 @@ module reg_file
 
   // Read data is held until the next read, because the SPI side fetches it
   // several core cycles later.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (rd_en),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_data_reg <= 16'd0;
-    end else if (rd_en) begin
+    end else begin
       rd_data_reg <= read_value;
     end
   end

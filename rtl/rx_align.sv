@@ -8,6 +8,7 @@ module rx_align
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,
+  input  logic        scan_en,
 
   input  logic        in_valid,
   input  logic [15:0] in_data,
@@ -33,17 +34,22 @@ module rx_align
   // ---------------------------------------------------------------------------
   // Position in the symbol period
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic position_clk;
+
+  clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (clear || in_valid),
+    .test_enable (scan_en),
+    .gclk        (position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
     if (!rst_n) begin
       position <= '0;
-    end else if (clear) begin
+    end else if (clear || position == LAST_POSITION) begin
       position <= '0;
-    end else if (in_valid) begin
-      if (position == LAST_POSITION) begin
-        position <= '0;
-      end else begin
-        position <= position + 13'd1;
-      end
+    end else begin
+      position <= position + 13'd1;
     end
   end
 
@@ -61,23 +67,34 @@ module rx_align
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
+    end else begin
+      out_valid <= in_valid && !clear;
+    end
+  end
+
+  logic output_clk;
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gclk        (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
       out_keep  <= 1'b0;
       out_first <= 1'b0;
       out_index <= '0;
     end else begin
-      out_valid <= in_valid && !clear;
-      if (in_valid) begin
-        out_keep  <= in_body;
-        out_first <= in_body && offset[11:0] == 12'd0;
-        out_index <= offset[11:0];
-      end
+      out_keep  <= in_body;
+      out_first <= in_body && offset[11:0] == 12'd0;
+      out_index <= offset[11:0];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      out_data <= in_data;
-    end
+  always_ff @(posedge output_clk) begin
+    out_data <= in_data;
   end
 
 endmodule

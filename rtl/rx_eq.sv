@@ -8,6 +8,7 @@ module rx_eq
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,
+  input  logic        scan_en,
 
   input  logic        in_valid,
   input  logic [15:0] in_data,
@@ -60,16 +61,21 @@ module rx_eq
   // ---------------------------------------------------------------------------
   // Staged and active taps
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < EQ_TAPS; i++) begin
+  for (genvar i = 0; i < EQ_TAPS; i++) begin : g_staged
+    logic staged_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (tap_wr_en && 32'(tap_wr_index) == i),
+      .test_enable (scan_en),
+      .gclk        (staged_clk)
+    );
+
+    always_ff @(posedge staged_clk or negedge rst_n) begin
+      if (!rst_n) begin
         taps_staged[i] <= (i == 0) ? 16'sh4000 : 16'sh0000;
-      end
-    end else if (tap_wr_en) begin
-      for (int i = 0; i < EQ_TAPS; i++) begin
-        if (32'(tap_wr_index) == i) begin
-          taps_staged[i] <= tap_wr_data;
-        end
+      end else begin
+        taps_staged[i] <= tap_wr_data;
       end
     end
   end
@@ -86,12 +92,21 @@ module rx_eq
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic active_clk;
+
+  clock_gate u_active_gate (
+    .clk         (clk),
+    .enable      (swap),
+    .test_enable (scan_en),
+    .gclk        (active_clk)
+  );
+
+  always_ff @(posedge active_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < EQ_TAPS; i++) begin
         taps_active[i] <= (i == 0) ? 16'sh4000 : 16'sh0000;
       end
-    end else if (swap) begin
+    end else begin
       taps_active <= taps_staged;
     end
   end
@@ -99,7 +114,16 @@ module rx_eq
   // ---------------------------------------------------------------------------
   // Sample delay line
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic delay_clk;
+
+  clock_gate u_delay_gate (
+    .clk         (clk),
+    .enable      (clear || accept),
+    .test_enable (scan_en),
+    .gclk        (delay_clk)
+  );
+
+  always_ff @(posedge delay_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < EQ_TAPS; i++) begin
         delay_line[i] <= '0;
@@ -108,7 +132,7 @@ module rx_eq
       for (int i = 0; i < EQ_TAPS; i++) begin
         delay_line[i] <= '0;
       end
-    end else if (accept) begin
+    end else begin
       delay_line[0] <= in_data;
       for (int i = 1; i < EQ_TAPS; i++) begin
         delay_line[i] <= delay_line[i-1];
@@ -155,13 +179,22 @@ module rx_eq
 
   assign mult_enable = |stage_valid[4:1];
 
+  logic mult_clk;
+
+  clock_gate u_mult_gate (
+    .clk         (clk),
+    .enable      (mult_enable),
+    .test_enable (scan_en),
+    .gclk        (mult_clk)
+  );
+
   for (genvar j = 0; j < EQ_MULTS; j++) begin : g_mult
     mult_reg #(
       .A_WIDTH (16),
       .B_WIDTH (16)
     ) u_mult (
-      .clk     (clk),
-      .enable  (mult_enable),
+      .clk     (mult_clk),
+      .enable  (1'b1),
       .a       (operand_tap[j]),
       .b       (operand_sample[j]),
       .product (product[j])
@@ -180,16 +213,31 @@ module rx_eq
     .sum      (tree_sum)
   );
 
-  always_ff @(posedge clk) begin
-    if (|stage_valid[5:3]) begin
-      group_sum <= tree_sum;
-    end
+  logic group_clk;
+  logic accumulate_clk;
+
+  clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (|stage_valid[5:3]),
+    .test_enable (scan_en),
+    .gclk        (group_clk)
+  );
+
+  clock_gate u_accumulate_gate (
+    .clk         (clk),
+    .enable      (stage_valid[4] || stage_valid[5] || stage_valid[6]),
+    .test_enable (scan_en),
+    .gclk        (accumulate_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
+    group_sum <= tree_sum;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge accumulate_clk) begin
     if (stage_valid[4]) begin
       accumulator <= SUM_WIDTH'(group_sum);
-    end else if (stage_valid[5] || stage_valid[6]) begin
+    end else begin
       accumulator <= accumulator + SUM_WIDTH'(group_sum);
     end
   end
@@ -207,10 +255,17 @@ module rx_eq
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[7]) begin
-      out_data <= saturated;
-    end
+  logic out_clk;
+
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (stage_valid[7]),
+    .test_enable (scan_en),
+    .gclk        (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= saturated;
   end
 
   assign out_valid = stage_valid[LATENCY] && !clear;

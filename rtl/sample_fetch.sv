@@ -5,6 +5,7 @@
 module sample_fetch (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        restart,
   input  logic [11:0] start_index,
@@ -39,15 +40,29 @@ module sample_fetch (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_flight <= '0;
-      rd_word   <= '0;
     end else if (restart) begin
       in_flight <= '0;
-      rd_word   <= start_index[11:2];
     end else begin
       in_flight <= {in_flight[READ_LATENCY-1:1], rd_req};
-      if (rd_req) begin
-        rd_word <= rd_word + 10'd1;
-      end
+    end
+  end
+
+  logic word_clk;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (restart || rd_req),
+    .test_enable (scan_en),
+    .gclk        (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_word <= '0;
+    end else if (restart) begin
+      rd_word <= start_index[11:2];
+    end else begin
+      rd_word <= rd_word + 10'd1;
     end
   end
 

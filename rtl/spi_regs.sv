@@ -7,6 +7,7 @@ module spi_regs (
   input  logic        rst_n,
   input  logic        rst_chip_n,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   // SPI pins
   input  logic        spi_clk,
@@ -89,6 +90,7 @@ module spi_regs (
     .spi_miso   (spi_miso),
     .rst_n      (rst_chip_n),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .clk        (clk),
     .rst_core_n (rst_n),
     .reg_wr_en  (reg_wr_en),
@@ -101,6 +103,7 @@ module spi_regs (
   reg_file u_reg_file (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .wr_en             (reg_wr_en),
     .rd_en             (reg_rd_en),
     .addr              (reg_addr),

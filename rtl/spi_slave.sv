@@ -10,6 +10,7 @@ module spi_slave (
   output logic        spi_miso,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   // Core side
   input  logic        clk,
@@ -124,19 +125,32 @@ module spi_slave (
     if (!rst_core_n) begin
       req_seen_reg   <= 1'b0;
       access_reg     <= 1'b0;
-      write_reg      <= 1'b0;
-      addr_reg       <= 7'd0;
-      core_wdata_reg <= 16'd0;
       ack_toggle_reg <= 1'b0;
     end else begin
       req_seen_reg   <= req_core;
       access_reg     <= req_core ^ req_seen_reg;
       ack_toggle_reg <= ack_toggle_reg ^ access_reg;
-      if (req_core ^ req_seen_reg) begin
-        write_reg      <= header_reg[7];
-        addr_reg       <= header_reg[6:0];
-        core_wdata_reg <= wdata_reg;
-      end
+    end
+  end
+
+  logic request_clk;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (req_core ^ req_seen_reg),
+    .test_enable (scan_en),
+    .gclk        (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      write_reg      <= 1'b0;
+      addr_reg       <= 7'd0;
+      core_wdata_reg <= 16'd0;
+    end else begin
+      write_reg      <= header_reg[7];
+      addr_reg       <= header_reg[6:0];
+      core_wdata_reg <= wdata_reg;
     end
   end
 

@@ -6,6 +6,7 @@ module store_port (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,
+  input  logic        scan_en,
 
   input  logic        req_en,
   input  logic        req_we,
@@ -28,25 +29,44 @@ module store_port (
   // ---------------------------------------------------------------------------
   // Request registers
   // ---------------------------------------------------------------------------
+  logic request_clk;
+  logic wdata_clk;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (req_en),
+    .test_enable (scan_en),
+    .gclk        (request_clk)
+  );
+
+  clock_gate u_wdata_gate (
+    .clk         (clk),
+    .enable      (req_en && req_we),
+    .test_enable (scan_en),
+    .gclk        (wdata_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mem_en   <= '0;
-      mem_we   <= 1'b0;
-      mem_addr <= '0;
+      mem_en <= '0;
     end else begin
       mem_en[0] <= req_en && !clear && !req_word[9];
       mem_en[1] <= req_en && !clear && req_word[9];
-      if (req_en) begin
-        mem_we   <= req_we;
-        mem_addr <= req_word[8:0];
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (req_en && req_we) begin
-      mem_wdata <= req_wdata;
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_we   <= 1'b0;
+      mem_addr <= '0;
+    end else begin
+      mem_we   <= req_we;
+      mem_addr <= req_word[8:0];
     end
+  end
+
+  always_ff @(posedge wdata_clk) begin
+    mem_wdata <= req_wdata;
   end
 
   // ---------------------------------------------------------------------------
@@ -65,10 +85,17 @@ module store_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_stage[2]) begin
-      rd_data <= bank_stage[2] ? mem_rdata1 : mem_rdata0;
-    end
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_stage[2]),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rd_data <= bank_stage[2] ? mem_rdata1 : mem_rdata0;
   end
 
 endmodule

@@ -8,6 +8,7 @@ module tap_store_ctrl
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     clear,
+  input  logic                     scan_en,
 
   input  logic                     cmd_save,
   input  logic                     cmd_load,
@@ -208,10 +209,17 @@ module tap_store_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == S_SAVE) begin
-      mem_wdata <= save_word;
-    end
+  logic save_clk;
+
+  clock_gate u_save_gate (
+    .clk         (clk),
+    .enable      (state == S_SAVE),
+    .test_enable (scan_en),
+    .gclk        (save_clk)
+  );
+
+  always_ff @(posedge save_clk) begin
+    mem_wdata <= save_word;
   end
 
   // ---------------------------------------------------------------------------
@@ -236,11 +244,18 @@ module tap_store_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_stage[2]) begin
-      load_data <= mem_rdata;
-      load_word <= word_stage[2];
-    end
+  logic load_clk;
+
+  clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (read_stage[2]),
+    .test_enable (scan_en),
+    .gclk        (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    load_data <= mem_rdata;
+    load_word <= word_stage[2];
   end
 
   // ---------------------------------------------------------------------------
@@ -257,22 +272,33 @@ module tap_store_ctrl
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      eq_tap_wr_en    <= '0;
-      eq_tap_wr_index <= '0;
-      eq_tap_commit   <= '0;
+      eq_tap_wr_en  <= '0;
+      eq_tap_commit <= '0;
     end else begin
       eq_tap_wr_en  <= (state == S_APPLY) ? apply_pending : 2'b00;
       eq_tap_commit <= (state == S_COMMIT) ? apply_pending : 2'b00;
-      if (state == S_APPLY) begin
-        eq_tap_wr_index <= count;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == S_APPLY) begin
-      eq_tap_wr_data <= apply_tap;
+  logic apply_clk;
+
+  clock_gate u_apply_gate (
+    .clk         (clk),
+    .enable      (state == S_APPLY),
+    .test_enable (scan_en),
+    .gclk        (apply_clk)
+  );
+
+  always_ff @(posedge apply_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      eq_tap_wr_index <= '0;
+    end else begin
+      eq_tap_wr_index <= count;
     end
+  end
+
+  always_ff @(posedge apply_clk) begin
+    eq_tap_wr_data <= apply_tap;
   end
 
 endmodule

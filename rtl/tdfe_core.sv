@@ -106,6 +106,7 @@ module tdfe_core
   spi_regs u_spi_regs (
     .clk               (clk_core),
     .rst_n             (rst_core_n),
+    .scan_en           (scan_en),
     .rst_chip_n        (rst_n),
     .test_mode         (test_mode),
     .spi_clk           (spi_clk),
@@ -190,6 +191,7 @@ module tdfe_core
   mbist_ctrl u_mbist (
     .clk         (clk_core),
     .rst_n       (rst_core_n),
+    .scan_en     (scan_en),
     .start       (mbist_start),
     .bist_hold   (bist_hold),
     .bist_en     (bist_en),
@@ -290,6 +292,7 @@ module tdfe_core
   dsp_if u_dsp_if (
     .clk          (clk_core),
     .rst_n        (rst_core_n),
+    .scan_en      (scan_en),
     .dsp_clk      (dsp_domain_clk),
     .rst_dsp_n    (rst_dsp_n),
     .strobe       (dsp_strobe),
@@ -367,6 +370,7 @@ module tdfe_core
   tx_ext u_tx_ext0 (
     .clk        (clk_core),
     .rst_n      (rst_core_n),
+    .scan_en    (scan_en),
     .clear      (port_clear[0]),
     .lcp        (tx_lcp[0]),
     .lcs        (tx_lcs[0]),
@@ -390,6 +394,7 @@ module tdfe_core
   interp u_interp0 (
     .clk       (clk_core),
     .rst_n     (rst_core_n),
+    .scan_en   (scan_en),
     .clear     (port_clear[0]),
     .in_valid  (ext_valid[0]),
     .in_data   (ext_data[0]),
@@ -404,6 +409,7 @@ module tdfe_core
   decim u_decim0 (
     .clk       (clk_core),
     .rst_n     (rst_core_n),
+    .scan_en   (scan_en),
     .clear     (port_clear[0]),
     .in_valid  (afe_rx_valid[0]),
     .in_data   (afe_rx_sample[0]),
@@ -417,6 +423,7 @@ module tdfe_core
   rx_align u_rx_align0 (
     .clk       (clk_core),
     .rst_n     (rst_core_n),
+    .scan_en   (scan_en),
     .clear     (align_clear[0]),
     .in_valid  (dec_valid[0]),
     .in_data   (dec_data[0]),
@@ -431,6 +438,7 @@ module tdfe_core
   rx_eq u_rx_eq0 (
     .clk          (clk_core),
     .rst_n        (rst_core_n),
+    .scan_en      (scan_en),
     .clear        (port_clear[0]),
     .in_valid     (align_valid[0]),
     .in_data      (align_data[0]),
@@ -451,6 +459,7 @@ module tdfe_core
   tx_ext u_tx_ext1 (
     .clk        (clk_core),
     .rst_n      (rst_core_n),
+    .scan_en    (scan_en),
     .clear      (port_clear[1]),
     .lcp        (tx_lcp[1]),
     .lcs        (tx_lcs[1]),
@@ -474,6 +483,7 @@ module tdfe_core
   interp u_interp1 (
     .clk       (clk_core),
     .rst_n     (rst_core_n),
+    .scan_en   (scan_en),
     .clear     (port_clear[1]),
     .in_valid  (ext_valid[1]),
     .in_data   (ext_data[1]),
@@ -488,6 +498,7 @@ module tdfe_core
   decim u_decim1 (
     .clk       (clk_core),
     .rst_n     (rst_core_n),
+    .scan_en   (scan_en),
     .clear     (port_clear[1]),
     .in_valid  (afe_rx_valid[1]),
     .in_data   (afe_rx_sample[1]),
@@ -501,6 +512,7 @@ module tdfe_core
   rx_align u_rx_align1 (
     .clk       (clk_core),
     .rst_n     (rst_core_n),
+    .scan_en   (scan_en),
     .clear     (align_clear[1]),
     .in_valid  (dec_valid[1]),
     .in_data   (dec_data[1]),
@@ -515,6 +527,7 @@ module tdfe_core
   rx_eq u_rx_eq1 (
     .clk          (clk_core),
     .rst_n        (rst_core_n),
+    .scan_en      (scan_en),
     .clear        (port_clear[1]),
     .in_valid     (align_valid[1]),
     .in_data      (align_data[1]),
@@ -692,6 +705,7 @@ module tdfe_core
   train u_train (
     .clk               (clk_core),
     .rst_n             (rst_core_n),
+    .scan_en           (scan_en),
     .clear             (train_clear),
     .rx0_valid         (align_valid[0]),
     .rx0_data          (align_data[0]),

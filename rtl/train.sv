@@ -8,6 +8,7 @@ module train
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,
+  input  logic        scan_en,
 
   // Receive streams from rx_align
   input  logic        rx0_valid,
@@ -208,6 +209,7 @@ module train
     .clk          (clk),
     .rst_n        (rst_n),
     .clear        (clear),
+    .scan_en      (scan_en),
     .start        (run_start),
     .stop         (cmd_stop),
     .cfg_k        (cfg_k),
@@ -232,6 +234,7 @@ module train
     .clk           (clk),
     .rst_n         (rst_n),
     .clear         (clear),
+    .scan_en       (scan_en),
     .start         (adapt_start),
     .stop          (cmd_stop),
     .status_clear  (run_start),
@@ -279,6 +282,7 @@ module train
     .clk             (clk),
     .rst_n           (rst_n),
     .clear           (clear),
+    .scan_en         (scan_en),
     .cmd_save        (cmd_tap_save),
     .cmd_load        (cmd_tap_load),
     .cmd_apply0      (cmd_tap_apply0),
@@ -309,6 +313,7 @@ module train
     .clk        (clk),
     .rst_n      (rst_n),
     .clear      (clear),
+    .scan_en    (scan_en),
     .req_en     (average_req || adapt_avg_req),
     .req_we     (average_we),
     .req_word   (average_req ? average_word : adapt_avg_word),
@@ -332,20 +337,31 @@ module train
   assign ref_accept      = ref_valid && !clear;
   assign ref_write_grant = ref_write_pending && !adapt_ref_req;
 
+  logic address_clk;
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (clear || cmd_ref_restart || ref_accept),
+    .test_enable (scan_en),
+    .gclk        (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ref_address <= '0;
+    end else if (clear || cmd_ref_restart) begin
+      ref_address <= '0;
+    end else begin
+      ref_address <= ref_address + 12'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ref_address       <= '0;
       ref_write_pending <= 1'b0;
     end else if (clear) begin
-      ref_address       <= '0;
       ref_write_pending <= 1'b0;
     end else begin
-      if (cmd_ref_restart) begin
-        ref_address <= '0;
-      end else if (ref_accept) begin
-        ref_address <= ref_address + 12'd1;
-      end
-
       if (ref_accept && ref_address[1:0] == 2'd3 && !cmd_ref_restart) begin
         ref_write_pending <= 1'b1;
       end else if (ref_write_grant) begin
@@ -354,22 +370,39 @@ module train
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ref_accept) begin
-      ref_pack[ref_address[1:0]] <= ref_data;
+  for (genvar lane = 0; lane < 4; lane++) begin : g_pack
+    logic pack_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (ref_accept && ref_address[1:0] == 2'(lane)),
+      .test_enable (scan_en),
+      .gclk        (pack_clk)
+    );
+
+    always_ff @(posedge pack_clk) begin
+      ref_pack[lane] <= ref_data;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ref_accept && ref_address[1:0] == 2'd3) begin
-      ref_write_word <= ref_address[11:2];
-    end
+  logic word_clk;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (ref_accept && ref_address[1:0] == 2'd3),
+    .test_enable (scan_en),
+    .gclk        (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    ref_write_word <= ref_address[11:2];
   end
 
   store_port u_ref_port (
     .clk        (clk),
     .rst_n      (rst_n),
     .clear      (clear),
+    .scan_en    (scan_en),
     .req_en     (adapt_ref_req || ref_write_grant),
     .req_we     (!adapt_ref_req),
     .req_word   (adapt_ref_req ? adapt_ref_word : ref_write_word),

@@ -6,6 +6,7 @@ module tx_ext (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,
+  input  logic        scan_en,
 
   input  logic [8:0]  lcp,
   input  logic [8:0]  lcs,
@@ -65,6 +66,7 @@ module tx_ext (
   tx_ring_writer u_writer (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .clear          (clear),
     .lcs            (lcs),
     .wr_valid       (wr_valid),
@@ -83,6 +85,7 @@ module tx_ext (
   tx_ring_reader u_reader (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .clear          (clear),
     .lcp            (lcp),
     .lcs            (lcs),
@@ -135,10 +138,17 @@ module tx_ext (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_grant || write_grant) begin
-      mem_addr <= access_address[8:0];
-    end
+  logic address_clk;
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (read_grant || write_grant),
+    .test_enable (scan_en),
+    .gclk        (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    mem_addr <= access_address[8:0];
   end
 
   // The writer holds its pending word until after the request cycle, so
@@ -229,13 +239,29 @@ module tx_ext (
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (access_3.load_a) begin
-      word_a <= read_word;
-    end
-    if (access_3.load_b) begin
-      word_b <= read_word;
-    end
+  logic word_a_clk;
+  logic word_b_clk;
+
+  clock_gate u_word_a_gate (
+    .clk         (clk),
+    .enable      (access_3.load_a),
+    .test_enable (scan_en),
+    .gclk        (word_a_clk)
+  );
+
+  clock_gate u_word_b_gate (
+    .clk         (clk),
+    .enable      (access_3.load_b),
+    .test_enable (scan_en),
+    .gclk        (word_b_clk)
+  );
+
+  always_ff @(posedge word_a_clk) begin
+    word_a <= read_word;
+  end
+
+  always_ff @(posedge word_b_clk) begin
+    word_b <= read_word;
   end
 
   // ==========================================================================
@@ -296,12 +322,21 @@ module tx_ext (
 
   assign multiply_enable = job_4.valid || valid_5;
 
+  logic multiply_clk;
+
+  clock_gate u_multiply_gate (
+    .clk         (clk),
+    .enable      (multiply_enable),
+    .test_enable (scan_en),
+    .gclk        (multiply_clk)
+  );
+
   mult_reg #(
     .A_WIDTH (17),
     .B_WIDTH (17)
   ) u_window_mult (
-    .clk     (clk),
-    .enable  (multiply_enable),
+    .clk     (multiply_clk),
+    .enable  (1'b1),
     .a       (difference),
     .b       (weight),
     .product (product)
@@ -320,13 +355,29 @@ module tx_ext (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (job_4.valid) begin
-      base_5 <= sample_b;
-    end
-    if (valid_5) begin
-      base_6 <= base_5;
-    end
+  logic base_5_clk;
+  logic base_6_clk;
+
+  clock_gate u_base_5_gate (
+    .clk         (clk),
+    .enable      (job_4.valid),
+    .test_enable (scan_en),
+    .gclk        (base_5_clk)
+  );
+
+  clock_gate u_base_6_gate (
+    .clk         (clk),
+    .enable      (valid_5),
+    .test_enable (scan_en),
+    .gclk        (base_6_clk)
+  );
+
+  always_ff @(posedge base_5_clk) begin
+    base_5 <= sample_b;
+  end
+
+  always_ff @(posedge base_6_clk) begin
+    base_6 <= base_5;
   end
 
   // ==========================================================================
@@ -364,9 +415,18 @@ module tx_ext (
   assign out_valid = clear || (fifo_count != 3'd0);
   assign out_data  = clear ? 16'd0 : fifo_data[fifo_read];
 
-  always_ff @(posedge clk) begin
-    if (valid_6) begin
-      fifo_data[fifo_write] <= result;
+  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_fifo
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (valid_6 && fifo_write == 2'(entry)),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fifo_data[entry] <= result;
     end
   end
 

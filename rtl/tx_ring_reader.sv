@@ -6,6 +6,7 @@ module tx_ring_reader (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,
+  input  logic        scan_en,
   input  logic [8:0]  lcp,
   input  logic [8:0]  lcs,
   input  logic [6:0]  beta,
@@ -171,13 +172,29 @@ module tx_ring_reader (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_a) begin
-      tag_a <= ring_word;
-    end
-    if (load_b) begin
-      tag_b <= head_word;
-    end
+  logic tag_a_clk;
+  logic tag_b_clk;
+
+  clock_gate u_tag_a_gate (
+    .clk         (clk),
+    .enable      (load_a),
+    .test_enable (scan_en),
+    .gclk        (tag_a_clk)
+  );
+
+  clock_gate u_tag_b_gate (
+    .clk         (clk),
+    .enable      (load_b),
+    .test_enable (scan_en),
+    .gclk        (tag_b_clk)
+  );
+
+  always_ff @(posedge tag_a_clk) begin
+    tag_a <= ring_word;
+  end
+
+  always_ff @(posedge tag_b_clk) begin
+    tag_b <= head_word;
   end
 
   // ==========================================================================
@@ -206,6 +223,25 @@ module tx_ring_reader (
   // zero, and loads the next length then. An empty segment costs that one
   // cycle and launches nothing.
 
+  logic base_clk;
+
+  clock_gate u_base_gate (
+    .clk         (clk),
+    .enable      (clear || (segment == BOUNDARY && start_symbol && started)),
+    .test_enable (scan_en),
+    .gclk        (base_clk)
+  );
+
+  always_ff @(posedge base_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base <= 11'd0;
+    end else if (clear) begin
+      base <= 11'd0;
+    end else begin
+      base <= next_base;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       segment         <= BOUNDARY;
@@ -213,7 +249,6 @@ module tx_ring_reader (
       index_a         <= 12'd0;
       index_b         <= 9'd0;
       table_index     <= 6'd0;
-      base            <= 11'd0;
       current_slot    <= 2'd0;
       previous_slot   <= 2'd0;
       symbol_period   <= 1'b0;
@@ -228,7 +263,6 @@ module tx_ring_reader (
       index_a         <= 12'd0;
       index_b         <= 9'd0;
       table_index     <= 6'd0;
-      base            <= 11'd0;
       current_slot    <= 2'd0;
       previous_slot   <= 2'd0;
       symbol_period   <= 1'b0;
@@ -258,7 +292,6 @@ module tx_ring_reader (
           if (start_symbol) begin
             started <= 1'b1;
             if (started) begin
-              base         <= next_base;
               current_slot <= (current_slot == 2'd2) ? 2'd0 : current_slot + 2'd1;
             end
           end

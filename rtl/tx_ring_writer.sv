@@ -6,6 +6,7 @@ module tx_ring_writer (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,
+  input  logic        scan_en,
   input  logic [8:0]  lcs,
 
   input  logic        wr_valid,
@@ -88,31 +89,56 @@ module tx_ring_writer (
   // Sample packing
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic index_clk;
+
+  clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (clear || accept),
+    .test_enable (scan_en),
+    .gclk        (index_clk)
+  );
+
+  always_ff @(posedge index_clk or negedge rst_n) begin
     if (!rst_n) begin
       pack_count   <= 2'd0;
       sample_index <= 12'd0;
-      slot         <= 2'd0;
     end else if (clear) begin
       pack_count   <= 2'd0;
       sample_index <= 12'd0;
-      slot         <= 2'd0;
-    end else if (accept) begin
+    end else begin
       pack_count   <= pack_count + 2'd1;
       sample_index <= sample_index + 12'd1;
-      if (sample_index == SYMBOL_LAST) begin
-        slot <= (slot == 2'd2) ? 2'd0 : slot + 2'd1;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      case (pack_count)
-        2'd0    : pack_data[15:0]  <= wr_data;
-        2'd1    : pack_data[31:16] <= wr_data;
-        default : pack_data[47:32] <= wr_data;
-      endcase
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot <= 2'd0;
+    end else if (clear) begin
+      slot <= 2'd0;
+    end else if (accept && sample_index == SYMBOL_LAST) begin
+      slot <= (slot == 2'd2) ? 2'd0 : slot + 2'd1;
+    end
+  end
+
+  logic [2:0] lane_load;
+
+  assign lane_load[0] = accept && pack_count == 2'd0;
+  assign lane_load[1] = accept && pack_count == 2'd1;
+  assign lane_load[2] = accept && pack_count != 2'd0 && pack_count != 2'd1;
+
+  for (genvar lane = 0; lane < 3; lane++) begin : g_pack
+    logic lane_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (lane_load[lane]),
+      .test_enable (scan_en),
+      .gclk        (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      pack_data[16*lane +: 16] <= wr_data;
     end
   end
 
@@ -136,14 +162,21 @@ module tx_ring_writer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (claim) begin
-      pending_data        <= {wr_data, pack_data};
-      pending_ring_word   <= ring_word;
-      pending_head_word   <= head_word;
-      pending_head_needed <= head_needed;
-      pending_last        <= (sample_index == SYMBOL_LAST);
-    end
+  logic claim_clk;
+
+  clock_gate u_claim_gate (
+    .clk         (clk),
+    .enable      (claim),
+    .test_enable (scan_en),
+    .gclk        (claim_clk)
+  );
+
+  always_ff @(posedge claim_clk) begin
+    pending_data        <= {wr_data, pack_data};
+    pending_ring_word   <= ring_word;
+    pending_head_word   <= head_word;
+    pending_head_needed <= head_needed;
+    pending_last        <= (sample_index == SYMBOL_LAST);
   end
 
   assign write_request = (pending_stage != PENDING_IDLE);
@@ -192,23 +225,37 @@ module tx_ring_writer (
                    || ((sample_index_next != 12'd0) && (sample_index_next <= SLOT_LIMIT));
   assign slot_room  = (slots_used_next != 2'd3) || (sample_index_next != 12'd0);
 
+  logic ring_clk;
+
+  clock_gate u_ring_gate (
+    .clk         (clk),
+    .enable      (clear || claim),
+    .test_enable (scan_en),
+    .gclk        (ring_clk)
+  );
+
+  always_ff @(posedge ring_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_word <= 11'd0;
+    end else if (clear) begin
+      ring_word <= 11'd0;
+    end else begin
+      ring_word <= (ring_word == RING_WORDS - 11'd1) ? 11'd0 : ring_word + 11'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ring_word  <= 11'd0;
       free_words <= RING_WORDS;
       slots_used <= 2'd0;
       has_space  <= 1'b0;
       has_room   <= 1'b1;
     end else if (clear) begin
-      ring_word  <= 11'd0;
       free_words <= RING_WORDS;
       slots_used <= 2'd0;
       has_space  <= 1'b0;
       has_room   <= 1'b1;
     end else begin
-      if (claim) begin
-        ring_word <= (ring_word == RING_WORDS - 11'd1) ? 11'd0 : ring_word + 11'd1;
-      end
       free_words <= free_words_next;
       slots_used <= slots_used_next;
       has_space  <= ring_space && slot_space;
