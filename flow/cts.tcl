@@ -59,13 +59,26 @@ check_placement
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
-# Leaf clusters stay at eight sinks because the kit's Liberty limits fanout
-# to eight, on clock nets too. The skew bound covers the tree and its routing
-# reserve, under the 0.6 ns that the core clock allows.
+# The core clock gets its own trunk, branches, regional drivers and leaf
+# drivers. The tree builder then only fills the nets between the regional
+# drivers and the leaf drivers, and the nets of the other clocks behind the
+# test clock muxes. Leaf clusters stay at eight sinks because the kit's
+# Liberty limits fanout to eight, on clock nets too.
 set_mode func
+source flow/clock_distribution.tcl
+detailed_placement
+check_placement
+
+set other_clock_nets {}
+foreach iterm $test_muxes {
+  lappend other_clock_nets [[output_iterm [$iterm getInst]] getNet]
+}
+
+# The tree builder's call, with its skew bound of 0.45 ns and the gates
+# kept as placed, stands in the stage's hook.
 set core_skew_bound 0.45
-clock_tree_synthesis -sink_clustering_size 8 -max_skew $core_skew_bound \
-  -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_tree_nets [concat $region_nets [lmap net $other_clock_nets {$net getName}]]
+source $::env(CTS_HOOK)
 
 # The constraints are read again with ::clock_tree_built set, so that port
 # budgets count from the built tree.
@@ -76,6 +89,51 @@ foreach mode {shift func} {
   set_propagated_clock [all_clocks]
 }
 set_mode func
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Branch and region balance
+# ----------------------------------------------------------------------------
+# The tree builder balances each region on its own, so regions with short
+# branches or few sinks are clocked early. Each branch buffer, then each
+# regional driver, takes the size whose registers come nearest the latest
+# region's mean arrival, so that no balance buffers are needed. A branch is
+# sized by its latest region, so that none of its regions is pushed late.
+set region_pins [dict create]
+set target 0.0
+dict for {name entry} $region_drivers {
+  set pins [registers_below [[output_iterm [lindex $entry 0]] getNet]]
+  dict set region_pins $name $pins
+  set target [expr {max($target, [mean_arrival $pins])}]
+}
+dict for {branch names} $clock_branches {
+  set driver [$block findInst clock_core_branch_$branch]
+  if {$driver eq "NULL" || [llength $names] < 2} continue
+  set pins {}
+  set latest 0.0
+  foreach name $names {
+    if {[dict exists $region_pins $name] && [mean_arrival [dict get $region_pins $name]] > $latest} {
+      set pins [dict get $region_pins $name]
+      set latest [mean_arrival $pins]
+    }
+  }
+  puts "clock: branch $branch balanced with [balance_driver $driver $pins $target $clock_region_sizes]"
+}
+dict for {name pins} $region_pins {
+  set size [balance_driver [lindex [dict get $region_drivers $name] 0] $pins $target $clock_region_sizes]
+  puts [format "clock: region %-16s balanced with %-14s mean %.3f, target %.3f" $name $size [mean_arrival $pins] $target]
+}
+
+# Leaf buffers whose sinks still come early, such as those of the SRAM clock
+# pins with their light load, take a slower leaf cell of the same stage.
+set target [expr {[tcl::mathop::+ {*}[lmap {name pins} $region_pins {mean_arrival $pins}]] / [dict size $region_pins]}]
+foreach leaf $clock_cells {
+  if {![string match clock_core_leaf_* [$leaf getName]]} continue
+  set pins [registers_below [[output_iterm $leaf] getNet]]
+  if {[llength $pins] == 0 || $target - [mean_arrival $pins] < $clock_leaf_tolerance} continue
+  set size [balance_driver $leaf $pins $target $clock_leaf_sizes]
+  puts [format "clock: leaf %-22s balanced with %-22s mean %.3f, target %.3f" [$leaf getName] $size [mean_arrival $pins] $target]
+}
 estimate_parasitics -placement
 
 report_clock_latency
