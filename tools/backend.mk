@@ -35,7 +35,7 @@ $(STITCH_DIR)/inputs.sha256: $(PLACE_DIR)/ovada_tdfe.odb FORCE
 	$(call stamp,$< $(CONSTRAINTS) $(LAYOUT_COMMON) flow/scan_stitch.tcl flow/spares.tcl flow/integration.tcl)
 
 $(CTS_DIR)/inputs.sha256: $(STITCH_DIR)/ovada_tdfe.odb FORCE
-	$(call stamp,$< $(CONSTRAINTS) flow/settings.tcl flow/cts.tcl)
+	$(call stamp,$< $(CONSTRAINTS) flow/settings.tcl flow/cts.tcl flow/clock_distribution.tcl tools/cts_hook.tcl)
 
 $(ROUTE_DIR)/inputs.sha256: $(CTS_DIR)/ovada_tdfe.odb FORCE
 	$(call stamp,$< $(CONSTRAINTS) flow/settings.tcl flow/route.tcl tools/route_hook.tcl)
@@ -62,7 +62,7 @@ $(STITCH_DIR)/ovada_tdfe.odb: $(STITCH_DIR)/inputs.sha256
 cts: $(CTS_DIR)/ovada_tdfe.odb
 
 $(CTS_DIR)/ovada_tdfe.odb: $(CTS_DIR)/inputs.sha256
-	STAGE_DIR=$(@D) DATABASE=$(STITCH_DIR)/ovada_tdfe.odb \
+	STAGE_DIR=$(@D) DATABASE=$(STITCH_DIR)/ovada_tdfe.odb CTS_HOOK=tools/cts_hook.tcl \
 	  $(BACKEND_LAYOUT) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
 	@grep -h "^cts:" $(@D)/cts.log
 
