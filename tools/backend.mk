@@ -114,7 +114,7 @@ memory-loads: $(FINAL_DIR)/ovada_tdfe_slow.lib
 # it passes or not, and a missing one shows the log.
 .PHONY: skew-cts test-skew-report
 
-skew: $(FINAL_DIR)/ovada_tdfe_slow.lib scripts/skew_report.tcl
+skew: $(FINAL_DIR)/ovada_tdfe_fast.lib scripts/skew_report.tcl
 	failed=0; \
 	for corner in slow fast; do \
 	  rm -f $(FINAL_DIR)/skew_$$corner.rpt; \
