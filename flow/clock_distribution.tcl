@@ -48,8 +48,9 @@ proc split_points {points size span} {
                  [split_points [lrange $sorted $first end] $size $span]]
 }
 
+# A net never shares its driver's name, which a netlist cannot hold.
 proc new_net {name} {
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
   return $net
 }
@@ -216,15 +217,19 @@ foreach iterm [$clock_root getITerms] {
 }
 
 # ----------------------------------------------------------------------------
-# Clock gates as leaf drivers
+# Clock gates and leaf stages
 # ----------------------------------------------------------------------------
-# Every clock gate, on any clock, is copied into one gate per cluster of its
-# registers. Copies share the enable and test enable. The kit's gate comes in
-# one drive strength only, so its clusters are smaller than those of the leaf
-# buffers, to hold the clock slew at the registers.
+# Every clock gate, on any clock, is copied into one gate per cluster of up
+# to clock_gate_fanout leaf clusters of its registers. Copies share the
+# enable and test enable. The kit's gate comes in one drive strength only, so
+# each copy drives a middle buffer beside it, and that buffer drives the leaf
+# buffers. Both idle while their gate is closed, and the tree itself ends at
+# the gates, which keeps the full-rate clock load small.
 set clock_cells {}
 set leaf_nets {}
 set gate_clones 0
+set gated_buffers 0
+set middle_buffers 0
 set leaf_drivers {}
 foreach gate [$block getInsts] {
   if {[[$gate getMaster] getName] ne $clock_gate_cell} continue
@@ -236,26 +241,39 @@ foreach gate [$block getInsts] {
     }
   }
   set index 0
-  foreach group [cluster $loads $clock_gate_leaf_size $clock_gate_leaf_span] {
+  set gate_size [expr {$clock_gate_fanout * $clock_gate_leaf_size}]
+  foreach gate_group [cluster $loads $gate_size $clock_gate_span] {
     if {$index == 0} {
       set leaf $gate
+      set gate_net $gate_out
       lappend clock_cells $gate
     } else {
       set leaf [new_cell $clock_gate_cell "[$gate getName]_leaf$index" {} 0 0]
       foreach pin {CLK GATE SCE} {
         [$leaf findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
-      set net [new_net "[$gate_out getName]_leaf$index"]
-      [$leaf findITerm GCLK] connect $net
+      set gate_net [new_net "[$gate_out getName]_leaf$index"]
+      [$leaf findITerm GCLK] connect $gate_net
+      incr gate_clones
+    }
+    lassign [leaf_point $gate_group] x y
+    place_at $leaf [expr {$x - $clock_gate_offset}] $y
+    lappend leaf_nets $gate_net
+    set middle [new_cell $clock_middle_cell clock_core_middle_[incr middle_buffers] $gate_net $x $y]
+    set gate_net [new_net clock_core_middle_$middle_buffers]
+    [output_iterm $middle] connect $gate_net
+    lappend leaf_nets $gate_net
+    foreach group [cluster $gate_group $clock_gate_leaf_size $clock_gate_leaf_span] {
+      lassign [leaf_point $group] buffer_x buffer_y
+      set buffer [new_cell $clock_gated_buffer clock_core_gated_[incr gated_buffers] $gate_net $buffer_x $buffer_y]
+      set net [new_net clock_core_gated_$gated_buffers]
+      [output_iterm $buffer] connect $net
       foreach load $group {
         [lindex $load 0] disconnect
         [lindex $load 0] connect $net
       }
-      incr gate_clones
+      lappend leaf_nets $net
     }
-    lappend leaf_nets [[$leaf findITerm GCLK] getNet]
-    lassign [leaf_point $group] x y
-    place_at $leaf $x $y
     if {[[$leaf findITerm CLK] getNet] eq $clock_root} {
       lappend leaf_drivers [list [$leaf findITerm CLK] $x $y]
     }
@@ -263,12 +281,14 @@ foreach gate [$block getInsts] {
   }
 }
 
-# Registers on the free clock get leaf buffers of the gate's delay, so that
-# every register sits one leaf stage below the tree.
+# Registers on the free clock get the same three stages: a small buffer of
+# about the gate's delay, a middle buffer and up to clock_free_fanout leaf
+# buffers, so that every register sits three stages below the tree.
 set leaf_buffers 0
+set leaf_points {}
 foreach group [cluster $sinks $clock_leaf_size $clock_leaf_span] {
   lassign [leaf_point $group] x y
-  set leaf [new_cell $clock_leaf_buffer clock_core_leaf_[incr leaf_buffers] $clock_root $x $y]
+  set leaf [new_cell $clock_leaf_buffer clock_core_leaf_[incr leaf_buffers] {} $x $y]
   set net [new_net clock_core_leaf_$leaf_buffers]
   lappend leaf_nets $net
   [output_iterm $leaf] connect $net
@@ -276,8 +296,26 @@ foreach group [cluster $sinks $clock_leaf_size $clock_leaf_span] {
     [lindex $load 0] disconnect
     [lindex $load 0] connect $net
   }
-  lappend leaf_drivers [list [$leaf findITerm A] $x $y]
+  lappend leaf_points [list [$leaf findITerm A] $x $y]
 }
+set pre_buffers 0
+foreach group [cluster $leaf_points $clock_free_fanout $clock_free_span] {
+  lassign [leaf_point $group] x y
+  set pre [new_cell $clock_free_cell clock_core_pre_[incr pre_buffers] $clock_root [expr {$x - $clock_gate_offset}] $y]
+  set net [new_net clock_core_pre_$pre_buffers]
+  lappend leaf_nets $net
+  [output_iterm $pre] connect $net
+  set middle [new_cell $clock_middle_cell clock_core_middle_[incr middle_buffers] $net $x $y]
+  set net [new_net clock_core_middle_$middle_buffers]
+  lappend leaf_nets $net
+  [output_iterm $middle] connect $net
+  foreach load $group {
+    [lindex $load 0] connect $net
+  }
+  lappend leaf_drivers [list [$pre findITerm A] $x $y]
+}
+puts [format "clock: %d gated leaf buffers, %d free leaf buffers behind %d free first stages" \
+  $gated_buffers $leaf_buffers $pre_buffers]
 puts [format "clock: %d gate copies, %d leaf buffers, %d leaf drivers on clk_core" \
   $gate_clones $leaf_buffers [llength $leaf_drivers]]
 
@@ -408,7 +446,7 @@ proc registers_below {net} {
       set inst [$iterm getInst]
       set master [$inst getMaster]
       if {[$master getName] eq $::clock_gate_cell
-          || [lsearch -exact [concat $::clock_leaf_sizes $::clock_tree_cells] [$master getName]] >= 0} {
+          || [lsearch -exact [concat $::clock_leaf_sizes $::clock_tree_cells $::clock_region_cell] [$master getName]] >= 0} {
         lappend pending [[output_iterm $inst] getNet]
       } elseif {[$master isSequential] || [$master isBlock]} {
         lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
@@ -445,7 +483,7 @@ proc balance_driver {driver pins target sizes} {
     $driver setDoNotTouch 0
     replace_cell [$driver getName] $size
     $driver setDoNotTouch 1
-    estimate_parasitics -placement
+    estimate_parasitics $::balance_parasitics
     set error [expr {abs([mean_arrival $pins] - $target)}]
     if {$size eq [lindex $sizes 0]} {
       set slew_limit [expr {max($slew_limit, [worst_slew $pins] + 0.005)}]

@@ -80,6 +80,44 @@ set core_skew_bound 0.45
 set clock_tree_nets [concat $region_nets [lmap net $other_clock_nets {$net getName}]]
 source $::env(CTS_HOOK)
 
+# The tree builder leaves the top of a small region's tree with up to 28
+# loads, over the fanout of 8 that the kit's Liberty allows on clock nets
+# too. Such a regional net gets one more stage of buffers, each at the
+# centroid of at most 8 of the loads.
+set split_buffers 0
+dict for {name entry} $region_drivers {
+  set driver [lindex $entry 0]
+  set net [[output_iterm $driver] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list $iterm {*}[pin_point $iterm]]
+    }
+  }
+  if {[llength $loads] <= $clock_leaf_size} continue
+  foreach group [split_points $loads $clock_leaf_size 1e9] {
+    lassign [centroid $group] x y
+    lassign [clamp_into $x $y [dict get $regions $name] [expr {$macro_halo + 2.0}]] x y
+    set buffer [new_cell $clock_region_cell clock_core_split_[incr split_buffers] $net $x $y]
+    set split_net [new_net clock_core_split_$split_buffers]
+    [output_iterm $buffer] connect $split_net
+    foreach load $group {
+      set iterm [lindex $load 0]
+      set inst [$iterm getInst]
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $split_net
+      $inst setDoNotTouch $kept
+    }
+    $buffer setDoNotTouch 1
+  }
+  puts "clock: region $name split into [llength [split_points $loads $clock_leaf_size 1e9]] groups of its [llength $loads] loads"
+}
+if {$split_buffers > 0} {
+  detailed_placement
+}
+
 # The constraints are read again with ::clock_tree_built set, so that port
 # budgets count from the built tree.
 set ::clock_tree_built 1
@@ -94,6 +132,12 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Branch and region balance
 # ----------------------------------------------------------------------------
+# Arrivals are balanced on global routes, because the branch and regional
+# wires run round the macros and placement estimates put the regions behind
+# long branches 0.3 to 0.4 ns early against the routed layout.
+global_route -allow_congestion
+set balance_parasitics -global_routing
+estimate_parasitics $balance_parasitics
 # The tree builder balances each region on its own, so regions with short
 # branches or few sinks are clocked early. Each branch buffer, then each
 # regional driver, takes the size whose registers come nearest the latest
@@ -124,14 +168,16 @@ dict for {name pins} $region_pins {
   puts [format "clock: region %-16s balanced with %-14s mean %.3f, target %.3f" $name $size [mean_arrival $pins] $target]
 }
 
-# Leaf buffers whose sinks still come early, such as those of the SRAM clock
-# pins with their light load, take a slower leaf cell of the same stage.
+# Leaf buffers whose sinks still come early take a slower leaf cell of the
+# same stage. Only the leaf's own cell and those after it in the list are
+# tried, so that a leaf never speeds up and its own slew sets the bound.
 set target [expr {[tcl::mathop::+ {*}[lmap {name pins} $region_pins {mean_arrival $pins}]] / [dict size $region_pins]}]
 foreach leaf $clock_cells {
   if {![string match clock_core_leaf_* [$leaf getName]]} continue
   set pins [registers_below [[output_iterm $leaf] getNet]]
   if {[llength $pins] == 0 || $target - [mean_arrival $pins] < $clock_leaf_tolerance} continue
-  set size [balance_driver $leaf $pins $target $clock_leaf_sizes]
+  set sizes [lrange $clock_leaf_sizes [lsearch -exact $clock_leaf_sizes [[$leaf getMaster] getName]] end]
+  set size [balance_driver $leaf $pins $target $sizes]
   puts [format "clock: leaf %-22s balanced with %-22s mean %.3f, target %.3f" [$leaf getName] $size [mean_arrival $pins] $target]
 }
 estimate_parasitics -placement

@@ -70,22 +70,31 @@ set clock_pad_name           u_pad_clk_core
 set clock_divider_pattern    u_core.u_clk_rst.divider_reg*
 set clock_gate_cell          sg13g2_slgcp_1
 set clock_leaf_size          8
-set clock_gate_leaf_size     4
-set clock_leaf_span          120.0
-set clock_gate_leaf_span     80.0
-set clock_leaf_buffer        sg13g2_buf_2
-set clock_leaf_sizes         {sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
-                              sg13g2_dlygate4sd3_1}
+set clock_gate_leaf_size     8
+set clock_leaf_span          200.0
+set clock_gate_leaf_span     120.0
+set clock_gate_offset        4.0
+set clock_gate_fanout        8
+set clock_gate_span          250.0
+set clock_middle_cell        sg13g2_buf_4
+set clock_gated_buffer       sg13g2_buf_2
+set clock_leaf_buffer        sg13g2_buf_4
+set clock_free_cell          sg13g2_buf_1
+set clock_free_fanout        8
+set clock_free_span          250.0
+set clock_leaf_sizes         {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1
+                              sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set clock_leaf_tolerance     0.10
-set clock_max_slew           0.22
+set clock_max_slew           0.19
+set balance_parasitics       -placement
 set clock_region_cell        sg13g2_buf_16
 set clock_region_sizes       {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set clock_branch_cell        sg13g2_buf_16
 set clock_trunk_cell         sg13g2_buf_16
-set clock_trunk_buffers      3
+set clock_trunk_buffers      2
 set clock_divider_tap        1
 set clock_repeater_distance  400.0
-set clock_tree_cells         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_tree_cells         {sg13g2_buf_4 sg13g2_buf_8}
 set clock_branches           {
   west   {afe west_channel_1 west_channel_2}
   east   {east east_channel_1 east_channel_2}
