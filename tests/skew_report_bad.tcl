@@ -51,6 +51,10 @@ switch $::env(FAULT) {
     }
     set master [$db findMaster sg13g2_dlygate4sd3_1]
     lassign [$driver getLocation] x y
+    $leaf_net setDoNotTouch 0
+    foreach iterm $loads {
+      [$iterm getInst] setDoNotTouch 0
+    }
     set net $leaf_net
     for {set index 0} {$index < 2} {incr index} {
       set delay [odb::dbInst_create $block $master skew_test_delay_$index]
@@ -69,6 +73,8 @@ switch $::env(FAULT) {
     puts "fault: [llength $loads] sinks of [$leaf_net getName] behind 2 delay cells after [$driver getName]"
   }
   open_clock {
+    $leaf_net setDoNotTouch 0
+    $leaf setDoNotTouch 0
     [$leaf findITerm CLK] disconnect
     puts "fault: clock pin of [$leaf getName] disconnected from [$leaf_net getName]"
   }
