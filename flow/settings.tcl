@@ -82,8 +82,7 @@ set clock_leaf_buffer        sg13g2_buf_4
 set clock_free_cell          sg13g2_buf_1
 set clock_free_fanout        8
 set clock_free_span          250.0
-set clock_leaf_sizes         {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1
-                              sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set clock_leaf_sizes         {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 set clock_leaf_tolerance     0.10
 set clock_max_slew           0.19
 set balance_parasitics       -placement
