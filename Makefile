@@ -51,7 +51,7 @@ include tools/tools.mk
 # A stage that fails leaves no database behind, so that it runs again.
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place check-floorplan test-check-floorplan region-density congestion-map test-congestion-map memory-wells test-memory-wells picture picture-route doc-picture \
+.PHONY: all synth floorplan place clock-map check-floorplan test-check-floorplan region-density congestion-map test-congestion-map memory-wells test-memory-wells picture picture-route doc-picture \
         ci ci-function ci-flow ci-early signoff signoff-run views test-ir-hotspots clean FORCE
 all: place
 
@@ -120,6 +120,12 @@ test-check-floorplan: $(STITCH_DIR)/ovada_tdfe.odb
 
 region-density: $(STITCH_DIR)/ovada_tdfe.odb
 	$(PYTHON) scripts/region_density.py --def $(FLOORPLAN_DEF) --settings flow/settings.tcl
+
+# Map of the planned clock stages and the level histogram, committed from
+# the routed layout with this rule
+clock-map: $(ROUTE_DIR)/ovada_tdfe.odb scripts/clock_map.py
+	$(PYTHON) scripts/clock_map.py --def $(ROUTE_DIR)/ovada_tdfe.def --lef-dir $(FLOW_HOME)/platforms/ihp-sg13g2/lef \
+	  --png runs/clock_distribution.png
 
 # The kit's well rules on clips around every memory of the chip GDS
 memory-wells: $(GDS_DIR)/ovada_tdfe.gds
