@@ -51,7 +51,7 @@ include tools/tools.mk
 # A stage that fails leaves no database behind, so that it runs again.
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place clock-map check-floorplan test-check-floorplan region-density congestion-map test-congestion-map memory-wells test-memory-wells picture picture-route doc-picture \
+.PHONY: all synth floorplan place clock-map ir-maps check-floorplan test-check-floorplan region-density congestion-map test-congestion-map memory-wells test-memory-wells picture picture-route doc-picture \
         ci ci-function ci-flow ci-early signoff signoff-run views test-ir-hotspots clean FORCE
 all: place
 
@@ -126,6 +126,16 @@ region-density: $(STITCH_DIR)/ovada_tdfe.odb
 clock-map: $(ROUTE_DIR)/ovada_tdfe.odb scripts/clock_map.py
 	$(PYTHON) scripts/clock_map.py --def $(ROUTE_DIR)/ovada_tdfe.def --lef-dir $(FLOW_HOME)/platforms/ihp-sg13g2/lef \
 	  --png runs/clock_distribution.png
+
+# Static IR maps of both rails from a sign-off run's voltage files, at one
+# scale for comparison between runs
+IR_RUN   ?= $(SIGNOFF_DIR)/full
+IR_NAME  ?= release_2_0
+IR_SCALE ?= 4.0
+
+ir-maps:
+	$(PYTHON) scripts/ir_map.py $(IR_RUN)/ir/VDD.voltage.csv --scale-mv $(IR_SCALE) --png runs/ir_vdd_$(IR_NAME).png
+	$(PYTHON) scripts/ir_map.py $(IR_RUN)/ir/VSS.voltage.csv --ground --scale-mv $(IR_SCALE) --png runs/ir_vss_$(IR_NAME).png
 
 # The kit's well rules on clips around every memory of the chip GDS
 memory-wells: $(GDS_DIR)/ovada_tdfe.gds
