@@ -54,7 +54,7 @@ module averager
   logic signed [17:0] rounded;
   logic signed [17:0] increment;
   logic signed [15:0] averaged;
-  logic signed [15:0] results [3];
+  logic [2:0][15:0]   results;
 
   assign sample      = in_valid && in_keep && !clear
                     && (state == S_RUN || (state == S_WAIT_FIRST && in_first));

@@ -63,7 +63,7 @@ module dsp_if (
 
   logic [1:0]  push;
   logic [15:0] push_data [2];
-  logic [15:0] fifo_mem [2][4];
+  logic [1:0][3:0][15:0] fifo_mem;
   logic [2:0]  wr_ptr_reg [2];
   logic [2:0]  rd_ptr_reg [2];
   logic [1:0]  fifo_empty;

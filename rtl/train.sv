@@ -120,7 +120,7 @@ module train
   logic [63:0] reference_rdata;
 
   logic [11:0] ref_address;
-  logic [15:0] ref_pack [4];
+  logic [3:0][15:0] ref_pack;
   logic        ref_write_pending;
   logic [9:0]  ref_write_word;
   logic        ref_accept;

@@ -403,7 +403,7 @@ module tx_ext (
   // Output buffer
   // ==========================================================================
 
-  logic [15:0] fifo_data [FIFO_DEPTH];
+  logic [FIFO_DEPTH-1:0][15:0] fifo_data;
   logic [1:0]  fifo_write;
   logic [1:0]  fifo_read;
   logic [2:0]  fifo_count;
