@@ -261,3 +261,114 @@ covered as listed.
        tests need time taken from other runs.
      - sign-off bench check
 
+
+4  Review of release 2.0
+========================
+
+Release 2.0 gates the datapath clocks and replaces the stock clock tree
+with a planned distribution, with release 1.1's function. Its plan
+(section 11 of the plan) was reviewed by working cases through it
+before the RTL and the clock stage changed. The cases below were found, and
+each is covered as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 27 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - A whole unit gated on being idle freezes its pulses. Gating the
+       MBIST controller on busy holds done_reg at 1 after HOLD_OUT, so
+       STATUS.mbist_done can no longer be cleared.
+     - serious
+     - Only registers that hold their value between loads are gated, each
+       by its own load or clear condition. Pulses and status registers
+       stay on the free clock, and no unit is gated on idle.
+     - +test=regs, make equiv-gating
+   * - G2
+     - Gated subtrees left to the tree builder are not balanced. 128 tap
+       flops behind one gate and two buffer levels land about 0.66 ns late.
+     - serious
+     - Each gate is cloned for every 64 of its flops and drives a middle
+       buffer and leaf buffers of at most 8 flops, and free flops sit
+       behind a first-stage buffer of the gate's delay with the same middle
+       and leaf stages, so every flop is at the same depth. Skew is judged
+       by the project's own script at the clock tree stage and routed.
+     - make skew-cts, make skew
+   * - G3
+     - Survivors answered only by an extra bench do not count at a release,
+       so the locked bench alone could miss the mutant bars there.
+     - moderate
+     - The mutants are run with the release bars on the gated RTL before
+       its freeze, and a survivor gets a better test in a file of its own.
+       A miss of the locked bench alone is listed with its figure.
+     - signoff run --release --only coverage,mutants
+   * - G4
+     - A regional driver at the sink centroid of a macro column lands on a
+       macro.
+     - serious
+     - One regional driver for each pin channel between two macro pairs,
+       placed at its own sinks' centroid and legalized into its region's
+       rows. The floorplan check fails on any clock driver over a macro or
+       its halo.
+     - make check-floorplan
+   * - G5
+     - The capture registers of two qualified crossings (the AFE receive
+       words and the SPI request fields) now sit behind gates. A gate whose
+       enable came from the unsynchronized side would let a changing word
+       through.
+     - serious
+     - Both gates take the capture's own enable, which reads only the
+       synchronized side (rx_pop while the port runs, and the request
+       toggle edge), so the crossing rules stand as written.
+     - crossings check of sign-off, make equiv-gating
+   * - G6
+     - The DSP receive FIFO's flops change their names (fifo_mem[p][k] to
+       fifo_mem[p][e][b]) with the gating, which a proof that pairs
+       registers by name can lose.
+     - moderate
+     - The gating proof pairs the registers of both netlists and passed, so
+       the names that synthesis gives match. No sign-off entry names them.
+     - make equiv-gating
+   * - G7
+     - The spare flops are registers too. With a tied clock each is an
+       unclocked register to timing and fails the constrained check, and on
+       clk_core each is a clock sink that draws power.
+     - minor
+     - The 88 spare flops stay on clk_core as tree sinks, which costs
+       about 0.4 mW by the per-flop figure of section 11.2 and is counted
+       in the skew.
+     - make skew-cts, constrained check of sign-off
+   * - G8
+     - The twelve runs of the locked testbench take 82 to 88 s of
+       processor time on the gated RTL, against 42 to 48 s on release 1.1,
+       which slows the gate-level simulation and the mutants.
+     - minor
+     - Listed as open. The testbench is locked and the gates are the
+       kit's cells, so the runs are not shortened.
+     - bench check of sign-off
+   * - G9
+     - The kit's scan clock gate has one drive strength. As a leaf driver of
+       8 flops it gives 0.24 ns of clock slew at the slow corner, and a
+       clone for every 4 flops puts about 1,800 gates and 2,700 leaf drivers
+       on the full-rate tree, which costs more clock power than gating
+       saves there.
+     - serious
+     - Each gate clone drives a middle buffer, which a closed gate stops
+       with its leaf buffers. The estimate fell from 20.2 to 12.9 mW.
+     - plan, section 11.5; power check of sign-off
+   * - G10
+     - Placement estimates put the regions behind the long west and east
+       branches 0.3 to 0.4 ns early, so a distribution balanced at the
+       clock tree stage came out with 0.65 ns of routed skew, and a long
+       MBIST compare path from a memory in a pin channel missed setup by
+       0.36 ns in sign-off.
+     - serious
+     - Branches, regions and leaves are sized on global-route parasitics,
+       and the router's repair aims at 0.4 ns of setup slack on its own
+       extraction.
+     - make skew, slack check of sign-off

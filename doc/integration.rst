@@ -665,11 +665,11 @@ passband ripple from 0 to 7 MHz is 0.54 dB in the transmit direction and
 ==================
 
 The target views (make views) collects the views of the finished layout
-in build/views/. For release 1.1 the target eco-views collects the same
-set of the patched layout in build/eco/views/. Its abstract LEF came out
-equal to release 1.0's, byte for byte, and the netlist, Liberty, SPEF and
-SDC files carry the patch. The views at the slow, typical and fast corners
-use the kit's conditions below.
+in build/views/. Releases 1.0 and 1.1 are built from commit 6dcda41, where
+the target eco-views collects release 1.1's set in build/eco/views/. Its
+abstract LEF is equal to release 1.0's, byte for byte. Release 2.0 is a new
+layout, with the same outline, pads and pin order. The views at the slow,
+typical and fast corners use the kit's conditions below.
 
 ======  ==================  ==========================  ==================
 Corner  Cells               Pads (core / I/O)           Memories
@@ -765,8 +765,10 @@ checkout of the release commit, ended SIGNOFF PASS with the release bars,
 and the pending list is empty. Release 1.1, the MBIST_DIAG ECO on release
 1.0's layout, is signed off: sign-off run 8, one whole sign-off run of
 both releases with the release bars from a clean checkout, ended SIGNOFF
-PASS on release 1.0 and on the ECO's own configuration. The items below
-are open against the plan, not against a sign-off limit.
+PASS on release 1.0 and on the ECO's own configuration. Release 2.0, with
+release 1.1's function, is not yet released; its state is in the
+repository's README. The items below are open against the plan, not
+against a sign-off limit.
 
 .. list-table::
    :header-rows: 1

@@ -375,9 +375,11 @@ root at mid-north.
 7.6  Clock tree
 ---------------
 
-Skew on clk_core is held to 0.6 ns. The root sits at mid-north beside the
-clk_core pad. Its buffers are spread to relieve the IR hot spot only as far
-as the skew limit allows.
+Skew on clk_core is held to 0.6 ns. In release 1.x the root sits at
+mid-north beside the clk_core pad, and its buffers are spread to relieve
+the IR hot spot only as far as the skew limit allows. Release 2.0 replaces
+that tree with the planned distribution of section 11.5, with goals of
+0.45 ns of skew and 2.2 ns of mean insertion at the slow corner.
 
 8  Scan
 =======
@@ -524,8 +526,8 @@ flat and reject their images 0.66 MHz away. The passband ripple from 0 to
 8.5 MHz is -4.6 dB in both. The AFE's analog filters must supply the rest
 of the rejection near the band edge.
 
-11  Power
-=========
+11  Release 2.0 power recovery
+==============================
 
 Release 1.1 spends 65.5 mW in the core in the power window (sign-off run 8,
 power_mw less pad_power_mw), of which 36.89 mW is sequential and 15.68 mW is
@@ -716,6 +718,14 @@ The testbench's twelve runs take 82 to 88 s of processor time on the gated
 RTL, against 42 to 48 s on release 1.1. The likely cause is the 148 added
 gated clocks, but the runs were not profiled.
 
+Five register arrays are written one word under each of several gates
+(the DSP receive FIFO, the averager results, the reference packing words
+and both transmit FIFOs). They are declared as packed vectors, because the
+sign-off RTL reader keeps an unpacked array written on several clocks as a
+memory with no cell to map to. Release 2.0's RTL is frozen at commit
+``2d36341``, after its first full pass of the testbench, coverage, mutants,
+the equivalence proof and the gate check.
+
 The gated RTL is proved equal to release 1.1's (commit ``5445795``) by the
 equivalence checker, in CI (make equiv-gating). The checker reads a clock
 gate as the enable of its flip-flops only between two netlists, so three
@@ -728,3 +738,145 @@ The patch is written again by make equiv-gating-baseline after every change
 to the RTL. A copy with the enable of u_interp0.u_history_gate inverted
 fails the gating proof (make test-equiv-gating). The proof does not cover
 shift mode, the gate latches or glitches on the gated clocks.
+
+11.5  Clock distribution
+------------------------
+
+The clk_core pad and the test clock multiplexer stay at mid-north. The
+distribution is built by the clock stage (flow/cts.tcl with
+flow/clock_distribution.tcl) in the stages below, from the pad down.
+
+=================  =========================================================  ============================
+Stage              Drivers                                                    Cells
+=================  =========================================================  ============================
+Trunk              2 buffers, at the core's north edge and at the centre of   sg13g2_buf_16
+                   the middle column
+Branches           5 buffers (west, east, north, south, middle), each          sg13g2_buf_16, then sized
+                   between the trunk's end and its regions
+Regional drivers   9, one for the middle column, the south band, the north    sg13g2_buf_16, then sized
+                   band, the AFE band, the east channel and each of the four
+                   pin channels, at the centroid of their own sinks
+Tree               built by the tree builder on the nine regional nets only,  sg13g2_buf_4/8, fanout 8
+                   with one more stage of buffers where its top drives more
+                   than 8 loads
+Gate stage         each clock gate cloned once for every 64 of its flops;     sg13g2_slgcp_1, sg13g2_buf_1
+                   free flops and memory clock pins behind a buffer of about
+                   the gate's delay
+Middle stage       one buffer behind each gate clone or free first stage      sg13g2_buf_4
+Leaf stage         up to 8 leaf buffers on each middle buffer, each driving   sg13g2_buf_2 (gated),
+                   up to 8 flops                                              sg13g2_buf_4 (free)
+=================  =========================================================  ============================
+
+Each regional driver is placed at the centroid of its sinks, found by
+query, clamped into its region's rows 15 um clear of every macro and
+legalized, so none sits on a macro or its halo. The floorplan check fails
+on a clock driver there. Every flop sits at the same depth, three stages
+below the tree, so the tree above the gate stage balances gated and free
+branches as equal sinks, and a closed gate also stops the middle and leaf
+buffers behind it. The kit's scan clock gate has one drive strength and
+gives 0.24 ns of clock slew at the slow corner with 8 flops, against the
+150 ps that the clock-pin slew limit allows at the typical corner, so the
+gate drives one middle buffer rather than the flops. A gate clone for
+every 4 flops, driving them directly, was built first. It met the slew
+limit but left about 1,800 gates and 2,700 leaf drivers on the full-rate
+tree, 20.2 mW of clock network by the estimate below. The gate's enable
+then has one cycle less the gate, middle and leaf delays, about 0.5 ns.
+
+Branches are balanced by sizing each branch buffer and regional driver
+toward the latest region's mean arrival, on global-route parasitics,
+because placement estimates put the regions behind the long west and east
+branches 0.3 to 0.4 ns early. Early leaf buffers take a slower buffer of
+the same stage. No chain of balance buffers is built, and no delay cell,
+because a delay cell on a leaf gave 158 ps of clock-pin slew at the
+typical corner. The DSP clock divider's register takes its early clock
+from the first trunk net through repeaters along its wire. The cells
+above the regional drivers are kept from later repair.
+
+The distribution is judged at the clock tree stage by the project's skew
+script (make skew-cts), from the clk_core port over every register and
+memory clock pin, before routing, and again on the routed layout
+(make skew). Clock power is estimated at the clock tree stage with every
+gate's enable at its duty from runs/enable_activity.txt and the clock at
+full rate. The table gives the builds on the gated RTL that decided the
+structure, on 4 threads (runs/11_release_2_0.rst, section 3).
+
+==========================================  ===========  ===========  ===========  ===========
+Figure, slow corner                         Stock tree   Clone per 4  Clone per 64 With global
+                                                                                   routes
+==========================================  ===========  ===========  ===========  ===========
+Skew at the clock tree stage (ns)           0.202        0.340        0.354        0.303
+Mean insertion at the clock tree stage (ns) 2.104        2.081        2.143        2.093
+Skew routed (ns)                            n/a          0.456        0.496        0.365
+Mean insertion routed (ns)                  n/a          2.296        2.346        2.300
+Clock network estimate (mW)                 11.6         20.2         12.9         13.0
+Gate clones and gates                       252          1,783        502          502
+==========================================  ===========  ===========  ===========  ===========
+
+Routing adds about 0.2 ns of insertion, so the 2.2 ns goal needs about
+2.0 ns at the clock tree stage. None of these builds reaches it, and none
+reaches the 11.0 mW goal by the estimate, which the stock tree builder,
+with its gates high in the tree, comes closest to (section 11.8).
+
+11.6  Spare cells
+-----------------
+
+After the first global placement, flow/spares.tcl places 88 spare groups
+on a 200 um grid over the standard-cell regions, each at the free row
+point nearest the centre of its grid square and never on a macro, its halo
+or the corner keep-out. At this pitch a wire to a spare stays within the
+300 um at which repair cuts wires.
+
+=====================  =====  ========================================
+Cell                   Count  Use
+=====================  =====  ========================================
+sg13g2_inv_1           2      inversion, small fixes
+sg13g2_nand2_1         2      logic fixes
+sg13g2_nor2_1          2      logic fixes
+sg13g2_a21oi_1         1      and-or fixes
+sg13g2_mux2_1          1      selection
+sg13g2_buf_2           1      buffering
+sg13g2_sdfrbpq_1       1      a new register, with scan and reset
+sg13g2_tielo           3      inputs held low, at most 8 pins each
+=====================  =====  ========================================
+
+That is 1,144 cells and 14,210 um2 in all. Every input is tied low and the
+outputs are left open. Spare gates are kept from repair, and the spare
+flops are not, because a kept flop stops the tree builder. Each spare flop
+is clocked by clk_core, since a flop with a tied clock is an unclocked
+register to timing, and each is therefore one more sink of the
+distribution. The floorplan check leaves the spare flops out of its scan
+rules, and recognises them by their tied inputs and open output.
+
+11.7  Functional ECO procedure
+------------------------------
+
+A functional change on release 2.0's routed database is made as an ECO,
+as release 1.1 was made on release 1.0 (commit ``6dcda41``). The change is
+written as patches for ``patch -p1`` against ``rtl/`` and ``tb/`` and kept
+in a folder of its own. The ECO stage takes two inputs, the base build
+(``ECO_BASE``, which holds the routed database, its synthesis, its final
+netlist and its scan chains) and that patch folder (``ECO_PATCH_DIR``).
+
+===========================  ======================================================================
+Step                         Action
+===========================  ======================================================================
+make eco-src                 copies rtl/ and tb/ to build/eco/src and applies the patches
+make eco-synth               synthesizes the patched RTL with the base's script and constraints
+make eco-route               compares both syntheses register by register
+                             (scripts/eco_cones.py), copies the fan-in cones of the changed
+                             registers into the routed base, sweeps the dead gates, splices new
+                             registers into the nearest chain, and reroutes the touched nets
+                             incrementally (flow/eco.tcl)
+make eco-frozen-list-write   writes the frozen table of removed cells and new clock sinks
+make eco-views               final views, GDS and hand-off set of the patched layout
+make eco-signoff-run         the command on the ECO's configuration, with the release bars
+make eco-picture             map of the patched area for the run record
+===========================  ======================================================================
+
+The ECO's configuration (``ECO_CONFIG``) includes the locked limits, the
+frozen table (``ECO_FROZEN``) and the ECO's own goals on cells added,
+removed and moved and nets rerouted, set from the patch plan before its
+first run. The project's own checks run on the patched layout through the
+``eco-*`` targets. New cells are placed beside their loads. Where a
+change fits the spare cells of section 11.6, it can instead be made in
+metal only by reconnecting them in the same stage.

@@ -8,9 +8,12 @@ resampling, an 8-tap receive equalizer per port, extension removal, and
 training by averaging and sign-error LMS. The core runs at 117.5 MHz, the
 AFE bus at the 44.16 MHz line clock and the SPI register port at 20 MHz. The
 chip is one flat level, `ovada_tdfe`, on a 2,880 um die with 96 pads, eleven
-single-port SRAMs and 75,218 placed standard cells after routing. Release
-1.1 adds MBIST first-failure diagnosis (register MBIST_DIAG) as an ECO on
-the routed release 1.0 database.
+single-port SRAMs. Release 1.1 adds MBIST first-failure diagnosis
+(register MBIST_DIAG) as an ECO on the routed release 1.0 database.
+Release 2.0, on the main line, is a new base with release 1.1's function
+that gates the datapath clocks by their load conditions and replaces the
+stock clock tree with a planned distribution, to recover power. The
+picture is release 2.0's routed layout of sign-off run 9.
 
 ![Routed layout](doc/layout.png)
 
@@ -30,12 +33,66 @@ ended `SIGNOFF PASS` at `ovada_tdfe` (30 checks passed) and then at
 `ovada_tdfe_eco` (31 checks passed, the frozen check included), both with
 the release bars and the pending list empty, and the project's own checks
 passed on both databases.** The ECO's configuration
-(`signoff/ovada_tdfe_eco.toml`) holds the same locked limits with a frozen
-table and the ECO's own goals; its figures equal those recorded by
-sign-off run 7 (commit `1ec41b7`, the same routed DEF). Later commits
-change only records and documents.
+(`signoff/ovada_tdfe_eco.toml` at that commit) holds the same locked
+limits with a frozen table and the ECO's own goals; its figures equal
+those recorded by sign-off run 7 (commit `1ec41b7`, the same routed DEF).
 
-## Targets and results
+**Release 2.0 is not signed off.** Sign-off run 9, one
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
+`56e50ad`, ended `SIGNOFF FAIL` at `ovada_tdfe` with 27 checks passed and
+two failed. The rtl check could not read the RTL, because five register
+arrays written under several clock gates stayed memories in its reader.
+Commit `2d36341` declares them as packed vectors, which that reader now
+takes as registers and the gating proof still finds equal to release 1.1,
+but no whole sign-off has run on it yet. The goals check failed on the
+clock network, 11.31 mW against the 11.0 mW goal, which stands in
+`signoff/pending` after three planned distributions. The core power goal
+is met, 44.30 mW against 55.0 mW (65.5 mW in release 1.1). The project's
+skew script meets the skew goal (0.381 ns) and misses the insertion goal
+(2.294 ns against 2.2 ns). The release run with the release bars has not
+been made.
+
+## Release 2.0
+
+Release 2.0 keeps release 1.1's function, outline, pads and pin order,
+macro placement, supply grid, modes, scan plan and every limit. The table
+holds its goals and the specification's targets that moved, against
+sign-off run 9 at commit `56e50ad`
+([runs/11_release_2_0.rst](runs/11_release_2_0.rst), excerpt in
+[runs/signoff9_report.txt](runs/signoff9_report.txt)) and release 1.1's
+run 8.
+
+| Target or goal | Bound | Release 1.1 (run 8) | Release 2.0 (run 9) | Met |
+|---|---|---|---|---|
+| Core power, workload window (`power_mw - pad_power_mw`) | at most 55.0 mW | 65.5 mW | 44.30 mW | yes |
+| Clock network power (`clock_power_mw`) | at most 11.0 mW | 15.68 mW | 11.31 mW | no, pending |
+| clk_core skew, slow corner, own script, routed | at most 0.45 ns (limit 0.6) | 0.561 ns | 0.381 ns (0.303 at the clock tree stage) | yes |
+| clk_core mean insertion from the port, slow corner, own script, routed | at most 2.2 ns | 3.245 ns | 2.294 ns (2.093 at the clock tree stage) | no |
+| Cell levels from the clock pad to the core registers | none | 17 to 20 | 9 to 11 | |
+| Setup, every mode and corner | met | +0.922 ns | +0.235 ns (slack 63 of 63) | yes |
+| Hold, every mode and corner | met | +0.058 ns | +0.081 ns | yes |
+| Power in all, pads included | the workload's activity | 119.0 mW | 97.77 mW (pads 53.47 mW) | |
+| Sequential and combinational power | none | 36.89 and 10.22 mW | 20.83 and 9.83 mW | |
+| Static IR drop, worst rail | 1.6% at the workload | 0.275% (3.30 mV) | 0.220% (2.65 mV, VSS) | yes |
+| Cells at synthesis, pads and memories included | an estimate | 58,752 | 49,983 (252 clock gates) | |
+| Standard-cell area, utilization | 54% planned | 1.196 mm2, 54.1% | 1.148 mm2, 52.1% | |
+| Design rules, LVS | clean | drc 3 of 3, lvs 23 of 23 | drc 3 of 3, lvs 23 of 23 | yes |
+| MBIST on the final netlist | passes | gatesim 24 of 24 | gatesim 24 of 24 | yes |
+| RTL read by the sign-off reader | passes | rtl 7 of 7 | error, mended at `2d36341` | no |
+
+The gated RTL is proved equal to release 1.1's register by register, with
+the gates read as enables (`make equiv-gating`, in CI). The locked
+testbench alone meets the mutant bars (27 of 30, 18 of 20), and an extra
+testbench of line clock stalls catches one more survivor. Spare cells (88
+groups of 13, 1,144 cells) are spread over the core for metal-only
+changes. The plan gives the analysis, the gating and the distribution
+([doc/plan.rst](doc/plan.rst), section 11), and the design review its
+findings ([doc/design_review.rst](doc/design_review.rst), section 4).
+The IR maps of both releases at the same scale are `runs/ir_*_release_1_1.png`
+and `runs/ir_*_release_2_0.png`, and the clock distribution's picture is
+[runs/clock_distribution.png](runs/clock_distribution.png).
+
+## Targets and results of releases 1.0 and 1.1
 
 The table holds each target of the specification against the figures of
 sign-off run 6, the release run, made from a clean checkout of commit
@@ -97,6 +154,41 @@ above holds for release 1.1 with the same figure, in run 8 as well.
 
 ## What is closed and what is open
 
+Closed for release 2.0 by sign-off run 9 at commit `56e50ad` and the
+project's own checks on its database: the fold of release 1.1 into the
+main line, with the routed DEFs of releases 1.0 and 1.1 rebuilt byte for
+byte from commit `6dcda41`; the activity analysis and the plan; the gated
+RTL with its equivalence proof against release 1.1, the locked testbench,
+coverage, mutants and the four-state gate check; the planned clock
+distribution with its floorplan rule, judged at the clock tree stage;
+spare cells; timing in every mode and corner, electrical limits,
+crossings, clocks, power, static IR, routing, design rules, LVS, MBIST on
+the final netlist; scan shift through all eight chains, the four-state
+reset check, region density, the floorplan check and the memory well
+check on the routed layout.
+
+Open for release 2.0, each with its figure:
+
+- the clock network, 11.31 mW against the 11.0 mW goal, in
+  `signoff/pending` after three distributions. Every flop sits three
+  stages below the tree, so 558 leaf drivers and about 1,300 buffers run
+  at the full clock rate.
+- the mean insertion, 2.294 ns against the 2.2 ns goal by the skew script
+  on the routed layout (`make skew` fails on it). The branch and regional
+  drivers of the short regions are sized down to meet the latest region,
+  behind the long west and east branches, so the mean follows the latest
+  region.
+- the rtl check, which stopped on five memories in sign-off run 9. It is
+  mended at commit `2d36341`, but the first whole run on that commit is
+  still to be made, with `--record` and then with the release bars.
+- port 1's receive alignment index (`u_rx_align1.out_index[8]`), a mutant
+  that the locked testbench does not reach, since it trains port 0 only.
+- the bench's twelve runs took 57 s of simulation in CI at commit
+  `2d36341`, over the 40 s after which the command notes that gate-level
+  simulation and mutants grow slow.
+- the test that the gating proof fails on a bad copy takes ten minutes
+  and is run by hand (`make test-equiv-gating`), not in CI.
+
 Closed by sign-off run 6 and the project's own checks on the same
 database: the RTL with its eleven memories, scan and clock gating; the
 specification, model and testbench (12 runs, all passing); equivalence of
@@ -124,11 +216,10 @@ off by one `make signoff`; CI with coverage and mutants on the ECO
 (`.ci/run` from a clean clone with an empty HOME passed at commit
 `c28aef8` in 14 minutes on 7 cores, at commit `6dcda41` in 29 minutes
 on 3 cores beside a layout build and sign-off run, and at commit `b0311d7`
-in 13.7 minutes with the default thread counts).
+in 13.7 minutes with the default thread counts). At commit `6dcda41`
+nothing stood in `signoff/pending`.
 
-Nothing stands in `signoff/pending`.
-
-Open: the bench's twelve runs took 42 s of simulation on release 1.0 and
+Open for release 1.1: the bench's twelve runs took 42 s of simulation on release 1.0 and
 48 s on the ECO in sign-off run 8, over the 40 s after which the command
 notes that gate-level simulation and mutants grow slow (a note, not a
 failed item); further tests must take time from other runs. An element
@@ -138,8 +229,9 @@ the same element and element 5 ends the run
 ([runs/10_release_1_1_eco.rst](runs/10_release_1_1_eco.rst), section 7).
 
 Not sign-off items, and open against the plan: the cell count (58,510 at
-synthesis against the planned estimate of 32,000, with the plan corrected),
-the pin channels at 79.3% against their 54% budget, and the resampler
+synthesis in release 1.0 and 49,983 in release 2.0, against the planned
+estimate of 32,000, with the plan corrected), the pin channels at 79.3%
+(81.1% in release 2.0) against their 54% budget, and the resampler
 rejection of 4.3 and 3.4 dB at 8.5 MHz, which the AFE must make up
 ([doc/integration.rst](doc/integration.rst), section 11). In the power
 window three memories are read but not written (the two average stores and
@@ -153,42 +245,76 @@ section 8).
 ## Building and testing
 
 The test command that CI runs is `make ci` (through `.ci/run`): the sign-off
-command's lock, design and bench checks on release 1.0 and its lock,
-design, bench, coverage and mutant checks on the release 1.1 ECO, the flow
-through global placement and scan stitching with its equivalence proof,
-the early sign-off check of the constraints on the stitched layout, the
-floorplan and scan check with its bad-input test, the test of the IR
-hot-spot script, and the comparison of the testbench's SRAM models (release
-1.0's and the ECO's) with the kit's behavioural models, with its bad-input
+command's lock, design, bench, coverage and mutant checks on the main
+line (the extra testbench `tests/gating_tb.sv` included), the flow through
+global placement, spare cells and scan stitching with its equivalence
+proof, the proof of the gated RTL against release 1.1's
+(`make equiv-gating`), the early sign-off check of the constraints on the
+stitched layout, the floorplan and scan check with its bad-input test, the
+test of the IR hot-spot script, the comparison of the testbench's SRAM
+models with the kit's behavioural models with its bad-input test, the test
+of the enable activity script, and the four-state gate check with its
 test.
 
-The whole sign-off of both releases is
+The whole sign-off of the main line is
 
     make signoff SIGNOFF_FLAGS=--release
 
 from a clean checkout, with the default thread counts (12 for synthesis,
-placement and the command, 8 for the back end), which built release 1.0.
-`--release` applies the release bars and compares each configuration's
-figures with those in `runs/signoff.csv`; `SIGNOFF_FLAGS=--record`, in a
-run of its own, writes them there instead (the command refuses both in one
-run). Sign-off run 8 took 205 minutes on 15 cores after the views had been
-built (27 minutes). It rebuilds
-release 1.0 from synthesis to the GDS and the hand-off views, then the ECO
-(`make eco-views`), runs the command on `signoff/ovada_tdfe.toml` and then
-on `signoff/ovada_tdfe_eco.toml`, and the project's own checks on each:
-scan shift simulation, four-state reset check, skew, region density,
-floorplan and scan check, congestion map (release 1.0), the memory well
-check with its test, the memory-load report, and for the ECO the check of
-its frozen table against the build. `make views` and `make eco-views`
-build the hand-off sets in `build/views` and `build/eco/views`
-([doc/integration.rst](doc/integration.rst), section 12). Build results go
-to `build/`, which may be a link to a folder elsewhere.
+placement and the command, 8 for the back end). It builds the design from
+synthesis to the GDS and the hand-off views (`make views`, into
+`build/views`), runs the command on `signoff/ovada_tdfe.toml`, and then the
+project's own checks: scan shift simulation, four-state reset and gate
+checks, the skew script at the clock tree stage and on the routed layout
+with its bad-input test, region density, floorplan and scan check,
+congestion map, the memory well check with its test, and the memory-load
+report. `make clock-map` and `make ir-maps` draw the pictures of the run
+record from the routed layout and the run's voltage files. `--release` applies the
+release bars and compares the figures with those in `runs/signoff.csv`;
+`SIGNOFF_FLAGS=--record`, in a run of its own, writes them there instead
+(the command refuses both in one run). Build results go to `build/`, which
+may be a link to a folder elsewhere.
 
-The ECO is made by `make eco-route`: the patches in `eco/` are applied to
-copies of the RTL and testbench under `build/eco/src`, the patched RTL is
-synthesized, `scripts/eco_cones.py` writes the database edit, and
-`flow/eco.tcl` applies it to release 1.0's routed database. The frozen RTL,
-testbench and layout scripts of release 1.0 are not changed by it.
+### Releases 1.0 and 1.1
+
+Releases 1.0 and 1.1 are built from commit `6dcda41`, where release 1.1
+is still an ECO on release 1.0's routed database:
+
+    git checkout 6dcda41
+    make route                              # release 1.0, build/route/ovada_tdfe.def
+    make eco-route                          # release 1.1, build/eco/route/ovada_tdfe.def
+    make signoff SIGNOFF_FLAGS=--release    # both, with their sign-off (sign-off run 8)
+
+with the default thread counts. A clean checkout of that commit rebuilt
+both routed DEFs on 2026-12-21 in 8 minutes, and each equals, byte for
+byte, the DEF that sign-off run 8 signed off:
+
+| Release | Routed DEF | SHA-256 |
+|---|---|---|
+| 1.0 | `build/route/ovada_tdfe.def` | `9e6526b2823757aed7262749e575c0f399ebdec53a9c2d13c8e1c750a74c462c` |
+| 1.1 | `build/eco/route/ovada_tdfe.def` | `b324c01013c49b64d2dce2ac054ceded30fbed56c6bbb4fc7f8f2c70a22e4a93` |
+
+Equal DEFs show that the committed RTL, constraints and scripts, with the
+tool versions of [tools/README.rst](tools/README.rst) and those thread
+counts, still give the signed-off netlist, placement, clock trees and
+routing. Such a rebuild does not repeat the sign-off. It does not compare
+the GDS, its fill or the hand-off views, and another thread count or tool
+version gives a different layout, which would need a sign-off of its own.
+
+### Functional ECO
+
+A functional change on a routed base is made as release 1.1 was made on
+release 1.0. The patches (for `patch -p1`, against `rtl/` and `tb/`) go in
+a folder, and
+
+    make eco-route ECO_BASE=<base build> ECO_PATCH_DIR=<patch folder>
+
+applies them to copies under `build/eco/src`, synthesizes the patched RTL,
+writes the database edit with `scripts/eco_cones.py` and applies it to the
+base's routed database with `flow/eco.tcl`. `make eco-frozen-list-write`
+writes the frozen table for the ECO's configuration (`ECO_CONFIG`,
+`ECO_FROZEN`), and `make eco-views eco-signoff-run` and the `eco-*` checks
+sign it off ([doc/plan.rst](doc/plan.rst), section 11.7).
 
 The project needs the installed `signoff` command, which is the project's
 sign-off; only its SIGNOFF PASS is signed off. It also needs the synthesis,
@@ -203,12 +329,12 @@ with NumPy, and the IHP SG13G2 kit with its OpenROAD platform.
 | `rtl/` | SystemVerilog, one module per file; `rtl/files.f` lists them |
 | `tb/` | self-checking top-level testbench and its memory models |
 | `model/` | bit-exact Python model, shipped coefficients, vector generator |
-| `tests/` | generated vectors (`tests/cases/`) and tests of the project's own checks |
+| `tests/` | generated vectors (`tests/cases/`), the extra testbench and tests of the project's own checks |
+| `baseline/` | reverse patch and sums that rebuild release 1.1's RTL for the gating proof |
 | `constraints/` | SDC by mode: `func`, `shift`, `mbist` |
 | `flow/` | layout stages from floorplan to final views |
 | `scripts/` | the project's own checks and reports, GDS merge and fill |
 | `tools/` | tool commands, synthesis script and tool notes |
-| `eco/` | release 1.1 ECO: RTL and testbench patches, design file of the patched sources |
-| `signoff/` | sign-off configurations of both releases, locked limits, open items |
+| `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, plan, design review, integration notes |
 | `runs/` | run table, records, sign-off figures and excerpts |
