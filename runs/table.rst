@@ -35,6 +35,8 @@ Run   Record                            Stage         WNS (ns)  TNS (ns)  Hold (
 19    09_fourth_fill_and_release.rst    sign-off 6    +0.929    0         +0.059     0         0 deck      75,218    1.192
 20    10_release_1_1_eco.rst            sign-off 7    +0.922    0         +0.058     0         0 deck      75,333    1.196
 21    10_release_1_1_eco.rst            sign-off 8    +0.922    0         +0.058     0         0 deck      75,333    1.196
+22    11_release_2_0.rst                sign-off      -0.362    -0.362    +0.061     n/a       0           n/a       n/a
+23    11_release_2_0.rst                sign-off 9    +0.235    0         +0.081     n/a       0 deck      68,512    1.148
 ====  ================================  ============  ========  ========  =========  ========  ==========  ========  ===========
 
 Rows 6, 9, 10, 16 and 18 to 21 are whole sign-off runs, rows 19 and 21
@@ -64,3 +66,11 @@ and +0.051 ns hold.
 An "e" marks the synthesis estimate of the layout, before any placement.
 Runs 1 and 2 count pads and memories among their cells. Run 4 was made on
 the 12-tap netlist and run 5 on the 8-tap one.
+
+Rows 22 and 23 are release 2.0. Row 22 ran only the command's crossings,
+electrical, clocks and slack checks on a 4-thread build with the regions
+balanced on global routes, before the router's setup margin. Row 23 is a
+whole sign-off run with ``--record`` (not the release bars) at commit
+56e50ad, which failed the rtl check and the clock network goal. Its cell
+count leaves out fill, decap, antenna, tap and pad cells, which gives
+75,329 on row 21's layout. Overflow was not counted for either row.
