@@ -446,7 +446,7 @@ proc registers_below {net} {
       set inst [$iterm getInst]
       set master [$inst getMaster]
       if {[$master getName] eq $::clock_gate_cell
-          || [lsearch -exact [concat $::clock_leaf_sizes $::clock_tree_cells $::clock_region_cell] [$master getName]] >= 0} {
+          || [lsearch -exact [concat $::clock_leaf_sizes $::clock_tree_cells $::clock_region_cell $::clock_free_cell] [$master getName]] >= 0} {
         lappend pending [[output_iterm $inst] getNet]
       } elseif {[$master isSequential] || [$master isBlock]} {
         lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"

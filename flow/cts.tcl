@@ -171,7 +171,11 @@ dict for {name pins} $region_pins {
 # Leaf buffers whose sinks still come early take a slower leaf cell of the
 # same stage. Only the leaf's own cell and those after it in the list are
 # tried, so that a leaf never speeds up and its own slew sets the bound.
+# Leaves are held to 0.15 ns at the slow corner, because a buf_1 leaf of 8
+# flops in a pin channel passed 0.19 ns on global routes and reached 161 ps
+# at the typical corner when routed, over the 150 ps clock-pin limit.
 set target [expr {[tcl::mathop::+ {*}[lmap {name pins} $region_pins {mean_arrival $pins}]] / [dict size $region_pins]}]
+set clock_max_slew $clock_leaf_max_slew
 foreach leaf $clock_cells {
   if {![string match clock_core_leaf_* [$leaf getName]]} continue
   set pins [registers_below [[output_iterm $leaf] getNet]]
