@@ -268,8 +268,8 @@ covered as listed.
 Release 2.0 gates the datapath clocks and replaces the stock clock tree
 with a planned distribution, with release 1.1's function. Its plan
 (section 11 of the plan) was reviewed by working cases through it
-before the RTL and the clock stage changed. The cases below were found, and
-each is covered as listed.
+before the RTL and the clock stage changed, and again as its builds
+showed faults. The cases below were found, and each is covered as listed.
 
 .. list-table::
    :header-rows: 1
@@ -372,3 +372,12 @@ each is covered as listed.
        and the router's repair aims at 0.4 ns of setup slack on its own
        extraction.
      - make skew, slack check of sign-off
+   * - G11
+     - Balancing slows early leaves by choosing smaller buffers. A buf_1
+       leaf of 8 flops in a pin channel passed the 0.19 ns slew bound on
+       global routes and reached 161 ps at the typical corner when routed,
+       over the clock-pin limit of 150 ps.
+     - serious
+     - Leaves are balanced within 0.15 ns of slew at the slow corner, the
+       branch and regional drivers within 0.19 ns.
+     - clocks check of sign-off

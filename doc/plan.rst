@@ -788,7 +788,10 @@ because placement estimates put the regions behind the long west and east
 branches 0.3 to 0.4 ns early. Early leaf buffers take a slower buffer of
 the same stage. No chain of balance buffers is built, and no delay cell,
 because a delay cell on a leaf gave 158 ps of clock-pin slew at the
-typical corner. The DSP clock divider's register takes its early clock
+typical corner. Leaves are held to 0.15 ns of slew at the slow corner on
+global routes, and the branch and regional drivers to 0.19 ns, because a
+buf_1 leaf of 8 flops in a pin channel reached 161 ps at the typical
+corner once routed. The DSP clock divider's register takes its early clock
 from the first trunk net through repeaters along its wire. The cells
 above the regional drivers are kept from later repair.
 

@@ -189,7 +189,53 @@ test. The setup slack fell from +0.922 to +0.235 ns, because the gate
 enables now have the cycle less the gate, middle and leaf stages, and the
 regions behind the long branches are clocked later than the middle column.
 
-5  Static IR drop
+5  Sign-off run 10
+==================
+
+A partial run of the command (size, structure, equiv, electrical, slack,
+rtl, clocks) on a 3-thread build of commit ``affdefb``, with the packed
+arrays, passed the rtl check (7 of 7), slack (+0.477 ns, hold +0.075 ns)
+and the others, and failed the clock check on 15 register clock pins::
+
+    PASS  rtl          7 of 7 items passed, 493 s
+    FAIL  clocks       24 of 27 items passed, 756 s
+            fail slew/func/typ_1p20V_25C: 160.96 ps (at most 150), u_core.u_avg_0.rdata_reg[0]$_DFF_P_/CLK; 15 of 9317 pins over
+
+The leaf balancing had slowed the leaf of 8 capture registers beside
+``u_avg_0`` in a pin channel to buf_1, whose slew passed the 0.19 ns bound
+on global routes. The default-thread build of the same commit showed the
+same leaf at the clock tree stage (177 ps estimated at the typical
+corner). Commit ``343fd37`` holds the leaves to 0.15 ns, which gives
+122 ps there. The packed arrays also moved the clock tree stage's skew
+and insertion to 0.421 and 2.216 ns, from 0.303 and 2.093 ns in run 9.
+
+Sign-off run 10 is ``make signoff SIGNOFF_FLAGS=--record`` in a clean
+checkout of commit ``343fd37`` with the default thread counts. Its LVS
+and design rule checks had not ended when the submission was made, 65
+minutes into the command, so the run has no verdict and wrote no figures.
+The lines that had ended (excerpt in ``runs/signoff10_report.txt``)::
+
+    FAIL  electrical   25 of 28 items passed, 438 s
+            fail slew/func/slow_1p08V_125C: 1 pins over; worst u_core.u_tapstore.u_macro/A_DIN[26] 0.6509 ns (at most 0.5952)
+    PASS  slack        63 of 63 items passed, 466 s
+    PASS  clocks       27 of 27 items passed, 705 s
+    PASS  rtl          7 of 7 items passed, 1935 s
+    PASS  power        5 of 5 items passed, 2211 s
+    PASS  gatesim      24 of 24 items passed, 2501 s
+    PASS  ir           2 of 2 items passed, 2594 s
+    PASS  mutants      2 of 2 items passed, 2653 s
+
+The rtl check passes on the packed arrays and the clock check on the
+tighter leaves. One memory input now breaks the slew limit after routing
+(``u_core.u_tapstore.u_macro/A_DIN[26]``, 0.651 ns against 0.595 ns at the
+slow corner), which the router's repair does not mend, because its limit
+repair is left out (it stopped the router once, tool notes, section 2).
+It needs a buffer at the pin, as a scripted ECO on the routed database.
+By the per-instance power table of the run, the core draws 45.4 mW and
+the clock cells about 12.0 mW, more than run 9's layout, whose clock tree
+stage read 0.303 and 2.093 ns against 0.420 and 2.216 ns here.
+
+6  Static IR drop
 =================
 
 The maps below are drawn at the same scale, 4 mV at full colour, from the
@@ -227,7 +273,7 @@ release 2.0. On VDD the clock tree led in release 1.1. In release 2.0
 decimator 1 and the clock buffers near the trunk's first stage share the
 worst drop, 1.94 mV, below the 2.38 mV of release 1.1's clock root.
 
-6  Not checked
+7  Not checked
 ==============
 
 The gate latches, glitches on the gated clocks and shift mode are outside

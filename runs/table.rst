@@ -37,6 +37,8 @@ Run   Record                            Stage         WNS (ns)  TNS (ns)  Hold (
 21    10_release_1_1_eco.rst            sign-off 8    +0.922    0         +0.058     0         0 deck      75,333    1.196
 22    11_release_2_0.rst                sign-off      -0.362    -0.362    +0.061     n/a       0           n/a       n/a
 23    11_release_2_0.rst                sign-off 9    +0.235    0         +0.081     n/a       0 deck      68,512    1.148
+24    11_release_2_0.rst                sign-off      +0.477    0         +0.075     n/a       0           n/a       n/a
+25    11_release_2_0.rst                sign-off 10   met       0         met        n/a       n/a         n/a       n/a
 ====  ================================  ============  ========  ========  =========  ========  ==========  ========  ===========
 
 Rows 6, 9, 10, 16 and 18 to 21 are whole sign-off runs, rows 19 and 21
@@ -73,4 +75,9 @@ balanced on global routes, before the router's setup margin. Row 23 is a
 whole sign-off run with ``--record`` (not the release bars) at commit
 56e50ad, which failed the rtl check and the clock network goal. Its cell
 count leaves out fill, decap, antenna, tap and pad cells, which gives
-75,329 on row 21's layout. Overflow was not counted for either row.
+75,329 on row 21's layout. Row 24 ran size, structure, equiv,
+electrical, slack, rtl and clocks on a 3-thread build of commit affdefb,
+and failed the clock-pin slew on 15 pins. Row 25 is the whole run at
+commit 343fd37, stopped before its LVS and design rule checks ended, with
+the slack check passed and no figures written. Overflow was not counted
+for rows 22 to 25.

@@ -37,20 +37,23 @@ passed on both databases.** The ECO's configuration
 limits with a frozen table and the ECO's own goals; its figures equal
 those recorded by sign-off run 7 (commit `1ec41b7`, the same routed DEF).
 
-**Release 2.0 is not signed off.** Sign-off run 9, one
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-`56e50ad`, ended `SIGNOFF FAIL` at `ovada_tdfe` with 27 checks passed and
-two failed. The rtl check could not read the RTL, because five register
-arrays written under several clock gates stayed memories in its reader.
-Commit `2d36341` declares them as packed vectors, which that reader now
-takes as registers and the gating proof still finds equal to release 1.1,
-but no whole sign-off has run on it yet. The goals check failed on the
-clock network, 11.31 mW against the 11.0 mW goal, which stands in
-`signoff/pending` after three planned distributions. The core power goal
-is met, 44.30 mW against 55.0 mW (65.5 mW in release 1.1). The project's
-skew script meets the skew goal (0.381 ns) and misses the insertion goal
-(2.294 ns against 2.2 ns). The release run with the release bars has not
-been made.
+**Release 2.0 is not signed off.** Two whole sign-off runs were made with
+`--record`, none with the release bars. Sign-off run 9, at commit
+`56e50ad`, ended `SIGNOFF FAIL` with 27 checks passed: the rtl check could
+not read five register arrays that the gating left written under several
+clock gates, and the clock network missed its goal, 11.31 mW against
+11.0 mW. Commit `2d36341` declares those arrays as packed vectors, and
+commit `343fd37` holds the clock leaves to a tighter slew after a partial
+run on a 3-thread build failed the clock-pin slew limit. Sign-off run 10,
+at commit `343fd37`, passed 25 checks, the rtl and clock checks among
+them, and failed the electrical check on one memory input's slew
+(`u_core.u_tapstore.u_macro/A_DIN[26]`, 0.651 ns against 0.595 ns); its
+LVS and design rule checks had not ended when this state was submitted,
+so it has no verdict and wrote no figures. The core power goal is met in run 9,
+44.30 mW against 55.0 mW (65.5 mW in release 1.1). The project's skew
+script meets the skew goal and misses the insertion goal (run 9: 0.381
+and 2.294 ns against 0.45 and 2.2 ns). The clock network goal stands in
+`signoff/pending`.
 
 ## Release 2.0
 
@@ -165,7 +168,10 @@ spare cells; timing in every mode and corner, electrical limits,
 crossings, clocks, power, static IR, routing, design rules, LVS, MBIST on
 the final netlist; scan shift through all eight chains, the four-state
 reset check, region density, the floorplan check and the memory well
-check on the routed layout.
+check on the routed layout. CI (`.ci/run` from a clean clone with an empty
+HOME) passed at commit `7f8f769` in 10.7 minutes with the default thread
+counts, and at commit `343fd37`, whose changes since touch only the clock
+tree stage, in 35 minutes on 3 cores beside sign-off run 10.
 
 Open for release 2.0, each with its figure:
 
@@ -178,13 +184,19 @@ Open for release 2.0, each with its figure:
   drivers of the short regions are sized down to meet the latest region,
   behind the long west and east branches, so the mean follows the latest
   region.
-- the rtl check, which stopped on five memories in sign-off run 9. It is
-  mended at commit `2d36341`, but the first whole run on that commit is
-  still to be made, with `--record` and then with the release bars.
+- the rtl check, which stopped on five memories in sign-off run 9, is
+  mended at commit `2d36341` and passed in run 10 (7 of 7). Run 10 failed
+  the electrical check on one memory input's slew after routing
+  (`u_core.u_tapstore.u_macro/A_DIN[26]`, 0.651 ns against 0.595 ns at
+  the slow corner), which needs a buffer at the pin by a scripted ECO, and
+  its LVS and design rule checks did not end before this submission. Its
+  clock cells drew about 12.0 mW by the run's per-instance table. A whole
+  run with `--record` and then one with the release bars are still to be
+  made.
 - port 1's receive alignment index (`u_rx_align1.out_index[8]`), a mutant
   that the locked testbench does not reach, since it trains port 0 only.
 - the bench's twelve runs took 57 s of simulation in CI at commit
-  `2d36341`, over the 40 s after which the command notes that gate-level
+  `2d36341` (81 s before the packed arrays), over the 40 s after which the command notes that gate-level
   simulation and mutants grow slow.
 - the test that the gating proof fails on a bad copy takes ten minutes
   and is run by hand (`make test-equiv-gating`), not in CI.
