@@ -12,6 +12,7 @@ KLAYOUT_PYTHON  ?= $(PYTHON_EXE)
 STITCH_DIR := $(BUILD)/stitch
 CTS_DIR    := $(BUILD)/cts
 ROUTE_DIR  := $(BUILD)/route
+DRV_DIR    := $(BUILD)/drv_eco
 FINAL_DIR  := $(BUILD)/final
 GDS_DIR    := $(BUILD)/gds
 CHECK_DIR  := $(BUILD)/checks
@@ -23,7 +24,7 @@ KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: scan-stitch cts route finish gds skew memory-loads scan-sim reset-xcheck reset-xcheck-rtl test-scan-sim \
+.PHONY: scan-stitch cts route drv-eco finish gds skew memory-loads scan-sim reset-xcheck reset-xcheck-rtl test-scan-sim \
         test-reset-xcheck
 
 # ----------------------------------------------------------------------------
@@ -40,7 +41,10 @@ $(CTS_DIR)/inputs.sha256: $(STITCH_DIR)/ovada_tdfe.odb FORCE
 $(ROUTE_DIR)/inputs.sha256: $(CTS_DIR)/ovada_tdfe.odb FORCE
 	$(call stamp,$< $(CONSTRAINTS) flow/settings.tcl flow/route.tcl tools/route_hook.tcl)
 
-$(FINAL_DIR)/inputs.sha256: $(ROUTE_DIR)/ovada_tdfe.odb FORCE
+$(DRV_DIR)/inputs.sha256: $(ROUTE_DIR)/ovada_tdfe.odb FORCE
+	$(call stamp,$< $(CONSTRAINTS) flow/settings.tcl flow/drv_eco.tcl tools/eco_route_hook.tcl)
+
+$(FINAL_DIR)/inputs.sha256: $(DRV_DIR)/ovada_tdfe.odb FORCE
 	$(call stamp,$< $(CONSTRAINTS) flow/finish.tcl)
 
 $(GDS_DIR)/inputs.sha256: $(FINAL_DIR)/ovada_tdfe_fast.lib FORCE
@@ -77,6 +81,16 @@ $(ROUTE_DIR)/ovada_tdfe.odb: $(ROUTE_DIR)/inputs.sha256
 	  $(BACKEND_LAYOUT) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
 	@grep -h "^\(global_route\|repaired\|route\):" $(@D)/route.log
 
+# The design-rule ECO on the routed database buffers the memory inputs and
+# the nets that the route stage's extraction leaves near or over a limit,
+# and passes the routed database on unchanged when there are none.
+drv-eco: $(DRV_DIR)/ovada_tdfe.odb
+
+$(DRV_DIR)/ovada_tdfe.odb: $(DRV_DIR)/inputs.sha256
+	STAGE_DIR=$(@D) DATABASE=$(ROUTE_DIR)/ovada_tdfe.odb ROUTE_HOOK=tools/eco_route_hook.tcl \
+	  $(BACKEND_LAYOUT) flow/drv_eco.tcl > $(@D)/drv_eco.log 2>&1 || { tail -20 $(@D)/drv_eco.log; exit 1; }
+	@grep -h "^\(routed\|drv_eco\):" $(@D)/drv_eco.log
+
 finish: $(FINAL_DIR)/ovada_tdfe_fast.lib $(FINAL_DIR)/ovada_tdfe.lef
 
 # laypnr 0.25.0 stopped with LPN-0009 in its abstract writer once the supply
@@ -87,17 +101,17 @@ $(FINAL_DIR)/ovada_tdfe.lef: $(FINAL_DIR)/ovada_tdfe_slow.lib flow/abstract.tcl
 	DEF=$(FINAL_DIR)/ovada_tdfe.def LEF=$@ $(ABSTRACT) flow/abstract.tcl > $(FINAL_DIR)/abstract.log 2>&1 || { tail -20 $(FINAL_DIR)/abstract.log; exit 1; }
 
 $(FINAL_DIR)/ovada_tdfe_slow.lib: $(FINAL_DIR)/inputs.sha256
-	STAGE_DIR=$(@D) DATABASE=$(ROUTE_DIR)/ovada_tdfe.odb CORNER=slow \
+	STAGE_DIR=$(@D) DATABASE=$(DRV_DIR)/ovada_tdfe.odb CORNER=slow \
 	  $(BACKEND_LAYOUT) flow/finish.tcl > $(@D)/finish_slow.log 2>&1 || { tail -20 $(@D)/finish_slow.log; exit 1; }
 	@grep -h "^finish:" $(@D)/finish_slow.log
 
 $(FINAL_DIR)/ovada_tdfe_fast.lib: $(FINAL_DIR)/ovada_tdfe_slow.lib
-	STAGE_DIR=$(@D) DATABASE=$(ROUTE_DIR)/ovada_tdfe.odb CORNER=fast \
+	STAGE_DIR=$(@D) DATABASE=$(DRV_DIR)/ovada_tdfe.odb CORNER=fast \
 	  $(BACKEND_LAYOUT) flow/finish.tcl > $(@D)/finish_fast.log 2>&1 || { tail -20 $(@D)/finish_fast.log; exit 1; }
 	@grep -h "^finish:" $(@D)/finish_fast.log
 
 $(FINAL_DIR)/ovada_tdfe_typ.lib: $(FINAL_DIR)/ovada_tdfe_fast.lib
-	STAGE_DIR=$(@D) DATABASE=$(ROUTE_DIR)/ovada_tdfe.odb CORNER=typ \
+	STAGE_DIR=$(@D) DATABASE=$(DRV_DIR)/ovada_tdfe.odb CORNER=typ \
 	  $(BACKEND_LAYOUT) flow/finish.tcl > $(@D)/finish_typ.log 2>&1 || { tail -20 $(@D)/finish_typ.log; exit 1; }
 	@grep -h "^finish:" $(@D)/finish_typ.log
 
@@ -118,7 +132,7 @@ skew: $(FINAL_DIR)/ovada_tdfe_fast.lib scripts/skew_report.tcl
 	failed=0; \
 	for corner in slow fast; do \
 	  rm -f $(FINAL_DIR)/skew_$$corner.rpt; \
-	  DATABASE=$(ROUTE_DIR)/ovada_tdfe.odb SPEF=$(FINAL_DIR)/ovada_tdfe_$$corner.spef CORNER=$$corner \
+	  DATABASE=$(DRV_DIR)/ovada_tdfe.odb SPEF=$(FINAL_DIR)/ovada_tdfe_$$corner.spef CORNER=$$corner \
 	    REPORT=$(FINAL_DIR)/skew_$$corner.rpt $(BACKEND_LAYOUT) scripts/skew_report.tcl \
 	    > $(FINAL_DIR)/skew_$$corner.log 2>&1 || failed=1; \
 	  cat $(FINAL_DIR)/skew_$$corner.rpt 2>/dev/null || tail -20 $(FINAL_DIR)/skew_$$corner.log; \
