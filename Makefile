@@ -17,6 +17,8 @@ LAYOUT_COMMON := flow/settings.tcl flow/views.tcl
 
 # Functional ECO on a routed base layout
 ECO_BASE       ?= $(BUILD)
+# The base's routed database: the design-rule ECO's since release 2.0
+ECO_BASE_ROUTED ?= $(ECO_BASE)/drv_eco
 ECO_PATCH_DIR  ?= eco
 ECO_DIR        := $(BUILD)/eco
 ECO_SRC        := $(ECO_DIR)/src
@@ -96,13 +98,13 @@ $(PLACE_DIR)/ovada_tdfe.odb: $(PLACE_DIR)/inputs.sha256
 # Pictures
 # ----------------------------------------------------------------------------
 picture: $(PLACE_DIR)/ovada_tdfe.png
-picture-route: $(ROUTE_DIR)/ovada_tdfe.png
+picture-route: $(DRV_DIR)/ovada_tdfe.png
 
 # The README's picture of the routed layout, committed with this rule.
-doc-picture: $(ROUTE_DIR)/ovada_tdfe.odb scripts/layout_picture.tcl
-	DEF=$(ROUTE_DIR)/ovada_tdfe.def IMAGE=doc/layout.png RESOLUTION=4.5 $(PICTURE) scripts/layout_picture.tcl > $(ROUTE_DIR)/doc_picture.log 2>&1 || { tail -20 $(ROUTE_DIR)/doc_picture.log; exit 1; }
+doc-picture: $(DRV_DIR)/ovada_tdfe.odb scripts/layout_picture.tcl
+	DEF=$(DRV_DIR)/ovada_tdfe.def IMAGE=doc/layout.png RESOLUTION=4.5 $(PICTURE) scripts/layout_picture.tcl > $(DRV_DIR)/doc_picture.log 2>&1 || { tail -20 $(DRV_DIR)/doc_picture.log; exit 1; }
 
-$(PLACE_DIR)/ovada_tdfe.png $(ROUTE_DIR)/ovada_tdfe.png: %.png: %.odb scripts/layout_picture.tcl
+$(PLACE_DIR)/ovada_tdfe.png $(DRV_DIR)/ovada_tdfe.png: %.png: %.odb scripts/layout_picture.tcl
 	DEF=$*.def IMAGE=$@ $(PICTURE) scripts/layout_picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
 
 # ----------------------------------------------------------------------------
@@ -123,8 +125,8 @@ region-density: $(STITCH_DIR)/ovada_tdfe.odb
 
 # Map of the planned clock stages and the level histogram, committed from
 # the routed layout with this rule
-clock-map: $(ROUTE_DIR)/ovada_tdfe.odb scripts/clock_map.py
-	$(PYTHON) scripts/clock_map.py --def $(ROUTE_DIR)/ovada_tdfe.def --lef-dir $(FLOW_HOME)/platforms/ihp-sg13g2/lef \
+clock-map: $(DRV_DIR)/ovada_tdfe.odb scripts/clock_map.py
+	$(PYTHON) scripts/clock_map.py --def $(DRV_DIR)/ovada_tdfe.def --lef-dir $(FLOW_HOME)/platforms/ihp-sg13g2/lef \
 	  --png runs/clock_distribution.png
 
 # Static IR maps of both rails from a sign-off run's voltage files, at one
@@ -232,7 +234,7 @@ SIGNOFF_CHECKS := scan-sim reset-xcheck gate-xcheck skew-cts skew test-skew-repo
 signoff:
 	@test "$(BUILD)" = build || { echo "signoff: $(SIGNOFF_CONFIG) reads build/, run without BUILD"; exit 1; }
 	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory -k signoff-run $(SIGNOFF_CHECKS) FLOORPLAN_DEF=$(ROUTE_DIR)/ovada_tdfe.def
+	$(MAKE) --no-print-directory -k signoff-run $(SIGNOFF_CHECKS) FLOORPLAN_DEF=$(DRV_DIR)/ovada_tdfe.def
 
 # SIGNOFF_FLAGS may add --record or --release to the whole run.
 signoff-run:
@@ -251,7 +253,7 @@ views: $(GDS_DIR)/ovada_tdfe.gds $(FINAL_DIR)/ovada_tdfe.lef $(FINAL_DIR)/ovada_
 	cd $(VIEWS_DIR) && sha256sum * > SHA256SUMS && ls -l
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIV_DIR) $(STITCH_DIR) $(CTS_DIR) $(ROUTE_DIR) \
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIV_DIR) $(STITCH_DIR) $(CTS_DIR) $(ROUTE_DIR) $(DRV_DIR) \
 	  $(FINAL_DIR) $(GDS_DIR) $(CHECK_DIR) $(VIEWS_DIR)
 
 FORCE:
@@ -299,8 +301,8 @@ $(ECO_SYNTH_DIR)/ovada_tdfe.v: $(ECO_SYNTH_DIR)/inputs.sha256
 # ----------------------------------------------------------------------------
 eco-route: $(ECO_ROUTE_DIR)/ovada_tdfe.odb
 
-$(ECO_ROUTE_DIR)/inputs.sha256: $(ECO_BASE)/route/ovada_tdfe.odb $(ECO_SYNTH_DIR)/ovada_tdfe.v $(ECO_BASE)/final/ovada_tdfe_slow.lib FORCE
-	$(call stamp,$(ECO_BASE)/route/ovada_tdfe.odb $(ECO_BASE)/synth/ovada_tdfe.v $(ECO_SYNTH_DIR)/ovada_tdfe.v $(ECO_BASE)/final/ovada_tdfe.v \
+$(ECO_ROUTE_DIR)/inputs.sha256: $(ECO_BASE_ROUTED)/ovada_tdfe.odb $(ECO_SYNTH_DIR)/ovada_tdfe.v $(ECO_BASE)/final/ovada_tdfe_slow.lib FORCE
+	$(call stamp,$(ECO_BASE_ROUTED)/ovada_tdfe.odb $(ECO_BASE)/synth/ovada_tdfe.v $(ECO_SYNTH_DIR)/ovada_tdfe.v $(ECO_BASE)/final/ovada_tdfe.v \
 	  $(ECO_BASE)/stitch/scan_chains.txt $(CONSTRAINTS) flow/settings.tcl flow/eco.tcl scripts/eco_cones.py tools/eco_route_hook.tcl)
 
 $(ECO_ROUTE_DIR)/ovada_tdfe.odb: $(ECO_ROUTE_DIR)/inputs.sha256
@@ -308,7 +310,7 @@ $(ECO_ROUTE_DIR)/ovada_tdfe.odb: $(ECO_ROUTE_DIR)/inputs.sha256
 	  --layout $(ECO_BASE)/final/ovada_tdfe.v --liberty $(ECO_LIBERTY) --tcl $(@D)/edit.tcl --report $(@D)/edit.rpt \
 	  > $(@D)/edit.log 2>&1 || { tail -20 $(@D)/edit.log; exit 1; }
 	@sed -n '1,7p' $(@D)/edit.rpt
-	STAGE_DIR=$(@D) DATABASE=$(ECO_BASE)/route/ovada_tdfe.odb EDIT=$(@D)/edit.tcl CHAINS_IN=$(ECO_BASE)/stitch/scan_chains.txt \
+	STAGE_DIR=$(@D) DATABASE=$(ECO_BASE_ROUTED)/ovada_tdfe.odb EDIT=$(@D)/edit.tcl CHAINS_IN=$(ECO_BASE)/stitch/scan_chains.txt \
 	  ROUTE_HOOK=tools/eco_route_hook.tcl $(BACKEND_LAYOUT) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
 	@grep -h "^\(eco\|placed\|repaired\|global_route\|route\):" $(@D)/eco.log | grep -v "clock of"
 
@@ -368,11 +370,11 @@ eco-picture: $(ECO_ROUTE_DIR)/ovada_tdfe.odb scripts/eco_map.py
 # build's lists, the second writes it anew.
 eco-frozen-list: $(ECO_ROUTE_DIR)/ovada_tdfe.odb
 	$(PYTHON) scripts/eco_except.py --removed $(ECO_ROUTE_DIR)/removed_cells.txt --added $(ECO_ROUTE_DIR)/added_cells.txt \
-	  --output $(ECO_FROZEN) --check
+	  --start $(patsubst $(CURDIR)/%,%,$(abspath $(ECO_BASE_ROUTED)))/ovada_tdfe.def --output $(ECO_FROZEN) --check
 
 eco-frozen-list-write: $(ECO_ROUTE_DIR)/ovada_tdfe.odb
 	$(PYTHON) scripts/eco_except.py --removed $(ECO_ROUTE_DIR)/removed_cells.txt --added $(ECO_ROUTE_DIR)/added_cells.txt \
-	  --output $(ECO_FROZEN)
+	  --start $(patsubst $(CURDIR)/%,%,$(abspath $(ECO_BASE_ROUTED)))/ovada_tdfe.def --output $(ECO_FROZEN)
 
 eco-scan-sim: $(ECO_FINAL_DIR)/ovada_tdfe_slow.lib
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $(ECO_FINAL_DIR)/ovada_tdfe.v \

@@ -16,7 +16,7 @@ HEADER = """# ==================================================================
 # and added cells; `make eco-frozen-list` compares it with a fresh run.
 
 [frozen]
-start  = "build/route/ovada_tdfe.def"
+start  = "{start}"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "The patch sweeps the gates of the old read-data cones that no load reads any more, and its new registers join the core clock tree below leaf buffers of their own; no other start cell moves, goes or changes its clock"
 except = [
@@ -42,6 +42,8 @@ def main():
     parser.add_argument("--removed", required=True)
     parser.add_argument("--added", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--start", default="build/drv_eco/ovada_tdfe.def",
+                        help="the base's routed DEF, as the frozen table names it")
     parser.add_argument("--check", action="store_true", help="compare with the output file, write nothing")
     arguments = parser.parse_args()
 
@@ -52,7 +54,7 @@ def main():
     if not removed or not registers:
         sys.exit("eco_except: the lists hold no removed cell or no new register")
 
-    lines = [HEADER.rstrip("\n")]
+    lines = [HEADER.rstrip("\n").replace("{start}", arguments.start)]
     lines.append("  # gates and antenna diodes of the old cones, swept as dead logic")
     lines += [f'  "{name}",' for name, master in sorted(removed)]
     lines.append("  # new registers on the core clock tree, and their leaf buffers")
