@@ -75,7 +75,13 @@ set clock_leaf_span          200.0
 set clock_gate_leaf_span     120.0
 set clock_gate_offset        4.0
 set clock_gate_fanout        8
-set clock_gate_span          250.0
+# A gate is copied once for each cluster of its registers no wider than
+# clock_gate_span. At 250 um the 252 gates became 530 leaf drivers at the
+# full clock rate, each with its own clock pin and share of the tree above;
+# at 400 um they are 351, which took the clock network's estimate at the
+# clock tree stage from 13.8 to 11.7 mW. The wider copies' wires run behind
+# the gates, at their enables' duty.
+set clock_gate_span          400.0
 set clock_middle_cell        sg13g2_buf_4
 set clock_gated_buffer       sg13g2_buf_2
 set clock_leaf_buffer        sg13g2_buf_4
@@ -88,7 +94,10 @@ set clock_max_slew           0.19
 set clock_leaf_max_slew      0.15
 set balance_parasitics       -placement
 set clock_region_cell        sg13g2_buf_16
-set clock_region_sizes       {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+# No regional driver is smaller than buf_4: in sign-off run 10 the three
+# regions balanced with buf_2 drivers reached their registers 0.31 to
+# 0.46 ns later routed than on global routes, the other six 0.18 to 0.36 ns.
+set clock_region_sizes       {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
 set clock_branch_cell        sg13g2_buf_16
 set clock_trunk_cell         sg13g2_buf_16
 set clock_trunk_buffers      2
