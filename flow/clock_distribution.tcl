@@ -473,28 +473,47 @@ proc worst_slew {pins} {
 }
 
 # Gives a planned driver the size from the list whose registers come nearest
-# the target arrival. A size may not raise the slew at the registers beyond
-# the limit, or beyond what the first size of the list gives.
+# the target arrival without passing it by more than clock_late_tolerance,
+# since the target is already the latest region's: a region sized later
+# than that raises both skew and insertion (sign-off layout of the 400 um
+# gate copies: the middle column, sized down to buf_4 at 0.10 ns past the
+# target, was the latest region routed, 0.11 ns after the next). Where every
+# size passes it, the fastest is kept. A size may not raise the slew at the
+# registers beyond the limit, or beyond what the first size of the list
+# gives.
 proc balance_driver {driver pins target sizes} {
   set best_size  [[$driver getMaster] getName]
   set best_error 1e30
+  set fastest_size  ""
+  set fastest_mean  1e30
   set slew_limit $::clock_max_slew
   foreach size $sizes {
     $driver setDoNotTouch 0
     replace_cell [$driver getName] $size
     $driver setDoNotTouch 1
     estimate_parasitics $::balance_parasitics
-    set error [expr {abs([mean_arrival $pins] - $target)}]
+    set mean  [mean_arrival $pins]
+    set error [expr {abs($mean - $target)}]
     if {$size eq [lindex $sizes 0]} {
       set slew_limit [expr {max($slew_limit, [worst_slew $pins] + 0.005)}]
     }
     if {[worst_slew $pins] > $slew_limit} {
       continue
     }
+    if {$mean < $fastest_mean} {
+      set fastest_mean $mean
+      set fastest_size $size
+    }
+    if {$mean > $target + $::clock_late_tolerance} {
+      continue
+    }
     if {$error < $best_error - 0.005} {
       set best_error $error
       set best_size  $size
     }
+  }
+  if {$best_error == 1e30 && $fastest_size ne ""} {
+    set best_size $fastest_size
   }
   $driver setDoNotTouch 0
   replace_cell [$driver getName] $best_size

@@ -90,6 +90,7 @@ set clock_free_fanout        8
 set clock_free_span          250.0
 set clock_leaf_sizes         {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 set clock_leaf_tolerance     0.10
+set clock_late_tolerance     0.02
 set clock_max_slew           0.19
 set clock_leaf_max_slew      0.15
 set balance_parasitics       -placement
