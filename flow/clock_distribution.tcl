@@ -242,7 +242,25 @@ foreach gate [$block getInsts] {
   }
   set index 0
   set gate_size [expr {$clock_gate_fanout * $clock_gate_leaf_size}]
+  # A copy's flops fall into leaf clusters of at most 120 um; a cluster of
+  # copies up to 400 um wide can hold more leaf clusters than the middle
+  # buffer may drive (11 in the first build of it), so such a cluster is
+  # split again by its leaf clusters' places, at most clock_gate_fanout to
+  # a copy.
+  set chunks {}
   foreach gate_group [cluster $loads $gate_size $clock_gate_span] {
+    set leaf_groups [cluster $gate_group $clock_gate_leaf_size $clock_gate_leaf_span]
+    if {[llength $leaf_groups] <= $clock_gate_fanout} {
+      lappend chunks $leaf_groups
+      continue
+    }
+    set points [lmap group $leaf_groups {list $group {*}[centroid $group]}]
+    foreach part [split_points $points $clock_gate_fanout 1e9] {
+      lappend chunks [lmap point $part {lindex $point 0}]
+    }
+  }
+  foreach leaf_groups $chunks {
+    set gate_group [concat {*}$leaf_groups]
     if {$index == 0} {
       set leaf $gate
       set gate_net $gate_out
@@ -263,7 +281,7 @@ foreach gate [$block getInsts] {
     set gate_net [new_net clock_core_middle_$middle_buffers]
     [output_iterm $middle] connect $gate_net
     lappend leaf_nets $gate_net
-    foreach group [cluster $gate_group $clock_gate_leaf_size $clock_gate_leaf_span] {
+    foreach group $leaf_groups {
       lassign [leaf_point $group] buffer_x buffer_y
       set buffer [new_cell $clock_gated_buffer clock_core_gated_[incr gated_buffers] $gate_net $buffer_x $buffer_y]
       set net [new_net clock_core_gated_$gated_buffers]
@@ -313,6 +331,14 @@ foreach group [cluster $leaf_points $clock_free_fanout $clock_free_span] {
     [lindex $load 0] connect $net
   }
   lappend leaf_drivers [list [$pre findITerm A] $x $y]
+}
+# The kit's Liberty allows a fanout of 8 on clock nets too, so a planned
+# net with more loads stops the stage here rather than at sign-off.
+foreach net $leaf_nets {
+  set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+  if {$loads > $clock_leaf_size} {
+    error "clock: [$net getName] drives $loads loads, over the fanout limit of $clock_leaf_size"
+  }
 }
 puts [format "clock: %d gated leaf buffers, %d free leaf buffers behind %d free first stages" \
   $gated_buffers $leaf_buffers $pre_buffers]
