@@ -293,7 +293,8 @@ showed faults. The cases below were found, and each is covered as listed.
      - Gated subtrees left to the tree builder are not balanced. 128 tap
        flops behind one gate and two buffer levels land about 0.66 ns late.
      - serious
-     - Each gate is cloned for every 64 of its flops and drives a middle
+     - Each gate is cloned for each cluster of at most 64 of its flops
+       within 400 um (G13) and drives a middle
        buffer and leaf buffers of at most 8 flops, and free flops sit
        behind a first-stage buffer of the gate's delay with the same middle
        and leaf stages, so every flop is at the same depth. Skew is judged
@@ -381,3 +382,44 @@ showed faults. The cases below were found, and each is covered as listed.
      - Leaves are balanced within 0.15 ns of slew at the slow corner, the
        branch and regional drivers within 0.19 ns.
      - clocks check of sign-off
+   * - G12
+     - A memory data input fed by a hold delay cell 280 um from its pin
+       read 0.578 ns of slew on the route stage's extraction and 0.651 ns
+       in sign-off, over the memory's 0.5952 ns limit, because sign-off's
+       slow corner has more capacitance and counts the cuts' resistance.
+       The route stage's repair sees only its own extraction.
+     - serious
+     - A design-rule ECO on the routed database (flow/drv_eco.tcl) buffers
+       every memory input above 0.50 ns, 16% inside the limit, and every
+       pin over a limit, beside its load pin, and routes only the touched
+       nets again.
+     - make drv-eco, electrical check of sign-off
+   * - G13
+     - Gate copies for every cluster of 250 um put 530 leaf drivers on the
+       full-rate tree, each with its clock pin and share of the tree above
+       it, and the clock network drew about 12.0 mW in sign-off run 10,
+       over the 11.0 mW goal.
+     - serious
+     - A gate is copied for each cluster of 400 um (still at most 64
+       flops), which leaves 351 gates and copies and 235 tree cells instead
+       of 371; the estimate at the clock tree stage fell from 13.8 to
+       11.7 mW.
+     - power check and goals of sign-off
+   * - G14
+     - Balancing gave each driver the size nearest the target on either
+       side, so a region could end later than the latest region. The middle
+       column, sized down to buf_4 at 0.10 ns past the target on global
+       routes, was the latest region once routed, 2.53 ns mean, and set
+       0.543 ns of skew.
+     - serious
+     - A size counts only if its registers come at most 0.02 ns past the
+       target; where every size does, the fastest is kept.
+     - make skew
+   * - G15
+     - A buf_2 regional driver drives its region's long wires. In sign-off
+       run 10 the three regions balanced with buf_2 moved 0.31 to 0.46 ns
+       later from global routes to the routed layout, the other six 0.18
+       to 0.36 ns, so the balance on global routes did not hold for them.
+     - moderate
+     - Regional drivers are sized among buf_16, buf_8 and buf_4 only.
+     - make skew
