@@ -423,3 +423,16 @@ showed faults. The cases below were found, and each is covered as listed.
      - moderate
      - Regional drivers are sized among buf_16, buf_8 and buf_4 only.
      - make skew
+   * - G16
+     - With gate copies for each 400 um cluster of up to 64 flops, the
+       flops of one copy can fall into more than 8 leaf clusters of
+       120 um, and a middle buffer drove 11 leaf buffers, over the fanout
+       of 8, which the sign-off electrical check failed on 12 pins (partial
+       run at commit cd4cab0). The clock tree stage's own report listed it,
+       but nothing stopped the flow.
+     - serious
+     - Such a cluster is split by its leaf clusters' places, at most 8 to a
+       copy, and the clock stage stops on any net it built with more than
+       8 loads; on the unsplit clustering it stopped on a net with 9.
+     - clock stage (flow/clock_distribution.tcl), electrical check of
+       sign-off

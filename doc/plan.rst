@@ -754,14 +754,15 @@ Trunk              2 buffers, at the core's north edge and at the centre of   sg
 Branches           5 buffers (west, east, north, south, middle), each          sg13g2_buf_16, then sized
                    between the trunk's end and its regions
 Regional drivers   9, one for the middle column, the south band, the north    sg13g2_buf_16, then sized
-                   band, the AFE band, the east channel and each of the four
+                   band, the AFE band, the east channel and each of the four  to buf_16, buf_8 or buf_4
                    pin channels, at the centroid of their own sinks
 Tree               built by the tree builder on the nine regional nets only,  sg13g2_buf_4/8, fanout 8
                    with one more stage of buffers where its top drives more
                    than 8 loads
-Gate stage         each clock gate cloned once for every 64 of its flops;     sg13g2_slgcp_1, sg13g2_buf_1
-                   free flops and memory clock pins behind a buffer of about
-                   the gate's delay
+Gate stage         each clock gate cloned once for each cluster of at most    sg13g2_slgcp_1, sg13g2_buf_1
+                   64 of its flops within 400 um, split again so that no
+                   copy has more than 8 leaf buffers; free flops and memory
+                   clock pins behind a buffer of about the gate's delay
 Middle stage       one buffer behind each gate clone or free first stage      sg13g2_buf_4
 Leaf stage         up to 8 leaf buffers on each middle buffer, each driving   sg13g2_buf_2 (gated),
                    up to 8 flops                                              sg13g2_buf_4 (free)
@@ -785,7 +786,10 @@ then has one cycle less the gate, middle and leaf delays, about 0.5 ns.
 Branches are balanced by sizing each branch buffer and regional driver
 toward the latest region's mean arrival, on global-route parasitics,
 because placement estimates put the regions behind the long west and east
-branches 0.3 to 0.4 ns early. Early leaf buffers take a slower buffer of
+branches 0.3 to 0.4 ns early. No size that brings a region more than
+0.02 ns past that mean is taken, and regional drivers are not made smaller
+than buf_4, because a buf_2 driver's arrival moved most from global routes
+to the routed layout. Early leaf buffers take a slower buffer of
 the same stage. No chain of balance buffers is built, and no delay cell,
 because a delay cell on a leaf gave 158 ps of clock-pin slew at the
 typical corner. Leaves are held to 0.15 ns of slew at the slow corner on
@@ -803,22 +807,37 @@ gate's enable at its duty from runs/enable_activity.txt and the clock at
 full rate. The table gives the builds on the gated RTL that decided the
 structure, on 4 threads (runs/11_release_2_0.rst, section 3).
 
-==========================================  ===========  ===========  ===========  ===========
-Figure, slow corner                         Stock tree   Clone per 4  Clone per 64 With global
-                                                                                   routes
-==========================================  ===========  ===========  ===========  ===========
-Skew at the clock tree stage (ns)           0.202        0.340        0.354        0.303
-Mean insertion at the clock tree stage (ns) 2.104        2.081        2.143        2.093
-Skew routed (ns)                            n/a          0.456        0.496        0.365
-Mean insertion routed (ns)                  n/a          2.296        2.346        2.300
-Clock network estimate (mW)                 11.6         20.2         12.9         13.0
-Gate clones and gates                       252          1,783        502          502
-==========================================  ===========  ===========  ===========  ===========
+==========================================  ===========  ===========  ============  ===========
+Figure, slow corner                         Stock tree   Clone per 4  Clone per 64  With global
+                                                                                    routes
+==========================================  ===========  ===========  ============  ===========
+Skew at the clock tree stage (ns)           0.202        0.340        0.354         0.303
+Mean insertion, clock tree stage (ns)       2.104        2.081        2.143         2.093
+Skew routed (ns)                            n/a          0.456        0.496         0.365
+Mean insertion routed (ns)                  n/a          2.296        2.346         2.300
+Clock network estimate (mW)                 11.6         20.2         12.9          13.0
+Gate clones and gates                       252          1,783        502           502
+==========================================  ===========  ===========  ============  ===========
 
 Routing adds about 0.2 ns of insertion, so the 2.2 ns goal needs about
 2.0 ns at the clock tree stage. None of these builds reaches it, and none
 reaches the 11.0 mW goal by the estimate, which the stock tree builder,
 with its gates high in the tree, comes closest to (section 11.8).
+
+A fourth attempt, after sign-off run 10 (11.99 mW), took the number of
+leaf drivers on the full-rate tree down: a gate copy for each cluster of
+400 um instead of 250 um leaves 363 gates and copies instead of 530, and
+the tree builder above them 246 cells instead of 371. The estimate at the
+clock tree stage fell from 13.8 to 11.9 mW, and a sign-off power table of
+the first such layout gave 10.17 mW. Smaller free leaves, the tree
+builder's balance to the leaf drivers only, larger copy clusters (600 um)
+and leaving out the single-region branch buffers were built too and not
+kept; runs/12_release_2_0_closure.rst, section 2, gives every build. The
+insertion stays above its goal in all of them, 2.39 to 2.49 ns routed: the
+pad and its input alone take 0.56 ns at the slow corner, the trunk, branch
+and regional stages about 0.8 ns, the tree builder's two to three levels
+0.3 to 0.56 ns, and the gate, middle and leaf stages 0.52 ns, and the
+balance holds every region to the latest one.
 
 11.6  Spare cells
 -----------------
@@ -854,7 +873,12 @@ rules, and recognises them by their tied inputs and open output.
 ------------------------------
 
 A functional change on release 2.0's routed database is made as an ECO,
-as release 1.1 was made on release 1.0 (commit ``6dcda41``). The change is
+as release 1.1 was made on release 1.0 (commit ``6dcda41``). The base's
+routed database is the design-rule ECO's (``build/drv_eco``,
+``ECO_BASE_ROUTED``), which follows the route stage: it buffers every
+memory input whose slew on the route stage's extraction is above 0.50 ns,
+16% inside the memory's 0.5952 ns limit, and every pin still over a limit,
+and routes only the touched nets again (``flow/drv_eco.tcl``). The change is
 written as patches for ``patch -p1`` against ``rtl/`` and ``tb/`` and kept
 in a folder of its own. The ECO stage takes two inputs, the base build
 (``ECO_BASE``, which holds the routed database, its synthesis, its final

@@ -90,19 +90,19 @@ clock tree stage use wires estimated from placement, the routed ones the
 routed layout with its own extraction. Clock power is the clock tree
 stage's estimate with every gate enable at its duty.
 
-===========================  ========  ========  ========  ========  ======  ===========================
-Build                        CTS skew  CTS mean  Routed    Routed    Clock   Sign-off items tried
-                             (ns)      (ns)      skew (ns) mean (ns) (mW)
-===========================  ========  ========  ========  ========  ======  ===========================
-Stock tree builder           0.202     2.104     n/a       n/a       11.6    none
-Clone per 4 flops, 3 trunk   0.340     2.081     0.456     2.296     20.2    slack, clocks pass;
-                                                                             fanout 28 on a regional net
-Same, regional nets split    0.348     2.084     0.667     2.305     n/a     none
-Same, 2 trunk buffers        0.349     2.014     0.651     2.213     n/a     none
-Clone per 64, middle stage   0.354     2.143     0.496     2.346     12.9    none
-Same, balanced on global     0.303     2.093     0.365     2.300     13.0    crossings, electrical,
-routes                                                                       clocks pass; setup -0.362
-===========================  ========  ========  ========  ========  ======  ===========================
+===========================  ========  ========  =========  =========  ======  ===========================
+Build                        CTS skew  CTS mean  Routed     Routed     Clock   Sign-off items tried
+                             (ns)      (ns)      skew (ns)  mean (ns)  (mW)
+===========================  ========  ========  =========  =========  ======  ===========================
+Stock tree builder           0.202     2.104     n/a        n/a        11.6    none
+Clone per 4 flops, 3 trunk   0.340     2.081     0.456      2.296      20.2    slack, clocks pass;
+                                                                               fanout 28 on a regional net
+Same, regional nets split    0.348     2.084     0.667      2.305      n/a     none
+Same, 2 trunk buffers        0.349     2.014     0.651      2.213      n/a     none
+Clone per 64, middle stage   0.354     2.143     0.496      2.346      12.9    none
+Same, balanced on global     0.303     2.093     0.365      2.300      13.0    crossings, electrical,
+routes                                                                         clocks pass; setup -0.362
+===========================  ========  ========  =========  =========  ======  ===========================
 
 The first distribution cloned every gate into one gate per 4 flops, which
 met the clock-pin slew limit with the kit's single-drive gate but put
