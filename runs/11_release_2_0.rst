@@ -240,7 +240,10 @@ stage read 0.303 and 2.093 ns against 0.420 and 2.216 ns here.
 
 The maps below are drawn at the same scale, 4 mV at full colour, from the
 voltage files of sign-off runs 8 and 9 (``make ir-maps``). The worst drop
-fell from 3.26 to 1.94 mV on VDD and from 3.30 to 2.65 mV on VSS.
+fell from 3.26 to 1.94 mV on VDD and from 3.30 to 2.65 mV on VSS. The two
+release 2.0 maps have since been redrawn from sign-off run 12 (1.96 and
+2.46 mV; ``runs/12_release_2_0_closure.rst``, section 5); run 9's are in
+the history at commit ``ad45760``.
 
 .. image:: ir_vdd_release_1_1.png
 .. image:: ir_vdd_release_2_0.png

@@ -39,6 +39,9 @@ Run   Record                            Stage         WNS (ns)  TNS (ns)  Hold (
 23    11_release_2_0.rst                sign-off 9    +0.235    0         +0.081     n/a       0 deck      68,512    1.148
 24    11_release_2_0.rst                sign-off      +0.477    0         +0.075     n/a       0           n/a       n/a
 25    11_release_2_0.rst                sign-off 10   met       0         met        n/a       n/a         n/a       n/a
+26    12_release_2_0_closure.rst        sign-off 11   met       0         met        n/a       n/a         n/a       n/a
+27    12_release_2_0_closure.rst        sign-off 12   +0.358    0         +0.067     n/a       0 deck      69,576    1.151
+28    12_release_2_0_closure.rst        sign-off 13   +0.358    0         +0.067     n/a       0 deck      69,576    1.151
 ====  ================================  ============  ========  ========  =========  ========  ==========  ========  ===========
 
 Rows 6, 9, 10, 16 and 18 to 21 are whole sign-off runs, rows 19 and 21
@@ -79,5 +82,11 @@ count leaves out fill, decap, antenna, tap and pad cells, which gives
 electrical, slack, rtl and clocks on a 3-thread build of commit affdefb,
 and failed the clock-pin slew on 15 pins. Row 25 is the whole run at
 commit 343fd37, stopped before its LVS and design rule checks ended, with
-the slack check passed and no figures written. Overflow was not counted
-for rows 22 to 25.
+the slack check passed and no figures written. Row 26 is the whole run
+at commit cd4cab0, stopped after 25 checks once the electrical check had
+failed the fanout of two middle clock buffers; its slack check passed.
+Row 27 is the whole run with ``--record`` at commit 8f7b92e, which passed
+28 checks and met every goal, and failed the goals check only on the
+pending row of the clock network goal, removed after it. Row 28 is the
+release run at commit 026be52, which ended SIGNOFF PASS with the release
+bars on the same routed DEF. Overflow was not counted for rows 22 to 28.
