@@ -766,8 +766,12 @@ and the pending list is empty. Release 1.1, the MBIST_DIAG ECO on release
 1.0's layout, is signed off: sign-off run 8, one whole sign-off run of
 both releases with the release bars from a clean checkout, ended SIGNOFF
 PASS on release 1.0 and on the ECO's own configuration. Release 2.0, with
-release 1.1's function, is not yet released; its state is in the
-repository's README. The items below are open against the plan, not
+release 1.1's function, is signed off: sign-off run 13, the release run
+from a clean checkout of commit 026be52, ended SIGNOFF PASS with the
+release bars and the pending list empty. Under the power virus its core
+draws 43.8 mW and its clock network 10.4 mW (65.5 and 15.7 mW in release
+1.1); clk_core reaches the registers 2.40 ns after the pin on average at
+the slow corner, 0.55 ns apart at most. The items below are open against the plan, not
 against a sign-off limit.
 
 .. list-table::

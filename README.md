@@ -13,7 +13,7 @@ single-port SRAMs. Release 1.1 adds MBIST first-failure diagnosis
 Release 2.0, on the main line, is a new base with release 1.1's function
 that gates the datapath clocks by their load conditions and replaces the
 stock clock tree with a planned distribution, to recover power. The
-picture is release 2.0's routed layout of sign-off run 9.
+picture is release 2.0's routed layout of sign-off run 12.
 
 ![Routed layout](doc/layout.png)
 
@@ -37,62 +37,65 @@ passed on both databases.** The ECO's configuration
 limits with a frozen table and the ECO's own goals; its figures equal
 those recorded by sign-off run 7 (commit `1ec41b7`, the same routed DEF).
 
-**Release 2.0 is not signed off.** Two whole sign-off runs were made with
-`--record`, none with the release bars. Sign-off run 9, at commit
-`56e50ad`, ended `SIGNOFF FAIL` with 27 checks passed: the rtl check could
-not read five register arrays that the gating left written under several
-clock gates, and the clock network missed its goal, 11.31 mW against
-11.0 mW. Commit `2d36341` declares those arrays as packed vectors, and
-commit `343fd37` holds the clock leaves to a tighter slew after a partial
-run on a 3-thread build failed the clock-pin slew limit. Sign-off run 10,
-at commit `343fd37`, passed 25 checks, the rtl and clock checks among
-them, and failed the electrical check on one memory input's slew
-(`u_core.u_tapstore.u_macro/A_DIN[26]`, 0.651 ns against 0.595 ns); its
-LVS and design rule checks had not ended when this state was submitted,
-so it has no verdict and wrote no figures. The core power goal is met in run 9,
-44.30 mW against 55.0 mW (65.5 mW in release 1.1). The project's skew
-script meets the skew goal and misses the insertion goal (run 9: 0.381
-and 2.294 ns against 0.45 and 2.2 ns). The clock network goal stands in
-`signoff/pending`.
+**Release 2.0 is the design database of commit `026be52`, and it is
+signed off: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
+of that commit (sign-off run 13) ended `SIGNOFF PASS` at `ovada_tdfe`
+with the release bars, 30 checks passed and the pending list empty,
+and every recorded figure equal to those of sign-off run 12 (commit
+`8f7b92e`), whose routed DEF it rebuilt byte for byte (record 21 of 21).** Both release 2.0 goals
+of the command are met: the core draws 43.79 mW under the power virus
+against 55.0 mW (65.5 mW in release 1.1) and the clock network 10.35 mW
+against 11.0 mW (15.68 mW). The project's own skew script misses both of
+its goals on the routed layout, 0.545 ns of skew against 0.45 ns and
+2.401 ns of mean insertion against 2.2 ns; they stand open below with
+their causes.
 
 ## Release 2.0
 
 Release 2.0 keeps release 1.1's function, outline, pads and pin order,
 macro placement, supply grid, modes, scan plan and every limit. The table
 holds its goals and the specification's targets that moved, against
-sign-off run 9 at commit `56e50ad`
-([runs/11_release_2_0.rst](runs/11_release_2_0.rst), excerpt in
-[runs/signoff9_report.txt](runs/signoff9_report.txt)) and release 1.1's
-run 8.
+sign-off run 12 at commit `8f7b92e`
+([runs/12_release_2_0_closure.rst](runs/12_release_2_0_closure.rst),
+excerpt in [runs/signoff12_report.txt](runs/signoff12_report.txt)) and
+release 1.1's run 8. Sign-off run 13, the release run at commit `026be52`, rebuilt the
+same routed DEF and repeated every figure
+([runs/signoff13_report.txt](runs/signoff13_report.txt)).
 
-| Target or goal | Bound | Release 1.1 (run 8) | Release 2.0 (run 9) | Met |
+| Target or goal | Bound | Release 1.1 (run 8) | Release 2.0 (run 12) | Met |
 |---|---|---|---|---|
-| Core power, workload window (`power_mw - pad_power_mw`) | at most 55.0 mW | 65.5 mW | 44.30 mW | yes |
-| Clock network power (`clock_power_mw`) | at most 11.0 mW | 15.68 mW | 11.31 mW | no, pending |
-| clk_core skew, slow corner, own script, routed | at most 0.45 ns (limit 0.6) | 0.561 ns | 0.381 ns (0.303 at the clock tree stage) | yes |
-| clk_core mean insertion from the port, slow corner, own script, routed | at most 2.2 ns | 3.245 ns | 2.294 ns (2.093 at the clock tree stage) | no |
-| Cell levels from the clock pad to the core registers | none | 17 to 20 | 9 to 11 | |
-| Setup, every mode and corner | met | +0.922 ns | +0.235 ns (slack 63 of 63) | yes |
-| Hold, every mode and corner | met | +0.058 ns | +0.081 ns | yes |
-| Power in all, pads included | the workload's activity | 119.0 mW | 97.77 mW (pads 53.47 mW) | |
-| Sequential and combinational power | none | 36.89 and 10.22 mW | 20.83 and 9.83 mW | |
-| Static IR drop, worst rail | 1.6% at the workload | 0.275% (3.30 mV) | 0.220% (2.65 mV, VSS) | yes |
-| Cells at synthesis, pads and memories included | an estimate | 58,752 | 49,983 (252 clock gates) | |
-| Standard-cell area, utilization | 54% planned | 1.196 mm2, 54.1% | 1.148 mm2, 52.1% | |
+| Core power, workload window (`power_mw - pad_power_mw`) | at most 55.0 mW | 65.5 mW | 43.79 mW | yes |
+| Clock network power (`clock_power_mw`) | at most 11.0 mW | 15.68 mW | 10.35 mW | yes |
+| clk_core skew, slow corner, own script, routed | at most 0.45 ns (limit 0.6) | 0.561 ns | 0.545 ns (0.484 at the clock tree stage) | no |
+| clk_core mean insertion from the port, slow corner, own script, routed | at most 2.2 ns | 3.245 ns | 2.401 ns (2.158 at the clock tree stage) | no |
+| Cell levels from the clock pad to the core registers | none | 17 to 20 | 9 to 11 (12 to 14 behind the test clock multiplexers) | |
+| Setup, every mode and corner | met | +0.922 ns | +0.358 ns (slack 63 of 63) | yes |
+| Hold, every mode and corner | met | +0.058 ns | +0.067 ns | yes |
+| Electrical limits, memory inputs included | met | 28 of 28 | 28 of 28 | yes |
+| Power in all, pads included | the workload's activity | 119.0 mW | 97.26 mW (pads 53.47 mW) | |
+| Sequential and combinational power | none | 36.89 and 10.22 mW | 20.86 and 10.25 mW | |
+| Static IR drop, worst rail | 1.6% at the workload | 0.275% (3.30 mV) | 0.205% (2.46 mV, VSS) | yes |
+| Cells at synthesis, pads and memories included | an estimate | 58,752 | 50,040 (252 clock gates, 363 with copies) | |
+| Standard-cell area, utilization | 54% planned | 1.196 mm2, 54.1% | 1.151 mm2, 52.2% | |
 | Design rules, LVS | clean | drc 3 of 3, lvs 23 of 23 | drc 3 of 3, lvs 23 of 23 | yes |
 | MBIST on the final netlist | passes | gatesim 24 of 24 | gatesim 24 of 24 | yes |
-| RTL read by the sign-off reader | passes | rtl 7 of 7 | error, mended at `2d36341` | no |
+| RTL read by the sign-off reader | passes | rtl 7 of 7 | rtl 7 of 7 | yes |
 
 The gated RTL is proved equal to release 1.1's register by register, with
 the gates read as enables (`make equiv-gating`, in CI). The locked
-testbench alone meets the mutant bars (27 of 30, 18 of 20), and an extra
-testbench of line clock stalls catches one more survivor. Spare cells (88
-groups of 13, 1,144 cells) are spread over the core for metal-only
-changes. The plan gives the analysis, the gating and the distribution
+testbench alone meets the mutant bars (27 of 30, 19 of 20 controls), and
+an extra testbench of line clock stalls catches one more survivor. Spare
+cells (88 groups of 13, 1,144 cells) are spread over the core for
+metal-only changes. A design-rule ECO on the routed database
+(`flow/drv_eco.tcl`, `make drv-eco`) buffers any memory input that the
+route stage's extraction leaves above 0.50 ns of slew, 16% inside its
+limit, and any pin over a limit; sign-off run 10 had failed one such
+input. The plan gives the analysis, the gating and the distribution
 ([doc/plan.rst](doc/plan.rst), section 11), and the design review its
-findings ([doc/design_review.rst](doc/design_review.rst), section 4).
-The IR maps of both releases at the same scale are `runs/ir_*_release_1_1.png`
-and `runs/ir_*_release_2_0.png`, and the clock distribution's picture is
+findings ([doc/design_review.rst](doc/design_review.rst), section 4,
+G1 to G16). The IR maps of both releases at the same scale are
+`runs/ir_*_release_1_1.png` and `runs/ir_*_release_2_0.png` (run 12), and
+the clock distribution's picture is
 [runs/clock_distribution.png](runs/clock_distribution.png).
 
 ## Targets and results of releases 1.0 and 1.1
@@ -157,49 +160,55 @@ above holds for release 1.1 with the same figure, in run 8 as well.
 
 ## What is closed and what is open
 
-Closed for release 2.0 by sign-off run 9 at commit `56e50ad` and the
-project's own checks on its database: the fold of release 1.1 into the
-main line, with the routed DEFs of releases 1.0 and 1.1 rebuilt byte for
-byte from commit `6dcda41`; the activity analysis and the plan; the gated
-RTL with its equivalence proof against release 1.1, the locked testbench,
-coverage, mutants and the four-state gate check; the planned clock
-distribution with its floorplan rule, judged at the clock tree stage;
-spare cells; timing in every mode and corner, electrical limits,
-crossings, clocks, power, static IR, routing, design rules, LVS, MBIST on
-the final netlist; scan shift through all eight chains, the four-state
-reset check, region density, the floorplan check and the memory well
-check on the routed layout. CI (`.ci/run` from a clean clone with an empty
-HOME) passed at commit `7f8f769` in 10.7 minutes with the default thread
-counts, and at commit `343fd37`, whose changes since touch only the clock
-tree stage, in 35 minutes on 3 cores beside sign-off run 10.
+Closed for release 2.0 by sign-off run 13 (the release run at commit
+`026be52`), sign-off run 12 (the record run at commit `8f7b92e`, the same
+layout) and the project's own checks on its database: the fold of
+release 1.1 into the main line, with the routed DEFs of releases 1.0 and
+1.1 rebuilt byte for byte from commit `6dcda41`; the activity analysis
+and the plan; the gated RTL with its equivalence proof against release
+1.1, the locked testbench, coverage, mutants and the four-state gate
+check; the planned clock distribution with its floorplan rule and fanout
+guard, judged at the clock tree stage; spare cells; the design-rule ECO
+on the routed database; both release 2.0 goals of the command (core
+power and clock network); timing in every mode and corner, electrical
+limits, crossings, clocks, power, static IR, routing, design rules, LVS,
+MBIST on the final netlist; scan shift through all eight chains, the
+four-state reset check, region density, the floorplan check and the
+memory well check on the routed layout. CI (`.ci/run` from a clean clone
+with an empty HOME) passed at commit `8f7b92e` in 33.5 minutes and at
+commit `026be52` in 33.5 minutes, both on 3 cores beside a sign-off
+run.
 
 Open for release 2.0, each with its figure:
 
-- the clock network, 11.31 mW against the 11.0 mW goal, in
-  `signoff/pending` after three distributions. Every flop sits three
-  stages below the tree, so 558 leaf drivers and about 1,300 buffers run
-  at the full clock rate.
-- the mean insertion, 2.294 ns against the 2.2 ns goal by the skew script
-  on the routed layout (`make skew` fails on it). The branch and regional
-  drivers of the short regions are sized down to meet the latest region,
-  behind the long west and east branches, so the mean follows the latest
-  region.
-- the rtl check, which stopped on five memories in sign-off run 9, is
-  mended at commit `2d36341` and passed in run 10 (7 of 7). Run 10 failed
-  the electrical check on one memory input's slew after routing
-  (`u_core.u_tapstore.u_macro/A_DIN[26]`, 0.651 ns against 0.595 ns at
-  the slow corner), which needs a buffer at the pin by a scripted ECO, and
-  its LVS and design rule checks did not end before this submission. Its
-  clock cells drew about 12.0 mW by the run's per-instance table. A whole
-  run with `--record` and then one with the release bars are still to be
-  made.
-- port 1's receive alignment index (`u_rx_align1.out_index[8]`), a mutant
-  that the locked testbench does not reach, since it trains port 0 only.
+- the skew goal of the project's own script, 0.545 ns routed at the slow
+  corner against 0.45 ns (0.484 ns at the clock tree stage), and the
+  mean insertion goal, 2.401 ns against 2.2 ns; `make skew` and
+  `make skew-cts` fail on them. Every routed build of the four attempts
+  missed the insertion (2.21 to 2.49 ns); the skew goal was met in sign-off runs 9 (0.381 ns) and 10
+  (0.443 ns) with 11.31 and 11.99 mW of clock network. The regional
+  drivers are balanced on global-route parasitics, and the regions do not
+  move alike from there to the routed layout (in run 12 the west pin
+  channel 2 region is 0.2 ns after the rest); the insertion is set by the
+  pad (0.56 ns), the trunk, branch and regional stages, the tree builder's
+  levels and the three stages below it, balanced to the latest region
+  ([runs/12_release_2_0_closure.rst](runs/12_release_2_0_closure.rst),
+  sections 2 and 6).
+- three mutants that the locked testbench does not catch, within the
+  bars: port 1's receive alignment index (`u_rx_align1.out_index[8]`),
+  since the bench trains port 0 only; the clear of port 1's transmit ring
+  reader on its word-release pulse (`rtl/tx_ring_reader.sv`, line 260),
+  which only a port reset in the cycle of a release shows, and which has
+  no test of its own yet; and the scan output multiplexer's tie of
+  release 1.0 ([runs/08_final_signoff.rst](runs/08_final_signoff.rst),
+  section 5).
 - the bench's twelve runs took 57 s of simulation in CI at commit
-  `2d36341` (81 s before the packed arrays), over the 40 s after which the command notes that gate-level
-  simulation and mutants grow slow.
+  `2d36341` (81 s before the packed arrays), over the 40 s after which the
+  command notes that gate-level simulation and mutants grow slow.
 - the test that the gating proof fails on a bad copy takes ten minutes
   and is run by hand (`make test-equiv-gating`), not in CI.
+- the design-rule ECO judges memory inputs on the route stage's own
+  extraction with a 16% margin, not on sign-off's extraction.
 
 Closed by sign-off run 6 and the project's own checks on the same
 database: the RTL with its eleven memories, scan and clock gating; the
@@ -274,7 +283,8 @@ The whole sign-off of the main line is
 
 from a clean checkout, with the default thread counts (12 for synthesis,
 placement and the command, 8 for the back end). It builds the design from
-synthesis to the GDS and the hand-off views (`make views`, into
+synthesis through the route stage and the design-rule ECO on the routed
+database (`make drv-eco`) to the GDS and the hand-off views (`make views`, into
 `build/views`), runs the command on `signoff/ovada_tdfe.toml`, and then the
 project's own checks: scan shift simulation, four-state reset and gate
 checks, the skew script at the clock tree stage and on the routed layout
@@ -323,7 +333,8 @@ a folder, and
 
 applies them to copies under `build/eco/src`, synthesizes the patched RTL,
 writes the database edit with `scripts/eco_cones.py` and applies it to the
-base's routed database with `flow/eco.tcl`. `make eco-frozen-list-write`
+base's routed database (the design-rule ECO's, `ECO_BASE_ROUTED`, which
+defaults to `<base build>/drv_eco`) with `flow/eco.tcl`. `make eco-frozen-list-write`
 writes the frozen table for the ECO's configuration (`ECO_CONFIG`,
 `ECO_FROZEN`), and `make eco-views eco-signoff-run` and the `eco-*` checks
 sign it off ([doc/plan.rst](doc/plan.rst), section 11.7).
