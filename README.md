@@ -175,9 +175,9 @@ limits, crossings, clocks, power, static IR, routing, design rules, LVS,
 MBIST on the final netlist; scan shift through all eight chains, the
 four-state reset check, region density, the floorplan check and the
 memory well check on the routed layout. CI (`.ci/run` from a clean clone
-with an empty HOME) passed at commit `8f7b92e` in 33.5 minutes and at
-commit `026be52` in 33.5 minutes, both on 3 cores beside a sign-off
-run.
+with an empty HOME) passed at commit `4eda2a4` in 13.4 minutes with the
+default thread counts, and at commits `8f7b92e` and `026be52` in 33.5
+minutes each on 3 cores beside a sign-off run.
 
 Open for release 2.0, each with its figure:
 
