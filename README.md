@@ -185,15 +185,16 @@ Open for release 2.0, each with its figure:
   corner against 0.45 ns (0.484 ns at the clock tree stage), and the
   mean insertion goal, 2.401 ns against 2.2 ns; `make skew` and
   `make skew-cts` fail on them. Every routed build of the four attempts
-  missed the insertion (2.21 to 2.49 ns); the skew goal was met in sign-off runs 9 (0.381 ns) and 10
-  (0.443 ns) with 11.31 and 11.99 mW of clock network. The regional
+  missed the insertion (2.21 to 2.49 ns); the skew goal was met in
+  sign-off runs 9 (0.381 ns) and 10 (0.443 ns) with 11.31 and 11.99 mW of
+  clock network. The regional
   drivers are balanced on global-route parasitics, and the regions do not
   move alike from there to the routed layout (in run 12 the west pin
   channel 2 region is 0.2 ns after the rest); the insertion is set by the
   pad (0.56 ns), the trunk, branch and regional stages, the tree builder's
   levels and the three stages below it, balanced to the latest region
   ([runs/12_release_2_0_closure.rst](runs/12_release_2_0_closure.rst),
-  sections 2 and 6).
+  sections 2 and 7).
 - three mutants that the locked testbench does not catch, within the
   bars: port 1's receive alignment index (`u_rx_align1.out_index[8]`),
   since the bench trains port 0 only; the clear of port 1's transmit ring
