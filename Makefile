@@ -253,7 +253,7 @@ views: $(GDS_DIR)/ovada_tdfe.gds $(FINAL_DIR)/ovada_tdfe.lef $(FINAL_DIR)/ovada_
 	cd $(VIEWS_DIR) && sha256sum * > SHA256SUMS && ls -l
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIV_DIR) $(STITCH_DIR) $(CTS_DIR) $(ROUTE_DIR) $(DRV_DIR) \
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIV_DIR) $(STITCH_DIR) $(CTS_DIR) $(ROUTE_DIR) $(CLOCK_ECO_DIR) $(DRV_DIR) \
 	  $(FINAL_DIR) $(GDS_DIR) $(CHECK_DIR) $(VIEWS_DIR)
 
 FORCE:

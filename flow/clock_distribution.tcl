@@ -5,6 +5,8 @@
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
+source flow/clock_common.tcl
+
 proc micron {value} {
   return [expr {$value / double($::dbu)}]
 }
@@ -67,15 +69,6 @@ proc new_cell {master_name name net_in x y} {
   place_at $inst $x $y
   lappend ::clock_cells $inst
   return $inst
-}
-
-proc output_iterm {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
 }
 
 proc place_at {inst x y} {
@@ -459,90 +452,4 @@ foreach inst $clock_cells {
 }
 foreach net [concat $trunk_nets $branch_nets $leaf_nets] {
   $net setDoNotTouch 1
-}
-
-# Clock pins of the registers below a clock net, through buffers and gates
-proc registers_below {net} {
-  set pins {}
-  set pending [list $net]
-  while {[llength $pending] > 0} {
-    set pending [lassign $pending net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master getName] eq $::clock_gate_cell
-          || [lsearch -exact [concat $::clock_leaf_sizes $::clock_tree_cells $::clock_region_cell $::clock_free_cell] [$master getName]] >= 0} {
-        lappend pending [[output_iterm $inst] getNet]
-      } elseif {[$master isSequential] || [$master isBlock]} {
-        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-  }
-  return $pins
-}
-
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
-proc worst_slew {pins} {
-  set worst 0.0
-  foreach pin $pins {
-    set worst [expr {max($worst, [get_property [get_pins $pin] slew_max_rise])}]
-  }
-  return $worst
-}
-
-# Gives a planned driver the size from the list whose registers come nearest
-# the target arrival without passing it by more than clock_late_tolerance,
-# since the target is already the latest region's: a region sized later
-# than that raises both skew and insertion (sign-off layout of the 400 um
-# gate copies: the middle column, sized down to buf_4 at 0.10 ns past the
-# target, was the latest region routed, 0.11 ns after the next). Where every
-# size passes it, the fastest is kept. A size may not raise the slew at the
-# registers beyond the limit, or beyond what the first size of the list
-# gives.
-proc balance_driver {driver pins target sizes} {
-  set best_size  [[$driver getMaster] getName]
-  set best_error 1e30
-  set fastest_size  ""
-  set fastest_mean  1e30
-  set slew_limit $::clock_max_slew
-  foreach size $sizes {
-    $driver setDoNotTouch 0
-    replace_cell [$driver getName] $size
-    $driver setDoNotTouch 1
-    estimate_parasitics $::balance_parasitics
-    set mean  [mean_arrival $pins]
-    set error [expr {abs($mean - $target)}]
-    if {$size eq [lindex $sizes 0]} {
-      set slew_limit [expr {max($slew_limit, [worst_slew $pins] + 0.005)}]
-    }
-    if {[worst_slew $pins] > $slew_limit} {
-      continue
-    }
-    if {$mean < $fastest_mean} {
-      set fastest_mean $mean
-      set fastest_size $size
-    }
-    if {$mean > $target + $::clock_late_tolerance} {
-      continue
-    }
-    if {$error < $best_error - 0.005} {
-      set best_error $error
-      set best_size  $size
-    }
-  }
-  if {$best_error == 1e30 && $fastest_size ne ""} {
-    set best_size $fastest_size
-  }
-  $driver setDoNotTouch 0
-  replace_cell [$driver getName] $best_size
-  $driver setDoNotTouch 1
-  return $best_size
 }

@@ -130,60 +130,31 @@ set_mode func
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Branch and region balance
+# Tree cell sizes
 # ----------------------------------------------------------------------------
-# Arrivals are balanced on global routes, because the branch and regional
-# wires run round the macros and placement estimates put the regions behind
-# long branches 0.3 to 0.4 ns early against the routed layout.
+# Every branch and regional driver stays at the fastest size, and the tree
+# builder's upper cells take a larger size where that brings their
+# registers clock_upsize_gain register nanoseconds earlier in sum, judged
+# on global routes. Sizes for skew are left to the clock ECO on the routed
+# database, since both estimates misjudge single regions: the global route
+# read the AFE region's subtree 0.4 ns slower than routed, and slowing the
+# other regions and 111 free leaves to it on global routes cost mean
+# insertion that the routed layout did not need (first build with the
+# routed clock ECO).
 global_route -allow_congestion
-set balance_parasitics -global_routing
-estimate_parasitics $balance_parasitics
-# The tree builder balances each region on its own, so regions with short
-# branches or few sinks are clocked early. Each branch buffer, then each
-# regional driver, takes the size whose registers come nearest the latest
-# region's mean arrival, so that no balance buffers are needed. A branch is
-# sized by its latest region, so that none of its regions is pushed late.
+set clock_estimate -global_routing
+estimate_parasitics $clock_estimate
 set region_pins [dict create]
-set target 0.0
 dict for {name entry} $region_drivers {
-  set pins [registers_below [[output_iterm [lindex $entry 0]] getNet]]
-  dict set region_pins $name $pins
-  set target [expr {max($target, [mean_arrival $pins])}]
+  dict set region_pins $name [registers_below [[output_iterm [lindex $entry 0]] getNet]]
 }
-dict for {branch names} $clock_branches {
-  set driver [$block findInst clock_core_branch_$branch]
-  if {$driver eq "NULL" || [llength $names] < 2} continue
-  set pins {}
-  set latest 0.0
-  foreach name $names {
-    if {[dict exists $region_pins $name] && [mean_arrival [dict get $region_pins $name]] > $latest} {
-      set pins [dict get $region_pins $name]
-      set latest [mean_arrival $pins]
-    }
-  }
-  puts "clock: branch $branch balanced with [balance_driver $driver $pins $target $clock_region_sizes]"
-}
+set upsized [size_up_cells tree $clock_upsize_sizes $clock_upsize_gain]
+puts "clock: [llength $upsized] tree cells sized up"
 dict for {name pins} $region_pins {
-  set size [balance_driver [lindex [dict get $region_drivers $name] 0] $pins $target $clock_region_sizes]
-  puts [format "clock: region %-16s balanced with %-14s mean %.3f, target %.3f" $name $size [mean_arrival $pins] $target]
+  lassign [arrival_spread $pins] low mean high
+  puts [format "clock: region %-16s registers %.3f %.3f %.3f on global routes" $name $low $mean $high]
 }
-
-# Leaf buffers whose sinks still come early take a slower leaf cell of the
-# same stage. Only the leaf's own cell and those after it in the list are
-# tried, so that a leaf never speeds up and its own slew sets the bound.
-# Leaves are held to 0.15 ns at the slow corner, because a buf_1 leaf of 8
-# flops in a pin channel passed 0.19 ns on global routes and reached 161 ps
-# at the typical corner when routed, over the 150 ps clock-pin limit.
-set target [expr {[tcl::mathop::+ {*}[lmap {name pins} $region_pins {mean_arrival $pins}]] / [dict size $region_pins]}]
-set clock_max_slew $clock_leaf_max_slew
-foreach leaf $clock_cells {
-  if {![string match clock_core_leaf_* [$leaf getName]]} continue
-  set pins [registers_below [[output_iterm $leaf] getNet]]
-  if {[llength $pins] == 0 || $target - [mean_arrival $pins] < $clock_leaf_tolerance} continue
-  set sizes [lrange $clock_leaf_sizes [lsearch -exact $clock_leaf_sizes [[$leaf getMaster] getName]] end]
-  set size [balance_driver $leaf $pins $target $sizes]
-  puts [format "clock: leaf %-22s balanced with %-22s mean %.3f, target %.3f" [$leaf getName] $size [mean_arrival $pins] $target]
-}
+unset clock_estimate
 estimate_parasitics -placement
 
 report_clock_latency

@@ -13,7 +13,7 @@
 # move; the nets they touch are routed again on top of the routed design.
 # With nothing to mend, the database goes on unchanged.
 
-source flow/settings.tcl
+source flow/eco_common.tcl
 
 # A memory input is buffered when its slew on this extraction is above
 # 0.50 ns, 16% inside its 0.5952 ns limit: sign-off's extraction of the slow
@@ -22,63 +22,6 @@ source flow/settings.tcl
 set drv_eco_macro_slew     0.50
 set drv_eco_buffer         sg13g2_buf_2
 set drv_eco_buffer_offset  [expr {$macro_halo / 2.0}]
-
-set stage_dir $::env(STAGE_DIR)
-set platform  $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set kit       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-
-# ----------------------------------------------------------------------------
-# Views, modes and corners
-# ----------------------------------------------------------------------------
-set views(slow) [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
-  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib]
-set views(fast) [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
-  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib]
-foreach file [concat $views(slow) $views(fast)] {
-  read_liberty $file
-}
-read_db $::env(DATABASE)
-
-set ::clock_tree_built 1
-foreach mode {shift func} {
-  read_sdc -mode $mode constraints/$mode.sdc
-  set_mode $mode
-  set_propagated_clock [all_clocks]
-  foreach corner {fast slow} {
-    define_scene ${mode}_$corner -mode $mode -liberty $views($corner)
-  }
-}
-set_mode func
-source $platform/setRC.tcl
-set_routing_layers -signal $signal_layers -clock $signal_layers
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
-set block [ord::get_db_block]
-set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
-
-proc report_stage {stage} {
-  foreach scene {func_slow func_fast shift_slow shift_fast} {
-    report_checks -scenes $scene -path_delay max -group_path_count 1 -format end
-    report_checks -scenes $scene -path_delay min -group_path_count 1 -format end
-  }
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-  puts [format "%s: worst setup slack %.3f ns, total negative slack %.3f ns, worst hold slack %.3f ns" \
-    $stage [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
-}
-
-proc extract {stage_dir name} {
-  extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
-  write_spef $stage_dir/$name.spef
-  read_spef $stage_dir/$name.spef
-}
 
 extract $stage_dir routed
 report_stage routed
@@ -124,10 +67,7 @@ dict for {name value} $mend {
 # Buffers at the load pins
 # ----------------------------------------------------------------------------
 if {[dict size $mend] > 0} {
-  set start_insts {}
-  foreach inst [$block getInsts] {
-    dict set start_insts [$inst getName] [$inst getPlacementStatus]
-  }
+  set start_insts [placement_snapshot]
   global_route -start_incremental
   set touched {}
   set count 0
@@ -173,45 +113,7 @@ if {[dict size $mend] > 0} {
   }
   puts "drv_eco: $count buffers inserted"
 
-  # Fill gives way to the buffers; every cell that was there is locked while
-  # they are legalized, and gets its status back after.
-  remove_fillers
-  foreach inst [$block getInsts] {
-    if {[dict exists $start_insts [$inst getName]] && [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  check_placement
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  check_placement
-  foreach inst [$block getInsts] {
-    if {[dict exists $start_insts [$inst getName]]} {
-      $inst setPlacementStatus [dict get $start_insts [$inst getName]]
-    }
-  }
-
-  # The touched nets lose their wires and get new guides; the rest of the
-  # routed design stays as it is.
-  foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $stage_dir/route_drc.rpt -bottom_routing_layer Metal1 \
-    -top_routing_layer Metal5 -verbose 1
-  if {[info exists ::env(ROUTE_HOOK)]} {
-    source $::env(ROUTE_HOOK)
-  }
-  set violations [drt::detailed_route_num_drvs]
-  set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
-  puts "drv_eco: $violations router violations, $antennas antenna violations"
-  if {$violations > 0} {
-    error "drv_eco: the router left $violations violations, see $stage_dir/route_drc.rpt"
-  }
+  legalize_and_route $start_insts {} [dict keys $touched] drv_eco
 }
 
 write_db  $stage_dir/ovada_tdfe.odb

@@ -89,22 +89,45 @@ set clock_free_cell          sg13g2_buf_1
 set clock_free_fanout        8
 set clock_free_span          250.0
 set clock_leaf_sizes         {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
-set clock_leaf_tolerance     0.10
-set clock_late_tolerance     0.02
 set clock_max_slew           0.19
 set clock_leaf_max_slew      0.15
-set balance_parasitics       -placement
 set clock_region_cell        sg13g2_buf_16
 # No regional driver is smaller than buf_4: in sign-off run 10 the three
 # regions balanced with buf_2 drivers reached their registers 0.31 to
 # 0.46 ns later routed than on global routes, the other six 0.18 to 0.36 ns.
 set clock_region_sizes       {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
+# Regions are sized to a bound, not to the latest region: each regional
+# driver takes the fastest size whose earliest register comes no more than
+# clock_skew_bound before the latest register of the core clock, the skew
+# goal of 0.45 ns less 0.05 ns for the routes that follow. A size other
+# than the fastest may not take the slew at the driver's own loads past
+# clock_bound_load_slew: the driver that the global routes misjudged most
+# (buf_4 in the west pin channel 2, sign-off run 13) drove its loads at
+# 0.36 ns.
+set clock_skew_bound         0.40
+set clock_bound_load_slew    0.25
+# The tree builder's cells below the regional drivers take a larger size
+# where that brings their registers clock_upsize_gain register nanoseconds
+# earlier in sum or more: the upper cells of the south band and the middle
+# column, each with hundreds of registers below, at about 17 uW each.
+set clock_upsize_sizes       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_upsize_gain        5.0
+# A middle buffer behind a clock gate idles while the gate is closed, and
+# the gates' enables have a median duty of 0.04 in the workload window, so
+# such a buffer is sized up from a gain of clock_gated_upsize_gain.
+set clock_gated_upsize_gain  1.0
 set clock_branch_cell        sg13g2_buf_16
 set clock_trunk_cell         sg13g2_buf_16
 set clock_trunk_buffers      2
 set clock_divider_tap        1
 set clock_repeater_distance  400.0
 set clock_tree_cells         {sg13g2_buf_4 sg13g2_buf_8}
+# The tree builder's leaf clusters below the regional drivers span up to
+# 250 um, the free leaf drivers' own span. With the fanout held to 8 and
+# the builder's default span, the AFE region's registers came 0.27 ns after
+# those of the latest region built at 250 um, at the clock tree stage
+# (trials S and T of the release 2.0 clock ECO record).
+set clock_tree_cluster_span  250.0
 set clock_branches           {
   west   {afe west_channel_1 west_channel_2}
   east   {east east_channel_1 east_channel_2}

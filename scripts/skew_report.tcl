@@ -21,8 +21,9 @@ foreach memory {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} 
 }
 read_db $::env(DATABASE)
 
-# Without SPEF the wires are estimated from placement, as at the clock tree
-# stage.
+# Without SPEF the wires are estimated from placement, or with ESTIMATE set
+# to global_route from a global route, as the clock tree stage sizes its
+# drivers.
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
@@ -30,6 +31,17 @@ source $platform/setRC.tcl
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
   set parasitics "SPEF [file tail $::env(SPEF)]"
+} elseif {[info exists ::env(ESTIMATE)] && $::env(ESTIMATE) eq "global_route"} {
+  source flow/settings.tcl
+  set_routing_layers -signal $signal_layers -clock $signal_layers
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  set parasitics "estimated from a global route"
+} elseif {[info exists ::env(ESTIMATE)] && $::env(ESTIMATE) ne "placement"} {
+  error "skew_report: unknown ESTIMATE $::env(ESTIMATE), give placement or global_route"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
@@ -50,6 +62,13 @@ proc say {line} {
 set goal_clock     [expr {[info exists ::env(GOAL_CLOCK)] ? $::env(GOAL_CLOCK) : "clk_core"}]
 set skew_goal      [expr {[info exists ::env(SKEW_GOAL)] ? $::env(SKEW_GOAL) : 0.45}]
 set insertion_goal [expr {[info exists ::env(INSERTION_GOAL)] ? $::env(INSERTION_GOAL) : 2.2}]
+# GOALS=report gives the figures against the goals without judging them, for
+# a layout whose clock sizes are set again later (the clock tree stage,
+# before the routed clock ECO). Unclocked registers fail either way.
+set goals          [expr {[info exists ::env(GOALS)] ? $::env(GOALS) : "judge"}]
+if {$goals ni {judge report}} {
+  error "skew_report: unknown GOALS $goals, give judge or report"
+}
 
 # ----------------------------------------------------------------------------
 # Dividers and clock gates
@@ -268,10 +287,12 @@ if {[llength $checked] == 0} {
   lassign [spread $checked] count earliest mean latest skew
   say [format "%s skew %.3f ns (goal %.3f), mean insertion %.3f ns (goal %.3f), over %d sinks" \
     $goal_clock $skew $skew_goal $mean $insertion_goal $count]
-  if {$skew > $skew_goal} {
+  if {$goals eq "report"} {
+    say "goals not judged on this layout (GOALS=report): they are judged on the routed layout"
+  } elseif {$skew > $skew_goal} {
     lappend failures [format "%s skew %.3f ns is above the %.3f ns goal" $goal_clock $skew $skew_goal]
   }
-  if {$mean > $insertion_goal} {
+  if {$goals eq "judge" && $mean > $insertion_goal} {
     lappend failures [format "%s mean insertion %.3f ns is above the %.3f ns goal" $goal_clock $mean $insertion_goal]
   }
 }

@@ -71,6 +71,27 @@ flop=$(sed -n 's/^fault: clock pin of \(.*\) disconnected from .*/\1/p' "$work/o
 run_report open_clock "$work/open_clock.odb"
 expect_failure open_clock "1 register clock pins without a clock" "$flop/CLK"
 
+# The clock tree stage's report gives the goals without a verdict, but an
+# unclocked register still fails it, and an unknown mode is refused.
+run_report open_clock_report "$work/open_clock.odb" GOALS=report
+expect_failure open_clock_report "1 register clock pins without a clock" "$flop/CLK"
+
+run_report late_leaf_report "$work/late_leaf.odb" GOALS=report
+if [ "$status" -eq 0 ] && grep -q "^goals not judged on this layout" "$work/late_leaf_report.rpt"; then
+  echo "skew_report_bad: late_leaf_report: figures given without a verdict, as asked"
+else
+  echo "skew_report_bad: late_leaf_report: no report-only verdict (exit $status)"
+  misses=$((misses + 1))
+fi
+
+run_report unknown_goals "$database" GOALS=ignore
+if [ "$status" -ne 0 ] && grep -q "unknown GOALS ignore" "$work/unknown_goals.log"; then
+  echo "skew_report_bad: unknown_goals: rejected as expected"
+else
+  echo "skew_report_bad: unknown_goals: not rejected (exit $status)"
+  misses=$((misses + 1))
+fi
+
 run_report no_register "$database" GOAL_CLOCK=afe_tx_clk
 expect_failure no_register "no register clocked by afe_tx_clk"
 
