@@ -12,6 +12,7 @@ KLAYOUT_PYTHON  ?= $(PYTHON_EXE)
 STITCH_DIR := $(BUILD)/stitch
 CTS_DIR    := $(BUILD)/cts
 ROUTE_DIR  := $(BUILD)/route
+CLOCK_ECO_DIR := $(BUILD)/clock_eco
 DRV_DIR    := $(BUILD)/drv_eco
 FINAL_DIR  := $(BUILD)/final
 GDS_DIR    := $(BUILD)/gds
@@ -24,7 +25,7 @@ KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: scan-stitch cts route drv-eco finish gds skew memory-loads scan-sim reset-xcheck reset-xcheck-rtl test-scan-sim \
+.PHONY: scan-stitch cts route clock-eco drv-eco finish gds skew memory-loads scan-sim reset-xcheck reset-xcheck-rtl test-scan-sim \
         test-reset-xcheck
 
 # ----------------------------------------------------------------------------
@@ -36,13 +37,16 @@ $(STITCH_DIR)/inputs.sha256: $(PLACE_DIR)/ovada_tdfe.odb FORCE
 	$(call stamp,$< $(CONSTRAINTS) $(LAYOUT_COMMON) flow/scan_stitch.tcl flow/spares.tcl flow/integration.tcl)
 
 $(CTS_DIR)/inputs.sha256: $(STITCH_DIR)/ovada_tdfe.odb FORCE
-	$(call stamp,$< $(CONSTRAINTS) flow/settings.tcl flow/cts.tcl flow/clock_distribution.tcl tools/cts_hook.tcl)
+	$(call stamp,$< $(CONSTRAINTS) flow/settings.tcl flow/cts.tcl flow/clock_distribution.tcl flow/clock_common.tcl tools/cts_hook.tcl)
 
 $(ROUTE_DIR)/inputs.sha256: $(CTS_DIR)/ovada_tdfe.odb FORCE
 	$(call stamp,$< $(CONSTRAINTS) flow/settings.tcl flow/route.tcl tools/route_hook.tcl)
 
-$(DRV_DIR)/inputs.sha256: $(ROUTE_DIR)/ovada_tdfe.odb FORCE
-	$(call stamp,$< $(CONSTRAINTS) flow/settings.tcl flow/drv_eco.tcl tools/eco_route_hook.tcl)
+$(CLOCK_ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/ovada_tdfe.odb FORCE
+	$(call stamp,$< $(CONSTRAINTS) flow/settings.tcl flow/eco_common.tcl flow/clock_common.tcl flow/clock_eco.tcl tools/route_hook.tcl)
+
+$(DRV_DIR)/inputs.sha256: $(CLOCK_ECO_DIR)/ovada_tdfe.odb FORCE
+	$(call stamp,$< $(CONSTRAINTS) flow/settings.tcl flow/eco_common.tcl flow/drv_eco.tcl tools/eco_route_hook.tcl)
 
 $(FINAL_DIR)/inputs.sha256: $(DRV_DIR)/ovada_tdfe.odb FORCE
 	$(call stamp,$< $(CONSTRAINTS) flow/finish.tcl)
@@ -81,13 +85,26 @@ $(ROUTE_DIR)/ovada_tdfe.odb: $(ROUTE_DIR)/inputs.sha256
 	  $(BACKEND_LAYOUT) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
 	@grep -h "^\(global_route\|repaired\|route\):" $(@D)/route.log
 
+# The clock ECO on the routed database sizes the branch and regional clock
+# drivers again from extracted arrivals, and passes the routed database on
+# unchanged when every driver keeps its size. The route stage's hook mends
+# hold and setup after it.
+clock-eco: $(CLOCK_ECO_DIR)/ovada_tdfe.odb
+
+$(CLOCK_ECO_DIR)/ovada_tdfe.odb: $(CLOCK_ECO_DIR)/inputs.sha256
+	STAGE_DIR=$(@D) DATABASE=$(ROUTE_DIR)/ovada_tdfe.odb OUTPUT=first ROUTE_HOOK=tools/route_hook.tcl \
+	  $(BACKEND_LAYOUT) flow/clock_eco.tcl > $(@D)/clock_eco_first.log 2>&1 || { tail -20 $(@D)/clock_eco_first.log; exit 1; }
+	STAGE_DIR=$(@D) DATABASE=$(@D)/first.odb ROUTE_HOOK=tools/route_hook.tcl \
+	  $(BACKEND_LAYOUT) flow/clock_eco.tcl > $(@D)/clock_eco.log 2>&1 || { tail -20 $(@D)/clock_eco.log; exit 1; }
+	@grep -h "^\(routed\|clock_eco\):" $(@D)/clock_eco_first.log $(@D)/clock_eco.log | grep -v "^clock_eco: \(trial\|before\|planned\|after\)  *clock_core"
+
 # The design-rule ECO on the routed database buffers the memory inputs and
 # the nets that the route stage's extraction leaves near or over a limit,
 # and passes the routed database on unchanged when there are none.
 drv-eco: $(DRV_DIR)/ovada_tdfe.odb
 
 $(DRV_DIR)/ovada_tdfe.odb: $(DRV_DIR)/inputs.sha256
-	STAGE_DIR=$(@D) DATABASE=$(ROUTE_DIR)/ovada_tdfe.odb ROUTE_HOOK=tools/eco_route_hook.tcl \
+	STAGE_DIR=$(@D) DATABASE=$(CLOCK_ECO_DIR)/ovada_tdfe.odb ROUTE_HOOK=tools/eco_route_hook.tcl \
 	  $(BACKEND_LAYOUT) flow/drv_eco.tcl > $(@D)/drv_eco.log 2>&1 || { tail -20 $(@D)/drv_eco.log; exit 1; }
 	@grep -h "^\(routed\|drv_eco\):" $(@D)/drv_eco.log
 
@@ -124,7 +141,14 @@ memory-loads: $(FINAL_DIR)/ovada_tdfe_slow.lib
 # Core clock skew and insertion against the release goals (SKEW_GOAL and
 # INSERTION_GOAL in the environment, 0.45 and 2.2 ns by default), at the slow
 # corner. The routed layout is read with its SPEF at both corners, the clock
-# tree stage with wires estimated from placement. A report is shown whether
+# tree stage with wires estimated from a global route, on which that stage
+# sizes its drivers. Neither estimate holds the bond pad's capacitance on
+# the clock port (1.2 pF extracted), so the clock tree stage reads the pad
+# about 0.35 ns early, and the global route read the AFE region's subtree
+# 0.4 ns slower than routed in the first build with the routed clock ECO.
+# The clock ECO sizes the clock again on the routed database, so the goals
+# are judged there (make skew), and the clock tree stage gives its figures
+# against them without a verdict (GOALS=report). A report is shown whether
 # it passes or not, and a missing one shows the log.
 .PHONY: skew-cts test-skew-report
 
@@ -141,7 +165,7 @@ skew: $(FINAL_DIR)/ovada_tdfe_fast.lib scripts/skew_report.tcl
 
 skew-cts: $(CTS_DIR)/ovada_tdfe.odb scripts/skew_report.tcl
 	rm -f $(CTS_DIR)/skew_slow.rpt
-	DATABASE=$(CTS_DIR)/ovada_tdfe.odb CORNER=slow REPORT=$(CTS_DIR)/skew_slow.rpt \
+	DATABASE=$(CTS_DIR)/ovada_tdfe.odb CORNER=slow ESTIMATE=global_route GOALS=report REPORT=$(CTS_DIR)/skew_slow.rpt \
 	  $(BACKEND_LAYOUT) scripts/skew_report.tcl > $(CTS_DIR)/skew_slow.log 2>&1; \
 	status=$$?; \
 	cat $(CTS_DIR)/skew_slow.rpt 2>/dev/null || tail -20 $(CTS_DIR)/skew_slow.log; \
