@@ -297,8 +297,9 @@ showed faults. The cases below were found, and each is covered as listed.
        within 400 um (G13) and drives a middle
        buffer and leaf buffers of at most 8 flops, and free flops sit
        behind a first-stage buffer of the gate's delay with the same middle
-       and leaf stages, so every flop is at the same depth. Skew is judged
-       by the project's own script at the clock tree stage and routed.
+       and leaf stages, so every flop is at the same depth. Skew is measured
+       by the project's own script at the clock tree stage and judged
+       routed (G20).
      - make skew-cts, make skew
    * - G3
      - Survivors answered only by an extra bench do not count at a release,
@@ -436,3 +437,48 @@ showed faults. The cases below were found, and each is covered as listed.
        8 loads; on the unsplit clustering it stopped on a net with 9.
      - clock stage (flow/clock_distribution.tcl), electrical check of
        sign-off
+   * - G17
+     - Drivers sized on global routes to slow a region down keep that
+       delay only if the routed wires match the estimate. In sign-off run
+       13 the buf_4 driver of the west pin channel 2 drove 500 um at
+       0.36 ns of slew, its region came 0.39 ns later routed, and it alone
+       set 0.545 ns of skew; eight of nine regions were slowed so, and the
+       mean insertion stayed at 2.401 ns.
+     - serious
+     - The clock tree stage leaves every driver at its fastest size. A
+       clock ECO on the routed database (flow/clock_eco.tcl) sizes the
+       regional drivers and free leaves on the router's extraction, each to
+       the fastest size whose earliest register stays within 0.40 ns of the
+       latest one, and runs twice so that the second run sees the first
+       one's new wires.
+     - make skew at both corners, slack check of sign-off
+   * - G18
+     - The tree builder left 9 to 19 loads at the top of six regional
+       nets, and the clock stage gave each a stage of split buffers. The
+       south band, with 41% of the registers, was one stage deeper than
+       the middle column.
+     - moderate
+     - The tree builder runs under set_max_fanout 8, with leaf clusters of
+       up to 250 um; no regional net of the builds since needed a split
+       stage.
+     - clock stage log (no split stage), electrical check of sign-off
+   * - G19
+     - A resized clock cell in a full pin channel can be legalized far from
+       its place. clock_core_middle_285 moved 119.7 um, its registers came
+       0.5 ns late, and the ECO's second run then slowed 265 free leaves to
+       that register (routed skew 0.916 ns in the first build of the
+       middle-buffer sizing).
+     - serious
+     - A resized cell that legalization would move over 20 um keeps its
+       first size and place; 8 of 86 did in the build that followed.
+     - clock ECO log, make skew
+   * - G20
+     - The clock tree stage cannot judge the goals: neither estimate holds
+       the bond pad's 1.2 pF on the clock port (0.35 ns at the slow
+       corner), and the global route read the AFE region's subtree 0.4 ns
+       slower than routed.
+     - moderate
+     - make skew-cts gives the stage's figures on a global route without a
+       verdict, and the goals are judged on the routed layout; an
+       unclocked register still fails the stage's report.
+     - test-skew-report (report-only cases), make skew

@@ -751,14 +751,14 @@ Stage              Drivers                                                    Ce
 =================  =========================================================  ============================
 Trunk              2 buffers, at the core's north edge and at the centre of   sg13g2_buf_16
                    the middle column
-Branches           5 buffers (west, east, north, south, middle), each          sg13g2_buf_16, then sized
+Branches           5 buffers (west, east, north, south, middle), each          sg13g2_buf_16
                    between the trunk's end and its regions
-Regional drivers   9, one for the middle column, the south band, the north    sg13g2_buf_16, then sized
-                   band, the AFE band, the east channel and each of the four  to buf_16, buf_8 or buf_4
-                   pin channels, at the centroid of their own sinks
-Tree               built by the tree builder on the nine regional nets only,  sg13g2_buf_4/8, fanout 8
-                   with one more stage of buffers where its top drives more
-                   than 8 loads
+Regional drivers   9, one for the middle column, the south band, the north    sg13g2_buf_16, sized on the
+                   band, the AFE band, the east channel and each of the four  routed database to buf_16,
+                   pin channels, at the centroid of their own sinks           buf_8 or buf_4
+Tree               built by the tree builder on the nine regional nets only,  sg13g2_buf_4/8, fanout 8;
+                   held to a fanout of 8 at every level, leaf clusters of     upper cells sized up to
+                   up to 250 um                                               buf_16 where they gain
 Gate stage         each clock gate cloned once for each cluster of at most    sg13g2_slgcp_1, sg13g2_buf_1
                    64 of its flops within 400 um, split again so that no
                    copy has more than 8 leaf buffers; free flops and memory
@@ -783,26 +783,26 @@ limit but left about 1,800 gates and 2,700 leaf drivers on the full-rate
 tree, 20.2 mW of clock network by the estimate below. The gate's enable
 then has one cycle less the gate, middle and leaf delays, about 0.5 ns.
 
-Branches are balanced by sizing each branch buffer and regional driver
-toward the latest region's mean arrival, on global-route parasitics,
-because placement estimates put the regions behind the long west and east
-branches 0.3 to 0.4 ns early. No size that brings a region more than
-0.02 ns past that mean is taken, and regional drivers are not made smaller
-than buf_4, because a buf_2 driver's arrival moved most from global routes
-to the routed layout. Early leaf buffers take a slower buffer of
-the same stage. No chain of balance buffers is built, and no delay cell,
-because a delay cell on a leaf gave 158 ps of clock-pin slew at the
-typical corner. Leaves are held to 0.15 ns of slew at the slow corner on
-global routes, and the branch and regional drivers to 0.19 ns, because a
-buf_1 leaf of 8 flops in a pin channel reached 161 ps at the typical
-corner once routed. The DSP clock divider's register takes its early clock
-from the first trunk net through repeaters along its wire. The cells
-above the regional drivers are kept from later repair.
+Up to sign-off run 13, each branch buffer and regional driver was sized
+toward the latest region's mean arrival on global-route parasitics, and
+early leaf buffers took a slower buffer of the same stage; the routed clock
+ECO described at the end of this section has replaced that balance. No
+chain of balance buffers is built, and no delay cell, because a delay cell
+on a leaf gave 158 ps of clock-pin slew at the typical corner. Regional
+drivers are not made smaller than buf_4, because a buf_2 driver's arrival
+moved most from global routes to the routed layout. Leaves are held to
+0.15 ns of slew at the slow corner at their registers, because a buf_1
+leaf of 8 flops in a pin channel reached 161 ps at the typical corner once
+routed. The DSP clock divider's register takes its early clock from the
+first trunk net through repeaters along its wire. The cells above the
+regional drivers are kept from later repair.
 
-The distribution is judged at the clock tree stage by the project's skew
-script (make skew-cts), from the clk_core port over every register and
-memory clock pin, before routing, and again on the routed layout
-(make skew). Clock power is estimated at the clock tree stage with every
+The distribution is measured by the project's skew script from the
+clk_core port over every register and memory clock pin: at the clock tree
+stage before routing (make skew-cts; on placement wires in the builds of
+this table, on a global route and without a verdict since the fifth
+attempt below), and on the routed layout (make skew), where the goals are
+judged. Clock power is estimated at the clock tree stage with every
 gate's enable at its duty from runs/enable_activity.txt and the clock at
 full rate. The table gives the builds on the gated RTL that decided the
 structure, on 4 threads (runs/11_release_2_0.rst, section 3).
@@ -838,6 +838,39 @@ pad and its input alone take 0.56 ns at the slow corner, the trunk, branch
 and regional stages about 0.8 ns, the tree builder's two to three levels
 0.3 to 0.56 ns, and the gate, middle and leaf stages 0.52 ns, and the
 balance holds every region to the latest one.
+
+A fifth attempt, after sign-off run 13, moved the sizes for skew onto the
+routed database (``runs/13_routed_clock_eco.rst``). Run 13 met the power
+goals but missed the skew script's goals routed, 0.545 and 2.401 ns: the
+regional drivers sized down on global routes came up to 0.39 ns later
+routed, and six regional nets had one more stage of split buffers because
+the tree builder left 9 to 19 loads at their tops.
+
+- The tree builder now runs under ``set_max_fanout 8`` with leaf clusters
+  of up to 250 um, so no regional net needs a split stage.
+- The clock tree stage keeps every branch and regional driver at buf_16
+  and sizes only the tree builder's upper cells up, on global routes,
+  where their registers gain 5 register ns in sum.
+- A clock ECO stage (``flow/clock_eco.tcl``) runs twice after the route
+  stage, on the router's extraction. Every driver and free leaf starts at
+  its fastest size, the tree builder's cells and the middle buffers behind
+  gates are sized up where they gain (5 and 1 register ns), and each
+  regional driver and free leaf takes the fastest size whose earliest
+  register comes no more than 0.40 ns before the latest one. The mean
+  insertion so stays as low as the skew goal allows, instead of every
+  region being slowed to the latest. Resized cells are legalized with all
+  else locked, a cell that would move over 20 um keeps its first size and
+  place, only the touched nets are routed again, and the route stage's
+  hook mends hold and setup after.
+- The goals are judged on the routed layout (``make skew``). The clock
+  tree stage's report (``make skew-cts``) gives its figures on a global
+  route without a verdict: neither estimate holds the bond pad's 1.2 pF on
+  the clock port (0.35 ns at the slow corner), and the global route read
+  the AFE region's subtree 0.4 ns slower than routed.
+
+On run 13's stitched database this flow gave 0.381 ns of routed skew and
+2.186 ns of mean insertion, with setup at +0.462 ns and hold at +0.060 ns
+on the flow's extraction. Sign-off figures are in the run record.
 
 11.6  Spare cells
 -----------------

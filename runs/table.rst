@@ -42,6 +42,7 @@ Run   Record                            Stage         WNS (ns)  TNS (ns)  Hold (
 26    12_release_2_0_closure.rst        sign-off 11   met       0         met        n/a       n/a         n/a       n/a
 27    12_release_2_0_closure.rst        sign-off 12   +0.358    0         +0.067     n/a       0 deck      69,576    1.151
 28    12_release_2_0_closure.rst        sign-off 13   +0.358    0         +0.067     n/a       0 deck      69,576    1.151
+29    13_routed_clock_eco.rst           sign-off 14   +0.185    0         +0.069     n/a       0 deck      69,456    1.149
 ====  ================================  ============  ========  ========  =========  ========  ==========  ========  ===========
 
 Rows 6, 9, 10, 16 and 18 to 21 are whole sign-off runs, rows 19 and 21
@@ -89,4 +90,6 @@ Row 27 is the whole run with ``--record`` at commit 8f7b92e, which passed
 28 checks and met every goal, and failed the goals check only on the
 pending row of the clock network goal, removed after it. Row 28 is the
 release run at commit 026be52, which ended SIGNOFF PASS with the release
-bars on the same routed DEF. Overflow was not counted for rows 22 to 28.
+bars on the same routed DEF. Row 29 is the whole run with ``--record`` at commit
+ba53cea, with the clock sized on the routed database, which passed 29
+checks and every goal and wrote the recorded figures. Overflow was not counted for rows 22 to 28.

@@ -13,7 +13,7 @@ single-port SRAMs. Release 1.1 adds MBIST first-failure diagnosis
 Release 2.0, on the main line, is a new base with release 1.1's function
 that gates the datapath clocks by their load conditions and replaces the
 stock clock tree with a planned distribution, to recover power. The
-picture is release 2.0's routed layout of sign-off run 12.
+picture is release 2.0's routed layout of sign-off run 14.
 
 ![Routed layout](doc/layout.png)
 
@@ -37,46 +37,45 @@ passed on both databases.** The ECO's configuration
 limits with a frozen table and the ECO's own goals; its figures equal
 those recorded by sign-off run 7 (commit `1ec41b7`, the same routed DEF).
 
-**Release 2.0 is the design database of commit `026be52`, and it is
-signed off: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
-of that commit (sign-off run 13) ended `SIGNOFF PASS` at `ovada_tdfe`
-with the release bars, 30 checks passed and the pending list empty,
-and every recorded figure equal to those of sign-off run 12 (commit
-`8f7b92e`), whose routed DEF it rebuilt byte for byte (record 21 of 21).** Both release 2.0 goals
-of the command are met: the core draws 43.79 mW under the power virus
-against 55.0 mW (65.5 mW in release 1.1) and the clock network 10.35 mW
-against 11.0 mW (15.68 mW). The project's own skew script misses both of
-its goals on the routed layout, 0.545 ns of skew against 0.45 ns and
-2.401 ns of mean insertion against 2.2 ns; they stand open below with
-their causes.
+**Release 2.0 is the design database built by the flow of commit
+`ba53cea` and later, with the core clock sized on the routed database.
+Sign-off run 14 (`make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of `ba53cea`) ended `SIGNOFF PASS` at `ovada_tdfe` with 29
+checks passed and wrote the recorded figures; the release run with the
+release bars follows on the commit that holds them.** Both release 2.0
+goals of the command are met: the core draws 43.82 mW under the power
+virus against 55.0 mW (65.5 mW in release 1.1) and the clock network
+10.38 mW against 11.0 mW (15.68 mW). The project's own skew script now
+meets both of its goals on the routed layout at the slow corner: 0.381 ns
+of skew against 0.45 ns and 2.186 ns of mean insertion against 2.2 ns.
+The first signed-off database of release 2.0, commit `026be52` (sign-off
+run 13), missed them (0.545 and 2.401 ns) and is replaced.
 
 ## Release 2.0
 
 Release 2.0 keeps release 1.1's function, outline, pads and pin order,
 macro placement, supply grid, modes, scan plan and every limit. The table
 holds its goals and the specification's targets that moved, against
-sign-off run 12 at commit `8f7b92e`
-([runs/12_release_2_0_closure.rst](runs/12_release_2_0_closure.rst),
-excerpt in [runs/signoff12_report.txt](runs/signoff12_report.txt)) and
-release 1.1's run 8. Sign-off run 13, the release run at commit `026be52`, rebuilt the
-same routed DEF and repeated every figure
-([runs/signoff13_report.txt](runs/signoff13_report.txt)).
+sign-off run 14 at commit `ba53cea`
+([runs/13_routed_clock_eco.rst](runs/13_routed_clock_eco.rst),
+excerpt in [runs/signoff14_report.txt](runs/signoff14_report.txt)) and
+release 1.1's run 8.
 
-| Target or goal | Bound | Release 1.1 (run 8) | Release 2.0 (run 12) | Met |
+| Target or goal | Bound | Release 1.1 (run 8) | Release 2.0 (run 14) | Met |
 |---|---|---|---|---|
-| Core power, workload window (`power_mw - pad_power_mw`) | at most 55.0 mW | 65.5 mW | 43.79 mW | yes |
-| Clock network power (`clock_power_mw`) | at most 11.0 mW | 15.68 mW | 10.35 mW | yes |
-| clk_core skew, slow corner, own script, routed | at most 0.45 ns (limit 0.6) | 0.561 ns | 0.545 ns (0.484 at the clock tree stage) | no |
-| clk_core mean insertion from the port, slow corner, own script, routed | at most 2.2 ns | 3.245 ns | 2.401 ns (2.158 at the clock tree stage) | no |
-| Cell levels from the clock pad to the core registers | none | 17 to 20 | 9 to 11 (12 to 14 behind the test clock multiplexers) | |
-| Setup, every mode and corner | met | +0.922 ns | +0.358 ns (slack 63 of 63) | yes |
-| Hold, every mode and corner | met | +0.058 ns | +0.067 ns | yes |
+| Core power, workload window (`power_mw - pad_power_mw`) | at most 55.0 mW | 65.5 mW | 43.82 mW | yes |
+| Clock network power (`clock_power_mw`) | at most 11.0 mW | 15.68 mW | 10.38 mW | yes |
+| clk_core skew, slow corner, own script, routed | at most 0.45 ns (limit 0.6) | 0.561 ns | 0.381 ns (0.180 at the fast corner) | yes |
+| clk_core mean insertion from the port, slow corner, own script, routed | at most 2.2 ns | 3.245 ns | 2.186 ns | yes |
+| Cell levels from the clock pad to the core registers | none | 17 to 20 | 8 to 11 (13 and 14 behind the test clock multiplexers) | |
+| Setup, every mode and corner | met | +0.922 ns | +0.185 ns (slack 63 of 63) | yes |
+| Hold, every mode and corner | met | +0.058 ns | +0.069 ns | yes |
 | Electrical limits, memory inputs included | met | 28 of 28 | 28 of 28 | yes |
-| Power in all, pads included | the workload's activity | 119.0 mW | 97.26 mW (pads 53.47 mW) | |
-| Sequential and combinational power | none | 36.89 and 10.22 mW | 20.86 and 10.25 mW | |
+| Power in all, pads included | the workload's activity | 119.0 mW | 97.29 mW (pads 53.47 mW) | |
+| Sequential and combinational power | none | 36.89 and 10.22 mW | 20.88 and 10.23 mW | |
 | Static IR drop, worst rail | 1.6% at the workload | 0.275% (3.30 mV) | 0.205% (2.46 mV, VSS) | yes |
 | Cells at synthesis, pads and memories included | an estimate | 58,752 | 50,040 (252 clock gates, 363 with copies) | |
-| Standard-cell area, utilization | 54% planned | 1.196 mm2, 54.1% | 1.151 mm2, 52.2% | |
+| Standard-cell area, placed cells | 54% planned | 1.196 mm2 | 1.149 mm2, 69,456 cells | |
 | Design rules, LVS | clean | drc 3 of 3, lvs 23 of 23 | drc 3 of 3, lvs 23 of 23 | yes |
 | MBIST on the final netlist | passes | gatesim 24 of 24 | gatesim 24 of 24 | yes |
 | RTL read by the sign-off reader | passes | rtl 7 of 7 | rtl 7 of 7 | yes |
@@ -90,11 +89,14 @@ metal-only changes. A design-rule ECO on the routed database
 (`flow/drv_eco.tcl`, `make drv-eco`) buffers any memory input that the
 route stage's extraction leaves above 0.50 ns of slew, 16% inside its
 limit, and any pin over a limit; sign-off run 10 had failed one such
-input. The plan gives the analysis, the gating and the distribution
+input. A clock ECO before it (`flow/clock_eco.tcl`,
+`make clock-eco`) sizes the regional drivers, free leaves, the tree
+builder's upper cells and the middle buffers behind gates again on the
+router's extraction, each region as early as the skew goal allows. The plan gives the analysis, the gating and the distribution
 ([doc/plan.rst](doc/plan.rst), section 11), and the design review its
 findings ([doc/design_review.rst](doc/design_review.rst), section 4,
-G1 to G16). The IR maps of both releases at the same scale are
-`runs/ir_*_release_1_1.png` and `runs/ir_*_release_2_0.png` (run 12), and
+G1 to G20). The IR maps of both releases at the same scale are
+`runs/ir_*_release_1_1.png` and `runs/ir_*_release_2_0.png` (run 14), and
 the clock distribution's picture is
 [runs/clock_distribution.png](runs/clock_distribution.png).
 
@@ -160,49 +162,44 @@ above holds for release 1.1 with the same figure, in run 8 as well.
 
 ## What is closed and what is open
 
-Closed for release 2.0 by sign-off run 13 (the release run at commit
-`026be52`), sign-off run 12 (the record run at commit `8f7b92e`, the same
-layout) and the project's own checks on its database: the fold of
-release 1.1 into the main line, with the routed DEFs of releases 1.0 and
-1.1 rebuilt byte for byte from commit `6dcda41`; the activity analysis
-and the plan; the gated RTL with its equivalence proof against release
-1.1, the locked testbench, coverage, mutants and the four-state gate
-check; the planned clock distribution with its floorplan rule and fanout
-guard, judged at the clock tree stage; spare cells; the design-rule ECO
-on the routed database; both release 2.0 goals of the command (core
-power and clock network); timing in every mode and corner, electrical
-limits, crossings, clocks, power, static IR, routing, design rules, LVS,
-MBIST on the final netlist; scan shift through all eight chains, the
-four-state reset check, region density, the floorplan check and the
-memory well check on the routed layout. CI (`.ci/run` from a clean clone
-with an empty HOME) passed at commit `4eda2a4` in 13.4 minutes with the
-default thread counts, and at commits `8f7b92e` and `026be52` in 33.5
-minutes each on 3 cores beside a sign-off run.
+Closed for release 2.0 by sign-off run 14 (the record run at commit
+`ba53cea`) and the project's own checks in the same `make signoff`: the
+fold of release 1.1 into the main line, with the routed DEFs of releases
+1.0 and 1.1 rebuilt byte for byte from commit `6dcda41`; the activity
+analysis and the plan; the gated RTL with its equivalence proof against
+release 1.1, the locked testbench, coverage, mutants and the four-state
+gate check; the planned clock distribution with its floorplan rule and
+fanout guard; the clock ECO and the design-rule ECO on the routed
+database; spare cells; both release 2.0 goals of the command (core power
+and clock network) and both goals of the project's skew script on the
+routed layout; timing in every mode and corner, electrical limits,
+crossings, clocks, power, static IR, routing, design rules, LVS, MBIST on
+the final netlist; scan shift through all eight chains, the four-state
+reset check, region density, the floorplan check and the memory well
+check on the routed layout. CI (`.ci/run` from a clean clone with an
+empty HOME) passed at commit `ba53cea` in 30.2 minutes on 3 cores beside
+a sign-off run, and at commit `4eda2a4` in 13.4 minutes with the default
+thread counts.
 
 Open for release 2.0, each with its figure:
 
-- the skew goal of the project's own script, 0.545 ns routed at the slow
-  corner against 0.45 ns (0.484 ns at the clock tree stage), and the
-  mean insertion goal, 2.401 ns against 2.2 ns; `make skew` and
-  `make skew-cts` fail on them. Every routed build of the four attempts
-  missed the insertion (2.21 to 2.49 ns); the skew goal was met in
-  sign-off runs 9 (0.381 ns) and 10 (0.443 ns) with 11.31 and 11.99 mW of
-  clock network. The regional
-  drivers are balanced on global-route parasitics, and the regions do not
-  move alike from there to the routed layout (in run 12 the west pin
-  channel 2 region is 0.2 ns after the rest); the insertion is set by the
-  pad (0.56 ns), the trunk, branch and regional stages, the tree builder's
-  levels and the three stages below it, balanced to the latest region
-  ([runs/12_release_2_0_closure.rst](runs/12_release_2_0_closure.rst),
-  sections 2 and 7).
+- the release run with the release bars on the recorded figures of run
+  14 (sign-off run 13 passed them on the database of commit `026be52`).
+- the clock tree stage's skew report (`make skew-cts`) gives its figures
+  on a global route without a verdict (0.530 ns and 1.956 ns in run 14),
+  because neither estimate there holds the bond pad's 1.2 pF on the clock
+  port, and the global route read the AFE region 0.4 ns slower than
+  routed; the goals are judged on the routed layout only
+  ([runs/13_routed_clock_eco.rst](runs/13_routed_clock_eco.rst)). The
+  mean insertion meets its goal by 0.014 ns.
 - three mutants that the locked testbench does not catch, within the
   bars: port 1's receive alignment index (`u_rx_align1.out_index[8]`),
   since the bench trains port 0 only; the clear of port 1's transmit ring
   reader on its word-release pulse (`rtl/tx_ring_reader.sv`, line 260),
-  which only a port reset in the cycle of a release shows, and which has
-  no test of its own yet; and the scan output multiplexer's tie of
-  release 1.0 ([runs/08_final_signoff.rst](runs/08_final_signoff.rst),
-  section 5).
+  which no input sequence shows, since the ring writer reloads its count
+  on the second cycle of every clear (run record, section 4); and the scan
+  output multiplexer's tie of release 1.0
+  ([runs/08_final_signoff.rst](runs/08_final_signoff.rst), section 5).
 - the bench's twelve runs took 57 s of simulation in CI at commit
   `2d36341` (81 s before the packed arrays), over the 40 s after which the
   command notes that gate-level simulation and mutants grow slow.
