@@ -172,6 +172,14 @@ passed (excerpt in ``runs/signoff14_report.txt``). Its routed database
 equals row X of section 2 in every figure of the flow. Run 13 is given for
 comparison.
 
+Sign-off run 15 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout of commit ``43e8af3`` (run 14's flow, with these documents and
+``runs/signoff.csv`` added) with the default thread counts. It rebuilt the
+same routed DEF (SHA-256 ``b105cdd4...b4786d1``, as run 14), ended
+``SIGNOFF PASS ovada_tdfe: 30 passed`` with the release bars, the pending
+list empty and the record check 21 of 21, and every own check of the same
+make passed with run 14's figures (excerpt in ``runs/signoff15_report.txt``).
+
 ================================================  ==============  ==============
 Figure (sign-off unless marked)                   Run 13          Run 14
 ================================================  ==============  ==============

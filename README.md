@@ -37,12 +37,15 @@ passed on both databases.** The ECO's configuration
 limits with a frozen table and the ECO's own goals; its figures equal
 those recorded by sign-off run 7 (commit `1ec41b7`, the same routed DEF).
 
-**Release 2.0 is the design database built by the flow of commit
-`ba53cea` and later, with the core clock sized on the routed database.
-Sign-off run 14 (`make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout of `ba53cea`) ended `SIGNOFF PASS` at `ovada_tdfe` with 29
-checks passed and wrote the recorded figures; the release run with the
-release bars follows on the commit that holds them.** Both release 2.0
+**Release 2.0 is the design database of commit `43e8af3`, with the
+core clock sized on the routed database, and it is signed off: `make
+signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit
+(sign-off run 15) ended `SIGNOFF PASS` at `ovada_tdfe` with the release
+bars, 30 checks passed (record 21 of 21) and the pending list empty, and
+the project's own checks passed in the same `make signoff` (exit 0).**
+Its routed DEF equals that of sign-off run 14 (`make signoff
+SIGNOFF_FLAGS=--record` at commit `ba53cea`, which wrote the recorded
+figures), since the commit after it changed only documents. Both release 2.0
 goals of the command are met: the core draws 43.82 mW under the power
 virus against 55.0 mW (65.5 mW in release 1.1) and the clock network
 10.38 mW against 11.0 mW (15.68 mW). The project's own skew script now
@@ -58,8 +61,11 @@ macro placement, supply grid, modes, scan plan and every limit. The table
 holds its goals and the specification's targets that moved, against
 sign-off run 14 at commit `ba53cea`
 ([runs/13_routed_clock_eco.rst](runs/13_routed_clock_eco.rst),
-excerpt in [runs/signoff14_report.txt](runs/signoff14_report.txt)) and
-release 1.1's run 8.
+excerpt in [runs/signoff14_report.txt](runs/signoff14_report.txt)),
+whose figures the release run 15 at commit `43e8af3` gave again on the
+same routed DEF (excerpt in
+[runs/signoff15_report.txt](runs/signoff15_report.txt)), and release
+1.1's run 8.
 
 | Target or goal | Bound | Release 1.1 (run 8) | Release 2.0 (run 14) | Met |
 |---|---|---|---|---|
@@ -162,8 +168,10 @@ above holds for release 1.1 with the same figure, in run 8 as well.
 
 ## What is closed and what is open
 
-Closed for release 2.0 by sign-off run 14 (the record run at commit
-`ba53cea`) and the project's own checks in the same `make signoff`: the
+Closed for release 2.0 by sign-off run 15 (the release run at commit
+`43e8af3`, with the release bars) and run 14 (the record run at commit
+`ba53cea`, on the same routed DEF), each with the project's own checks
+in the same `make signoff`: the
 fold of release 1.1 into the main line, with the routed DEFs of releases
 1.0 and 1.1 rebuilt byte for byte from commit `6dcda41`; the activity
 analysis and the plan; the gated RTL with its equivalence proof against
@@ -177,14 +185,13 @@ crossings, clocks, power, static IR, routing, design rules, LVS, MBIST on
 the final netlist; scan shift through all eight chains, the four-state
 reset check, region density, the floorplan check and the memory well
 check on the routed layout. CI (`.ci/run` from a clean clone with an
-empty HOME) passed at commit `ba53cea` in 30.2 minutes on 3 cores beside
-a sign-off run, and at commit `4eda2a4` in 13.4 minutes with the default
-thread counts.
+empty HOME) passed at commit `43e8af3` in 14.5 minutes on 3 cores
+beside the release run, at commit `ba53cea` in 30.2 minutes on 3 cores
+beside a sign-off run, and at commit `4eda2a4` in 13.4 minutes with the
+default thread counts.
 
 Open for release 2.0, each with its figure:
 
-- the release run with the release bars on the recorded figures of run
-  14 (sign-off run 13 passed them on the database of commit `026be52`).
 - the clock tree stage's skew report (`make skew-cts`) gives its figures
   on a global route without a verdict (0.530 ns and 1.956 ns in run 14),
   because neither estimate there holds the bond pad's 1.2 pF on the clock
