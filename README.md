@@ -185,7 +185,8 @@ crossings, clocks, power, static IR, routing, design rules, LVS, MBIST on
 the final netlist; scan shift through all eight chains, the four-state
 reset check, region density, the floorplan check and the memory well
 check on the routed layout. CI (`.ci/run` from a clean clone with an
-empty HOME) passed at commit `43e8af3` in 14.5 minutes on 3 cores
+empty HOME) passed at commit `172a579` in 6.4 minutes with the default
+thread counts, at commit `43e8af3` in 14.5 minutes on 3 cores
 beside the release run, at commit `ba53cea` in 30.2 minutes on 3 cores
 beside a sign-off run, and at commit `4eda2a4` in 13.4 minutes with the
 default thread counts.
