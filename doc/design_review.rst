@@ -482,3 +482,64 @@ showed faults. The cases below were found, and each is covered as listed.
        verdict, and the goals are judged on the routed layout; an
        unclocked register still fails the stage's report.
      - test-skew-report (report-only cases), make skew
+
+
+5  Review of release 2.1
+========================
+
+Release 2.1 holds TRAIN_CTRL.port while training runs, flags a held port
+change in STATUS, and adds the REVISION register, made only from release
+2.0's spare cells on its routed database (section 12 of the plan). Its
+plan was reviewed by working cases through it before the patch was
+written. The cases below were found, and each is covered as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 27 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - Holding lms_enable with port breaks documented use. Started with
+       lms_enable 0 and TRAIN_AVG_SYMBOLS = 64, a write of 0x0100 during
+       averaging runs LMS in release 2.0 but not with both held, and the
+       workload's own stop (0x0002, lms_enable 0) would set the sticky bit.
+     - medium
+     - Only port is held while train_busy is 1. lms_enable is written as
+       before, and train_ctrl_held is set only by a write with stop at 0
+       that changes port.
+     - +test=train on the patched RTL and the ECO's final netlist
+   * - H2
+     - A REVISION value driven from a tie cell for each data bit needs
+       about 16 a21oi and 16 inverters in 16 groups of the north band,
+       far beyond the 300 um wire that the spare pitch allows, and
+       synthesis folds the constant, so the reference holds only 2 terms.
+     - medium
+     - 0x23 is decoded once and ORed into read data bits 0 and 9 only. A
+       later revision rewires these terms and adds its own.
+     - the equivalence and RTL checks of the ECO's sign-off, +test=regs
+   * - H3
+     - The bench already has the twelve runs that the sign-off command
+       allows, so a thirteenth run for the new cases fails the design
+       check.
+     - minor
+     - The new cases join existing runs.
+     - design check of the ECO's configuration
+   * - H4
+     - The release 1.1 ECO stage sweeps dead gates, adds leaf buffers,
+       repairs timing with new cells and inserts antenna diodes, each of
+       which breaks frozen base layers and the zero-cell goals.
+     - minor
+     - A metal-only path adds nothing. Timing is met by the choice of
+       spares, and an antenna by a layer change.
+     - frozen and goals checks of the ECO's configuration
+   * - H5
+     - A spare flop spliced next to a flop on another clock leaf may need
+       a lockup latch or a hold cell, which a metal-only change cannot add.
+     - minor
+     - The spare flop is spliced just ahead of a flop on its own leaf net.
+     - make eco-scan-sim on all eight chains, hold at the fast corner in
+       shift mode

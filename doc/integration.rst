@@ -470,9 +470,26 @@ TRAIN_AVG_SYMBOLS bodies (250 us each) and then runs LMS passes of at most
 49,152 core cycles (0.42 ms) each. It ends after TRAIN_PASSES passes, or
 when the mean error of a pass (TRAIN_ERROR >> 12) falls below TRAIN_THRESH.
 TRAIN_PASSES = 0 runs LMS until a stop. A write of 0x9000_0102 stops
-training at once and also sets train_done. For port 1 the frames carry
+training at once and also sets train_done. On release 2.0 and earlier
+parts a stop does not set train_done, so firmware that must run on them
+waits for train_busy at 0 after a stop. For port 1 the frames carry
 bit 4 of TRAIN_CTRL (0x9000_0111 to start) and TAP_CMD apply1
 (0x9B00_0200).
+
+From release 2.1, TRAIN_CTRL.port is held while train_busy is 1, so
+firmware may rely on training ending with the result of the port it
+started on. A TRAIN_CTRL write during training still acts through stop and
+still writes lms_enable, which training reads when averaging ends, so
+0x9000_0100 written during averaging turns LMS on as before. A write with
+stop at 0 and another port is held off and sets STATUS.train_ctrl_held
+(bit 10, cleared by 0x8200_0400); a stop never sets it, whatever port it
+carries. Firmware that must run on release 2.0 parts too must still never
+change port while train_busy is 1, since release 2.0 writes it and leaves
+the result undefined.
+
+The release is read from REVISION at 0x23 (frame 0x2300_0000), which reads
+0x0201 on release 2.1. Release 2.0 parts read 0 there, as at any unused
+address, and STATUS bit 10 always reads 0 on them.
 
 8.4  Test mode and scan
 -----------------------

@@ -342,6 +342,7 @@ Addr   Name                Access  Reset   Fields
 0x20   MBIST_CTRL          WS      n/a     0: start MBIST
 0x21   MBIST_FAIL          RO      0       10:0 fail bit per memory (section 7.7)
 0x22   MBIST_DIAG          RO      0       first failing read, from release 1.1 (section 7.8)
+0x23   REVISION            RO      0x0201  release and metal revision, from release 2.1 (section 7.9)
 =====  ==================  ======  ======  ====================================================
 
 7.2  CTRL
@@ -364,23 +365,33 @@ Bit   Field         Access  Reset  Meaning
 The W1C bits are sticky. They are set by an event and cleared by writing 1
 to them. The fields follow.
 
-====  =============  ======  =====  ============================================================
-Bit   Field          Access  Reset  Set when
-====  =============  ======  =====  ============================================================
-0     line_ready     RO      0      the line domain is out of reset and its acknowledge returned
-1     tx_underrun0   W1C     0      port 0 sends a zero period for lack of a complete symbol
-2     tx_underrun1   W1C     0      the same for port 1
-3     rx_overflow0   W1C     0      a received sample of port 0 is dropped (sections 4.1, 5.3)
-4     rx_overflow1   W1C     0      the same for port 1
-8     train_busy     RO      0      training runs
-9     train_done     W1C     0      training ends without a reset (section 11)
-12    mbist_busy     RO      0      MBIST runs
-13    mbist_done     W1C     0      MBIST ends
-14    mbist_fail     RO      0      any bit of MBIST_FAIL is 1
-====  =============  ======  =====  ============================================================
+====  ===============  ======  =====  ============================================================
+Bit   Field            Access  Reset  Set when
+====  ===============  ======  =====  ============================================================
+0     line_ready       RO      0      the line domain is out of reset and its acknowledge returned
+1     tx_underrun0     W1C     0      port 0 sends a zero period for lack of a complete symbol
+2     tx_underrun1     W1C     0      the same for port 1
+3     rx_overflow0     W1C     0      a received sample of port 0 is dropped (sections 4.1, 5.3)
+4     rx_overflow1     W1C     0      the same for port 1
+8     train_busy       RO      0      training runs
+9     train_done       W1C     0      training ends without a reset (section 11)
+10    train_ctrl_held  W1C     0      a port change written while training runs is held off
+                                      (section 7.4); from release 2.1
+12    mbist_busy       RO      0      MBIST runs
+13    mbist_done       W1C     0      MBIST ends
+14    mbist_fail       RO      0      any bit of MBIST_FAIL is 1
+====  ===============  ======  =====  ============================================================
 
 line_ready needs afe_rx_clk running. It is 0 during rst_n and a line reset,
 and becomes 1 when the acknowledge from the line domain reaches the core.
+
+train_ctrl_held exists from release 2.1 on; release 2.0 reads 0 there. It is
+set by a TRAIN_CTRL write with stop at 0, in a core cycle in which
+train_busy is 1, whose port field differs from the port held. A write with
+stop at 1 never sets it, whatever port it carries. Like the other W1C bits
+it is cleared by rst_n and by writing 1 to it, and an event in the same
+core cycle as the clearing write wins (section 14). Soft resets (CTRL) and
+MBIST do not clear it.
 
 7.4  TRAIN_CTRL
 ---------------
@@ -397,9 +408,18 @@ Bit   Field       Access  Reset  Meaning
 8     lms_enable  RW      0      1 = average and then run LMS, 0 = average only
 ====  ==========  ======  =====  ==============================================================
 
-Every write to TRAIN_CTRL also writes port and lms_enable. port must not be
-changed while train_busy is 1. Such a write leaves the training result
-undefined, and a stop ends it.
+Every write to TRAIN_CTRL writes lms_enable, which training reads when
+averaging ends (section 11.1). port keeps its value while training runs:
+from release 2.1, a TRAIN_CTRL write in a core cycle in which train_busy is
+1 still acts through stop (start is ignored there already) and still writes
+lms_enable, but leaves port unchanged. If such a write has stop at 0 and a
+port field that differs from the port held, it sets STATUS.train_ctrl_held.
+A write in the first core cycle after train_busy falls writes port again.
+Training therefore always ends with the result of the port it started on.
+
+Release 2.0 writes port on every TRAIN_CTRL write. A write that changes port
+while train_busy is 1 there leaves the training result undefined, and a
+stop ends it.
 
 7.5  Coefficients
 -----------------
@@ -515,6 +535,15 @@ MBIST runs is ignored and clears nothing. The register is meaningful while
 STATUS.mbist_fail is 1 and reads 0 when no read of the last run failed.
 During a run it can already hold the first failure, but a host should read
 it only after mbist_done is set.
+
+7.9  REVISION
+-------------
+
+REVISION reads 0x0201 from release 2.1 on: bits 15:8 give the release (2)
+and bits 7:0 its metal revision (1). It is read only, writes to it are
+ignored, and no reset changes it. Release 2.0 reads 0 at address 0x23, as
+at every unused address, so a host tells the releases apart by one read.
+A later metal revision changes the value in metal.
 
 8  Datapath arithmetic
 ======================
@@ -743,7 +772,9 @@ TRAIN_PASS_COUNT and TRAIN_ERROR, and proceeds as follows.
    an end condition holds.
 
 When training ends, train_busy falls and train_done is set. A stop ends
-training at once, at any step, and also sets train_done. A reset of training
+training at once, at any step, and also sets train_done. Releases up to 2.0
+end training on a stop without setting train_done, against this rule, and
+release 2.1 sets it. A reset of training
 (rst_n, a soft reset of the training port, MBIST) ends it without setting
 train_done. TRAIN_K and TRAIN_AVG_SYMBOLS are read at each body start during
 averaging, lms_enable when averaging ends, TRAIN_MU at each step, and
@@ -908,6 +939,16 @@ both results are correct.
      - Ignored.
    * - Start and stop in one TRAIN_CTRL write
      - Stop wins.
+   * - TRAIN_CTRL write with another port while training runs (from
+       release 2.1)
+     - port is held and lms_enable is written. With stop at 0 the write
+       sets STATUS.train_ctrl_held; with stop at 1 training ends and the
+       bit is not set.
+   * - TRAIN_CTRL write with another port and the end of training in the
+       same core cycle (from release 2.1)
+     - port is written only if train_busy is 0 in that core cycle. A write
+       in the last cycle with train_busy at 1 is held and sets
+       STATUS.train_ctrl_held, and a write in the next cycle is taken.
    * - Reference write and LMS read of the same address
      - A sample written while LMS runs is seen by LMS reads made after
        the write. Within one step the order is free. The DSP must load

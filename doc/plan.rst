@@ -940,3 +940,140 @@ first run. The project's own checks run on the patched layout through the
 ``eco-*`` targets. New cells are placed beside their loads. Where a
 change fits the spare cells of section 11.6, it can instead be made in
 metal only by reconnecting them in the same stage.
+
+12  Release 2.1 metal-only revision
+===================================
+
+Release 2.1 changes release 2.0's function in small ways and is made in
+metal only, on release 2.0's routed database (commit ``43e8af3``, sign-off
+run 15). TRAIN_CTRL.port is held while training runs, a held port change
+sets STATUS bit 10 (train_ctrl_held), and a REVISION register at 0x23
+reads 0x0201 (Ovada-TDFE interface specification, sections 7.3, 7.4 and
+7.9). The bench for these cases also found that a stop never set
+train_done, against section 11.1 of the specification, in every release
+so far, and release 2.1 sets it. Every new gate and the new register are
+spare cells of section 11.6. No cell is added, removed, moved or resized,
+the base layers and their fill stay, the clock tree keeps its cells, places
+and sinks, and the supply grid on TopMetal1 and TopMetal2 is not touched.
+
+12.1  Changed registers
+-----------------------
+
+The patched RTL (``eco/release_2_1_rtl.patch``) is synthesized with release
+2.0's script and constraints, and the register comparison of section 11.7
+finds the registers whose next state changed, here on 65,536 random words,
+since the train_done repair acts only when four register fields meet
+(about one fair word in 2,700) and 16,384 words missed it. Each changed
+input gets the smallest patch that turns its present net into the new
+function, in one of the forms below. A form is taken only if a second,
+independent draw of 65,536 words agrees, because with thousands of release
+nets to choose from some meet a form on one draw by chance. The REVISION
+decode is shared by bits 0 and 9, and the new register's next state is the
+new netlist's cone cut at the release's own nets.
+
+==========================================  =========================================================
+Register                                    Patch
+==========================================  =========================================================
+u_reg_file.rd_data_reg[0], [9]              present read data OR the 0x23 decode (one NOR of two
+                                            release nets, shared)
+u_reg_file.rd_data_reg[10]                  multiplexer: the release's STATUS read select passes
+                                            train_ctrl_held, else the present read data
+u_reg_file.train_port_reg                   multiplexer: train_busy keeps the register's own output,
+                                            else the present next state
+u_reg_file.train_ctrl_held_reg (new)        set on a port change written while busy without stop,
+                                            cleared by a W1C of bit 10, in a spare flop
+u_train.status_done                         multiplexer on a release net that is 1 in every changed
+                                            case, between the present next state and the new
+                                            netlist's cone of seven gates cut at release nets
+==========================================  =========================================================
+
+12.2  Spares used
+-----------------
+
+The patch is mapped with every cell of the library excluded but the spare
+types, and each mapped cell takes the free spare of its type with the
+least wire to its drivers and loads, among the twelve nearest. The new
+register takes the spare flop nearest the register file, spare_31_flop,
+which is already a clk_core sink on leaf net clock_core_leaf_297_net. Its
+reset pin moves from its tie to the register file's reset net, and its scan
+pins are spliced into chain 5 just ahead of train_port_reg, a flop on the
+same leaf net, so the link needs no lockup latch or hold cell. Chain 5
+grows from 1,153 to 1,154 flops. A release net that would pass the fanout
+limit of 8 hands its new load to another net of the same function with
+room, which moved the new register's reset and scan enable off two nets
+that already had eight loads. The edit uses 24 of the 1,144 spare cells,
+in six groups around the register file and the training controller.
+
+==================  =====  ======================================================
+Type                Count  Groups
+==================  =====  ======================================================
+sg13g2_a21oi_1      6      12, 20, 31, 32, 42, 53
+sg13g2_nor2_1       5      31 (2), 42 (2), 53
+sg13g2_inv_1        5      31 (2), 42 (2), 53
+sg13g2_nand2_1      4      31 (2), 42 (2)
+sg13g2_mux2_1       3      20, 31, 42
+sg13g2_sdfrbpq_1    1      31
+==================  =====  ======================================================
+
+Old gates keep their loads, since every form reads the present net, and no
+patch gate reads a port, so none needs a pad's core-side net.
+
+12.3  Nets to be rerouted
+-------------------------
+
+The edit touches 64 nets, listed below by kind. The incremental global
+route gives them new guides and takes off the wire that no longer serves,
+and the detailed route completes them on Metal1 to Metal5. The router also
+shifts release wires beside the new pins to make room: release 1.1 moved
+about 360 nets beside the 830 it touched, and trial routes of this edit
+moved 38 to 54. The goal on rerouted nets is 128, the touched nets and as
+many again for such shifts. The first plan of this revision, without the
+train_done repair, touched 42 nets with a goal of 60, and its trial build
+rerouted 52.
+
+=========================================================  =====
+Nets                                                       Count
+=========================================================  =====
+New outputs of the 23 spare gates and the spare flop       24
+Release nets that gain spare loads (5 of them also lose
+a register's D pin), the reset, scan input and scan
+enable nets of the new register                            30
+Tie nets of the six groups that lose spare inputs          10
+Total                                                      64
+=========================================================  =====
+
+12.4  Metal-only procedure
+--------------------------
+
+The metal-only path adds nothing. There is no dead-gate sweep, no leaf
+buffer, no repair by new cells and no antenna diode. A timing miss is
+answered by another choice of spares or a spare buffer, and an antenna
+violation by a layer change of the route. The stage fails if any cell
+changes its master or place, or if the router leaves a violation.
+
+===========================  ======================================================================
+Step                         Action
+===========================  ======================================================================
+make eco-src                 copies rtl/ and tb/ to build/eco/src and applies eco/\*.patch
+make eco-synth               synthesizes the patched RTL with release 2.0's script (the reference of
+                             the equivalence check)
+make eco-route               finds the changed registers and their patches, maps them onto the
+                             spare types and chooses the spares (scripts/eco_spares.py), rewires
+                             them and reroutes the touched nets (flow/eco_metal.tcl)
+make eco-views               final views, GDS with seal ring and fill, hand-off set
+make signoff                 both releases' sign-off runs and the project's own checks on both
+                             layouts
+===========================  ======================================================================
+
+The ECO's configuration (``signoff/ovada_tdfe_eco.toml``) includes the
+locked limits, a [frozen] table whose start is release 2.0's routed DEF and
+which keeps base_layers, clock_tree, pins, pin_order and outline, with
+TopMetal1, TopMetal2 and their vias as frozen layers, and these goals:
+cells_added, cells_removed, cells_moved and cells_resized at 0,
+nets_rerouted at most 128, and release 2.0's core power (55.0 mW) and clock
+network (11.0 mW). The project's own checks on the ECO's layout are the
+scan shift through all eight chains with the longer chain 5, the reset and
+gate X checks, the skew script against release 2.0's goals, the floorplan
+check, region density, memory wells and loads, and the comparison of the
+two GDS files on every layer but Metal1 to Metal5 and Via1 to Via4, fill
+included.
