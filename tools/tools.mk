@@ -182,3 +182,11 @@ equiv-gating: $(GATING_REF_DIR)/synth/ovada_tdfe.v $(SYNTH_DIR)/ovada_tdfe.v
 test-equiv-gating:
 	tests/equiv_gating_bad.sh $(BUILD)/equiv_gating_bad $(GATING_RTL_DIR) interp.sv \
 	  THREADS=$(THREADS) CPUS=$(CPUS) GATING_PATCH=$(abspath $(GATING_PATCH)) GATING_BUDGET=$(GATING_BUDGET)
+
+# ----------------------------------------------------------------------------
+# Mapping of a metal-only patch
+# ----------------------------------------------------------------------------
+# The patch module is mapped with every cell of the library excluded but the
+# spare types. scripts/eco_spares.py fills in its file names.
+SPARE_MAP = $(PIN) gatesyn --top eco_patch --lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+            $$(sed "s/^/--dont-use /" EXCLUDED.txt) -o OUT.v PATCH.v
