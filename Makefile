@@ -170,14 +170,19 @@ SIGNOFF_CONFIG := signoff/ovada_tdfe.toml
 SIGNOFF_DIR    := $(BUILD)/signoff
 EARLY_DEF      := $(STITCH_DIR)/ovada_tdfe.def
 
+# Release 2.0's RTL is frozen, so its coverage and mutants run in make
+# signoff, and CI runs them on the revision's patched RTL.
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_DIR)/function
+
+ci-eco-function: $(ECO_SRC)/files.f
+	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/eco_function
 
 ci-early: scan-stitch
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(EARLY_DEF) --out $(SIGNOFF_DIR)/early
 
-ci: ci-function ci-flow ci-early equiv-gating test-check-floorplan test-ir-hotspots test-sram-models test-sram-models-bad \
-    test-enable-activity gate-xcheck test-gate-xcheck
+ci: ci-function ci-eco-function ci-flow ci-early equiv-gating test-check-floorplan test-ir-hotspots test-sram-models \
+    test-sram-models-bad test-enable-activity gate-xcheck test-gate-xcheck eco-gate-xcheck test-compare-gds
 
 test-ir-hotspots:
 	$(PYTHON) tests/ir_hotspots_test.py
@@ -231,10 +236,13 @@ test-gate-xcheck:
 SIGNOFF_CHECKS := scan-sim reset-xcheck gate-xcheck skew-cts skew test-skew-report region-density check-floorplan congestion-map test-congestion-map \
                   memory-wells test-memory-wells memory-loads
 
+# Release 2.0 and its metal-only revision, release 2.1, are signed off
+# together, each with its own configuration and own checks.
 signoff:
 	@test "$(BUILD)" = build || { echo "signoff: $(SIGNOFF_CONFIG) reads build/, run without BUILD"; exit 1; }
-	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory -k signoff-run $(SIGNOFF_CHECKS) FLOORPLAN_DEF=$(DRV_DIR)/ovada_tdfe.def
+	$(MAKE) --no-print-directory views eco-views
+	$(MAKE) --no-print-directory -k signoff-run $(SIGNOFF_CHECKS) eco-signoff-run $(ECO_CHECKS) \
+	  FLOORPLAN_DEF=$(DRV_DIR)/ovada_tdfe.def
 
 # SIGNOFF_FLAGS may add --record or --release to the whole run.
 signoff-run:
@@ -267,7 +275,7 @@ FORCE:
 # synthesized, and the registers whose logic changed get their cones copied
 # into the base's routed layout. ECO_CONFIG signs the result off, with the
 # frozen table in ECO_FROZEN.
-.PHONY: eco-test-sram-models eco-frozen-list eco-frozen-list-write eco-src eco-synth eco-route eco-finish eco-gds eco-views eco-scan-sim eco-reset-xcheck eco-skew \
+.PHONY: eco-compare-gds test-compare-gds eco-gate-xcheck ci-eco-function eco-test-sram-models eco-frozen-list eco-frozen-list-write eco-src eco-synth eco-route eco-finish eco-gds eco-views eco-scan-sim eco-reset-xcheck eco-skew \
         eco-region-density eco-check-floorplan eco-memory-wells eco-memory-loads eco-picture eco-signoff-run
 
 # ----------------------------------------------------------------------------
@@ -301,6 +309,28 @@ $(ECO_SYNTH_DIR)/ovada_tdfe.v: $(ECO_SYNTH_DIR)/inputs.sha256
 # ----------------------------------------------------------------------------
 eco-route: $(ECO_ROUTE_DIR)/ovada_tdfe.odb
 
+# ECO_KIND metal rewires the base's spare cells and adds nothing; cells
+# copies the changed cones as new cells beside their loads (release 1.1).
+ECO_KIND ?= metal
+
+ifeq ($(ECO_KIND),metal)
+$(ECO_ROUTE_DIR)/inputs.sha256: $(ECO_BASE_ROUTED)/ovada_tdfe.odb $(ECO_SYNTH_DIR)/ovada_tdfe.v $(ECO_BASE)/final/ovada_tdfe_slow.lib FORCE
+	$(call stamp,$(ECO_BASE_ROUTED)/ovada_tdfe.odb $(ECO_BASE_ROUTED)/ovada_tdfe.def $(ECO_BASE)/synth/ovada_tdfe.v \
+	  $(ECO_SYNTH_DIR)/ovada_tdfe.v $(ECO_BASE)/final/ovada_tdfe.v $(ECO_BASE)/stitch/scan_chains.txt $(CONSTRAINTS) \
+	  flow/settings.tcl flow/eco_common.tcl flow/eco_metal.tcl scripts/eco_spares.py scripts/eco_cones.py \
+	  tools/eco_route_hook.tcl tools/tools.mk)
+
+$(ECO_ROUTE_DIR)/ovada_tdfe.odb: $(ECO_ROUTE_DIR)/inputs.sha256
+	$(PYTHON) scripts/eco_spares.py --old $(ECO_BASE)/synth/ovada_tdfe.v --new $(ECO_SYNTH_DIR)/ovada_tdfe.v \
+	  --layout $(ECO_BASE)/final/ovada_tdfe.v --def $(ECO_BASE_ROUTED)/ovada_tdfe.def \
+	  --chains $(ECO_BASE)/stitch/scan_chains.txt --liberty $(ECO_LIBERTY) --map '$(SPARE_MAP)' \
+	  --work $(@D)/patch --tcl $(@D)/edit.tcl --report $(@D)/spares.rpt --chains-out $(@D)/scan_chains.txt \
+	  > $(@D)/edit.log 2>&1 || { tail -20 $(@D)/edit.log; exit 1; }
+	@sed -n '1,12p' $(@D)/spares.rpt
+	STAGE_DIR=$(@D) DATABASE=$(ECO_BASE_ROUTED)/ovada_tdfe.odb EDIT=$(@D)/edit.tcl \
+	  ROUTE_HOOK=tools/eco_route_hook.tcl $(BACKEND_LAYOUT) flow/eco_metal.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
+	@grep -h "^\(eco_metal\|base\|route\):" $(@D)/eco.log
+else
 $(ECO_ROUTE_DIR)/inputs.sha256: $(ECO_BASE_ROUTED)/ovada_tdfe.odb $(ECO_SYNTH_DIR)/ovada_tdfe.v $(ECO_BASE)/final/ovada_tdfe_slow.lib FORCE
 	$(call stamp,$(ECO_BASE_ROUTED)/ovada_tdfe.odb $(ECO_BASE)/synth/ovada_tdfe.v $(ECO_SYNTH_DIR)/ovada_tdfe.v $(ECO_BASE)/final/ovada_tdfe.v \
 	  $(ECO_BASE)/stitch/scan_chains.txt $(CONSTRAINTS) flow/settings.tcl flow/eco.tcl scripts/eco_cones.py tools/eco_route_hook.tcl)
@@ -313,6 +343,8 @@ $(ECO_ROUTE_DIR)/ovada_tdfe.odb: $(ECO_ROUTE_DIR)/inputs.sha256
 	STAGE_DIR=$(@D) DATABASE=$(ECO_BASE_ROUTED)/ovada_tdfe.odb EDIT=$(@D)/edit.tcl CHAINS_IN=$(ECO_BASE)/stitch/scan_chains.txt \
 	  ROUTE_HOOK=tools/eco_route_hook.tcl $(BACKEND_LAYOUT) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
 	@grep -h "^\(eco\|placed\|repaired\|global_route\|route\):" $(@D)/eco.log | grep -v "clock of"
+
+endif
 
 # ----------------------------------------------------------------------------
 # Final views and GDS of the ECO
@@ -358,9 +390,15 @@ eco-views: $(ECO_GDS_DIR)/ovada_tdfe.gds $(ECO_FINAL_DIR)/ovada_tdfe.lef $(ECO_F
 	cd $(ECO_VIEWS_DIR) && sha256sum * > SHA256SUMS && ls -l
 
 # Map of the patched area for the run record, committed with this rule
+ifeq ($(ECO_KIND),metal)
+eco-picture: $(ECO_ROUTE_DIR)/ovada_tdfe.odb scripts/spare_map.py
+	$(PYTHON) scripts/spare_map.py --def $(ECO_ROUTE_DIR)/ovada_tdfe.def --lef-dir $(FLOW_HOME)/platforms/ihp-sg13g2/lef \
+	  --report $(ECO_ROUTE_DIR)/spares.rpt --nets $(ECO_ROUTE_DIR)/touched_nets.txt --png runs/eco_spares.png
+else
 eco-picture: $(ECO_ROUTE_DIR)/ovada_tdfe.odb scripts/eco_map.py
 	$(PYTHON) scripts/eco_map.py --def $(ECO_ROUTE_DIR)/ovada_tdfe.def --lef-dir $(FLOW_HOME)/platforms/ihp-sg13g2/lef \
 	  --added $(ECO_ROUTE_DIR)/added_cells.txt --removed $(ECO_ROUTE_DIR)/removed_cells.txt --png runs/eco_patch_area.png
+endif
 
 # ----------------------------------------------------------------------------
 # Own checks on the ECO
@@ -411,13 +449,32 @@ eco-memory-loads: $(ECO_FINAL_DIR)/ovada_tdfe_slow.lib
 	  $(ABSTRACT) scripts/memory_loads.tcl > $(ECO_FINAL_DIR)/memory_loads.log 2>&1 || { tail -20 $(ECO_FINAL_DIR)/memory_loads.log; exit 1; }
 	@sed -n '/^Pin /,$$p' $(ECO_FINAL_DIR)/memory_loads.log
 
+# Every layer but the routing metals and vias, fill included, against the
+# base's GDS, and the same comparison on small layouts that must fail
+eco-compare-gds: $(ECO_GDS_DIR)/ovada_tdfe.gds $(GDS_DIR)/ovada_tdfe.gds
+	$(BACKEND_PIN) $(KLAYOUT_PYTHON) scripts/compare_gds_layers.py --base $(GDS_DIR)/ovada_tdfe.gds \
+	  --revised $(ECO_GDS_DIR)/ovada_tdfe.gds --threads $(BACKEND_THREADS)
+
+test-compare-gds:
+	PYTHON_EXE=$(KLAYOUT_PYTHON) tests/compare_gds_layers_bad.sh $(CHECK_DIR)/compare_gds_layers
+
+# Four-state check of the patched RTL's clock gate enables from reset
+eco-gate-xcheck: $(ECO_SRC)/files.f
+	$(PYTHON) scripts/gate_xcheck.py --files $(KIT_MODELS) $$(cat $(ECO_SRC)/files.f) \
+	  --simulator "$(SIMULATE)" --work $(ECO_CHECK_DIR)/gate_xcheck
+
 # The patched memory model against the kit's
 eco-test-sram-models: $(ECO_SRC)/files.f
 	$(PYTHON) tests/sram_model_compare.py --simulator "$(SIMULATE)" --work $(ECO_CHECK_DIR)/sram_models \
 	  --kit-models $(SRAM_KIT_MODELS) --bench-model $(ECO_SRC)/tb/tdfe_sram_models.sv \
 	  --packages $(ECO_SRC)/rtl/tdfe_pkg.sv $(ECO_SRC)/tb/tdfe_tb_pkg.sv
 
+ifeq ($(ECO_KIND),metal)
+ECO_CHECKS := eco-scan-sim eco-reset-xcheck eco-gate-xcheck eco-skew eco-region-density eco-check-floorplan eco-memory-wells \
+              eco-memory-loads eco-compare-gds test-compare-gds
+else
 ECO_CHECKS := eco-frozen-list eco-scan-sim eco-reset-xcheck eco-skew eco-region-density eco-check-floorplan eco-memory-wells eco-memory-loads
+endif
 
 eco-signoff-run: $(ECO_SRC)/files.f
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/eco
