@@ -23,16 +23,17 @@ ovada_tdfe_eco,bench_dsp_msps,32.769
 ovada_tdfe_eco,bench_lms_step_cycles,8.02
 ovada_tdfe_eco,bench_power_end_ns,950525
 ovada_tdfe_eco,bench_power_start_ns,780325
-ovada_tdfe_eco,cell_area_um2,1.19631e+06
+ovada_tdfe_eco,cell_area_um2,1.14858e+06
 ovada_tdfe_eco,core_area_um2,4.36463e+06
+ovada_tdfe_eco,core_power_mw,43.8232
 ovada_tdfe_eco,die_area_um2,8.2944e+06
 ovada_tdfe_eco,excepted_endpoints,1088
 ovada_tdfe_eco,exceptions,15
-ovada_tdfe_eco,hold_slack_ns,0.058334
+ovada_tdfe_eco,hold_slack_ns,0.068534
 ovada_tdfe_eco,max_delays_ns,8.51
 ovada_tdfe_eco,period_ns,8.51
-ovada_tdfe_eco,power_mw,118.991
-ovada_tdfe_eco,setup_slack_ns,0.921578
-ovada_tdfe_eco,synth_cells,58752
-ovada_tdfe_eco,timed_endpoints,83509
-ovada_tdfe_eco,wire_length_um,4.67518e+06
+ovada_tdfe_eco,power_mw,97.291
+ovada_tdfe_eco,setup_slack_ns,0.16948
+ovada_tdfe_eco,synth_cells,49989
+ovada_tdfe_eco,timed_endpoints,84525
+ovada_tdfe_eco,wire_length_um,4.44932e+06

@@ -44,6 +44,7 @@ Run   Record                            Stage         WNS (ns)  TNS (ns)  Hold (
 28    12_release_2_0_closure.rst        sign-off 13   +0.358    0         +0.067     n/a       0 deck      69,576    1.151
 29    13_routed_clock_eco.rst           sign-off 14   +0.185    0         +0.069     n/a       0 deck      69,456    1.149
 30    13_routed_clock_eco.rst           sign-off 15   +0.185    0         +0.069     n/a       0 deck      69,456    1.149
+31    14_release_2_1.rst                sign-off 16   +0.169    0         +0.069     n/a       0 deck      69,456    1.149
 ====  ================================  ============  ========  ========  =========  ========  ==========  ========  ===========
 
 Rows 6, 9, 10, 16 and 18 to 21 are whole sign-off runs, rows 19 and 21
@@ -96,3 +97,8 @@ ba53cea, with the clock sized on the routed database, which passed 29
 checks and every goal and wrote the recorded figures. Row 30 is the release run at commit
 43e8af3, which ended SIGNOFF PASS with the release bars (30 checks, record 21 of
 21) on row 29's routed DEF. Overflow was not counted for rows 22 to 28.
+
+Row 31 is release 2.1, the metal-only revision on row 29's routed DEF: the
+command on the revision's configuration alone with ``--record`` at commit
+30e8310, which passed 30 checks and every goal, frozen included, and wrote
+the revision's figures.

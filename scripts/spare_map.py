@@ -72,7 +72,7 @@ def main():
     used = set()
     for line in open(arguments.report):
         fields = line.split()
-        if fields and fields[0] == "spare":
+        if len(fields) == 5 and fields[0] == "spare":
             used.add(fields[1])
         elif fields and fields[0] == "register":
             used.add(fields[2])
