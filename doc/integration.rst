@@ -685,7 +685,10 @@ The target views (make views) collects the views of the finished layout
 in build/views/. Releases 1.0 and 1.1 are built from commit 6dcda41, where
 the target eco-views collects release 1.1's set in build/eco/views/. Its
 abstract LEF is equal to release 1.0's, byte for byte. Release 2.0 is a new
-layout, with the same outline, pads and pin order. The views at the slow,
+layout, with the same outline, pads and pin order. Release 2.1 is built
+from the main line, where make eco-views collects its set in
+build/eco/views/. It changes only wires on Metal1 to Metal5, so its cells,
+pins and top metals are those of release 2.0. The views at the slow,
 typical and fast corners use the kit's conditions below.
 
 ======  ==================  ==========================  ==================
@@ -783,12 +786,17 @@ and the pending list is empty. Release 1.1, the MBIST_DIAG ECO on release
 1.0's layout, is signed off: sign-off run 8, one whole sign-off run of
 both releases with the release bars from a clean checkout, ended SIGNOFF
 PASS on release 1.0 and on the ECO's own configuration. Release 2.0, with
-release 1.1's function, is signed off: sign-off run 13, the release run
-from a clean checkout of commit 026be52, ended SIGNOFF PASS with the
+release 1.1's function, is signed off: sign-off run 15, the release run
+from a clean checkout of commit 43e8af3, ended SIGNOFF PASS with the
 release bars and the pending list empty. Under the power virus its core
 draws 43.8 mW and its clock network 10.4 mW (65.5 and 15.7 mW in release
-1.1); clk_core reaches the registers 2.40 ns after the pin on average at
-the slow corner, 0.55 ns apart at most. The items below are open against the plan, not
+1.1), and clk_core reaches the registers 2.19 ns after the pin on average
+at the slow corner, 0.38 ns apart at most. Release 2.1, the metal-only
+revision of release 2.0, is signed off: sign-off run 17, the release run
+from a clean checkout of commit 935601f, ended SIGNOFF PASS with the
+release bars on both configurations, with the same power, skew and
+insertion (Ovada-TDFE releases, section 5).
+The items below are open against the plan, not
 against a sign-off limit.
 
 .. list-table::

@@ -938,8 +938,9 @@ frozen table (``ECO_FROZEN``) and the ECO's own goals on cells added,
 removed and moved and nets rerouted, set from the patch plan before its
 first run. The project's own checks run on the patched layout through the
 ``eco-*`` targets. New cells are placed beside their loads. Where a
-change fits the spare cells of section 11.6, it can instead be made in
-metal only by reconnecting them in the same stage.
+change fits the spare cells of section 11.6, it is made in metal only
+instead, by the stage of section 12, which ``make eco-route`` runs by
+default (``ECO_KIND=metal``); ``ECO_KIND=cells`` selects the stage above.
 
 12  Release 2.1 metal-only revision
 ===================================

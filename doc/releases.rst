@@ -24,7 +24,7 @@ Release  Commit    Kind                                          Sign-off run  R
                    database (MBIST_DIAG)
 2.0      43e8af3   all layers, new base with release 1.1's       15            43e8af3
                    function, gated clocks, planned distribution
-2.1      30e8310   metal-only ECO on release 2.0's spare cells   16 (record)   30e8310
+2.1      935601f   metal-only ECO on release 2.0's spare cells   17            935601f
 =======  ========  ============================================  ============  ===========
 
 Every figure below names the sign-off run that gave it. Setup and hold
@@ -501,13 +501,17 @@ wires beside them. The first plan, without the train_done repair, touched
 
 Sign-off run 16 is ``make eco-signoff-run SIGNOFF_FLAGS=--record`` at
 commit ``30e8310``, followed by the project's own checks on the ECO's
-layout. It ended as follows. The release run, one ``make signoff
-SIGNOFF_FLAGS=--release`` from a clean checkout that signs off both
-releases, has not been made at this commit.
+layout, which wrote release 2.1's figures. Sign-off run 17 is ``make
+signoff SIGNOFF_FLAGS=--release`` in a clean checkout of commit
+``935601f`` with the default thread counts. It rebuilt release 2.0 and the
+ECO, both routed DEFs byte for byte, signed off both configurations and
+ran the project's own checks on both layouts, with make ending at 0 after
+95 minutes (excerpt in ``runs/signoff17_report.txt``). It ended as follows.
 
 .. code-block:: text
 
-   SIGNOFF PASS ovada_tdfe_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS ovada_tdfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ovada_tdfe_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 5.4  Figures
 ------------
@@ -542,7 +546,7 @@ Equivalence                         passes           equiv 6 of 6            equ
 ---------------
 
 The routed DEF of release 2.1 is ``build/eco/route/ovada_tdfe.def``, with
-the SHA-256 below from sign-off run 16.
+the SHA-256 below from sign-off runs 16 and 17.
 
 .. code-block:: text
 
@@ -557,9 +561,9 @@ ECO on it.
 
 .. code-block:: text
 
-   git checkout 30e8310
+   git checkout 935601f
    make eco-views                          # hand-off views in build/eco/views
-   make signoff SIGNOFF_FLAGS=--release    # both releases
+   make signoff SIGNOFF_FLAGS=--release    # both releases, as sign-off run 17
 
 6  Rebuilds and their limits
 ============================

@@ -183,7 +183,20 @@ and loads, and the comparison of both GDS files on every layer but Metal1
 to Metal5 and Via1 to Via4, which found the base layers, their Activ and
 GatPoly fill and the top metals with their fill equal.
 
-6  Not checked
+6  Sign-off run 17
+==================
+
+Sign-off run 17 is ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+checkout of commit ``935601f`` with the default thread counts. It rebuilt
+release 2.0's routed DEF (b105cdd4...b4786d1) and the ECO's
+(59e551f5...38dd1b4b7) byte for byte, and ended ``SIGNOFF PASS
+ovada_tdfe: 30 passed`` and ``SIGNOFF PASS ovada_tdfe_eco: 31 passed``
+with the release bars, record 21 of 21 on each. The project's own checks
+passed on both layouts and make ended at 0 after 95 minutes (excerpt in
+``runs/signoff17_report.txt``). The clock tree stage's skew report gives
+its 0.530 and 1.956 ns without a verdict, as in release 2.0.
+
+7  Not checked
 ==============
 
 The kit's extra rules are not run at this size, as in release 2.0. The

@@ -45,6 +45,7 @@ Run   Record                            Stage         WNS (ns)  TNS (ns)  Hold (
 29    13_routed_clock_eco.rst           sign-off 14   +0.185    0         +0.069     n/a       0 deck      69,456    1.149
 30    13_routed_clock_eco.rst           sign-off 15   +0.185    0         +0.069     n/a       0 deck      69,456    1.149
 31    14_release_2_1.rst                sign-off 16   +0.169    0         +0.069     n/a       0 deck      69,456    1.149
+32    14_release_2_1.rst                sign-off 17   +0.169    0         +0.069     n/a       0 deck      69,456    1.149
 ====  ================================  ============  ========  ========  =========  ========  ==========  ========  ===========
 
 Rows 6, 9, 10, 16 and 18 to 21 are whole sign-off runs, rows 19 and 21
@@ -101,4 +102,7 @@ checks and every goal and wrote the recorded figures. Row 30 is the release run 
 Row 31 is release 2.1, the metal-only revision on row 29's routed DEF: the
 command on the revision's configuration alone with ``--record`` at commit
 30e8310, which passed 30 checks and every goal, frozen included, and wrote
-the revision's figures.
+the revision's figures. Row 32 is the release run at commit 935601f, which
+rebuilt rows 29 and 31's routed DEFs and ended SIGNOFF PASS with the
+release bars on both configurations (30 and 31 checks, record 21 of 21
+each).

@@ -6,9 +6,9 @@ vectoring DSP, and carries both ports' profile 8b streams. It adds the
 transmit cyclic extension with its raised-cosine overlap, resamples by 4:5
 and 5:4 in polyphase filters, equalizes each received port with 8 taps,
 removes the extension and trains the equalizer by averaging and sign-error
-LMS. The core runs at 117.5 MHz, the AFE bus at the 44.16 MHz line clock and
-the SPI register port at 20 MHz. The chip is one flat level, `ovada_tdfe`, on
-a 2,880 um square die with 96 pads and eleven single-port SRAMs. Release 2.0
+LMS. The core runs at 117.5 MHz, the AFE bus at 44.16 MHz and the SPI port
+at 20 MHz, on one flat level, `ovada_tdfe`, a 2,880 um square die with 96
+pads and eleven single-port SRAMs. Release 2.0
 carries release 1.1's MBIST first-failure diagnosis, gates the datapath
 clocks by their load conditions and drives them from a planned clock
 distribution. Release 2.1 is a metal-only revision of release 2.0, made on
@@ -22,23 +22,22 @@ sign-off run 14, which release 2.1 changes only in the wires of 118 nets
 
 ![Routed layout](doc/layout.png)
 
-**Release 2.1 has passed sign-off run 16 and awaits its release run.**
-Sign-off run 16, `make eco-signoff-run SIGNOFF_FLAGS=--record` at commit
-`30e8310`, ended `SIGNOFF PASS ovada_tdfe_eco: 30 passed`, with every goal
-met and the project's own checks passing on the ECO's layout. The figures
-below are run 16's. The release run, one `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout that signs off both
-releases, has not been made. Release 2.0 is commit `43e8af3`, signed off by
-sign-off run 15. Each release, its sign-off run, its figures and its routed
-DEF's SHA-256 are given in the Ovada-TDFE releases document.
+**Release 2.1 is commit `935601f`, signed off by sign-off run 17.** Run
+17, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that
+commit, rebuilt both routed DEFs byte for byte and ended `SIGNOFF PASS
+ovada_tdfe: 30 passed` and `SIGNOFF PASS ovada_tdfe_eco: 31 passed` with
+the release bars, record 21 of 21 on each, the pending list empty and every
+own check passing on both layouts (make exit 0, 95 minutes). Release 2.1's
+figures below are those of sign-off run 16 (`--record` at commit
+`30e8310`), which run 17 gave again. Release 2.0 is commit `43e8af3`,
+signed off by sign-off run 15. Each release, its sign-off run, its figures
+and its routed DEF's SHA-256 are given in the Ovada-TDFE releases document.
 
 ## 1 Targets and goals
 
-The table gives every target of the specification and every goal of the
-current release, with release 2.1's figures beside release 2.0's. The
-limits that the sign-off command judges are in
-`signoff/ovada_tdfe.limits.toml`. Release 2.0's figures are those of
-sign-off run 14, which run 15 gave again, unless a cell names another run.
+Every target of the specification (`signoff/ovada_tdfe.limits.toml`) and
+every goal of the current release follow, release 2.1's figures beside
+release 2.0's from run 14, which run 15 gave again.
 
 | Target or goal | Bound | Release 2.1 (run 16) | Release 2.0 (run 14) |
 |---|---|---|---|
@@ -133,8 +132,10 @@ the signed-off databases. The commands are these.
 | `make eco-route ECO_KIND=cells ECO_BASE=<base build> ECO_PATCH_DIR=<patch folder>` | a functional change that adds cells beside their loads, as release 1.1 did, with `make eco-frozen-list-write` for the frozen table of its configuration (Ovada-TDFE plan, section 11.7) |
 | `make clock-map`, `make ir-maps` | the clock distribution and IR pictures of the run records |
 
-The commands that rebuild each release are in the Ovada-TDFE releases
-document.
+CI (`.ci/run` from a clean clone with an empty HOME) passed at commit
+`935601f` in 14.7 minutes on 3 cores beside the release run, and at
+`30e8310` in 16.8 minutes beside run 16. The commands that rebuild each
+release are in the Ovada-TDFE releases document.
 
 ## 4 Tools
 
@@ -148,13 +149,9 @@ and which tool runs each step in section 2.
 
 ## 5 Documents and folders
 
-- `doc/releases.rst`: each release's commit, change, sign-off run, figures, routed DEF sum and rebuild
-- `doc/interface.rst`: ports, timing at the pins, registers and protocols
-- `doc/integration.rst`: what the board, the AFE, the DSP and the host must provide, and the hand-off
-- `doc/plan.rst`: units, floorplan, budgets, verification, the power recovery and the ECO procedure
-- `doc/design_review.rst`: the design review's findings
-- `runs/`: the run table (`runs/table.rst`), run records, report excerpts, `runs/signoff.csv` and pictures
-- `rtl/`, `tb/`, `model/`, `tests/`: RTL, testbench, bit-exact model and generated vectors, tests of the checks
+- `doc/`: the releases (`releases.rst`), the interface specification, the integration notes, the plan and the design review
+- `runs/`: the run table (`table.rst`), run records, report excerpts, `signoff.csv` and pictures
+- `rtl/`, `tb/`, `model/`, `tests/`: RTL, testbench, bit-exact model and vectors, tests of the checks
 - `constraints/`, `flow/`, `scripts/`, `tools/`: SDC by mode, layout stages, own checks, tool commands
 - `signoff/`: sign-off configurations, locked limits and the pending list
-- `eco/`, `baseline/`: release 2.1's patch, and the reverse patch and sums that rebuild release 1.1's RTL for the gating proof
+- `eco/`, `baseline/`: release 2.1's patches, and what rebuilds release 1.1's RTL for the gating proof
