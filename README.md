@@ -133,8 +133,9 @@ the signed-off databases. The commands are these.
 | `make clock-map`, `make ir-maps` | the clock distribution and IR pictures of the run records |
 
 CI (`.ci/run` from a clean clone with an empty HOME) passed at commit
-`935601f` in 14.7 minutes on 3 cores beside the release run, and at
-`30e8310` in 16.8 minutes beside run 16. The commands that rebuild each
+`bf4d37c` in 7.3 minutes with the default thread counts, at `935601f` in
+14.7 minutes on 3 cores beside the release run, and at `30e8310` in 16.8
+minutes beside run 16. The commands that rebuild each
 release are in the Ovada-TDFE releases document.
 
 ## 4 Tools
