@@ -87,6 +87,7 @@ module lms_engine
   logic signed [15:0]               estimate;
   logic signed [16:0]               error;
   logic                             error_nonzero;
+  logic [3:0]                       step_mu;
   logic [15:0]                      error_magnitude;
   logic [ERROR_WIDTH-1:0]           error_sum;
   logic [ERROR_WIDTH-1:0]           last_error;
@@ -392,9 +393,12 @@ module lms_engine
     .gclk        (error_clk)
   );
 
+  // TRAIN_MU is taken once per step with the error, so that the three update
+  // groups of a step use the same step size.
   always_ff @(posedge error_clk) begin
     error         <= 17'(reference) - 17'(estimate);
     error_nonzero <= reference != estimate;
+    step_mu       <= cfg_mu;
   end
 
   assign error_magnitude = error[16] ? 16'(-error) : error[15:0];
@@ -480,7 +484,7 @@ module lms_engine
       end
     end
 
-    assign step_size = sample >>> cfg_mu;
+    assign step_size = sample >>> step_mu;
     assign step_sum  = error[16] ? 25'(weight_old) - 25'(step_size)
                                  : 25'(weight_old) + 25'(step_size);
 

@@ -83,12 +83,14 @@ module reg_file
   logic        access_tap;
   logic        write_train_ctrl;
   logic        write_tap_cmd;
+  logic        port_change;
 
   logic [2:0]  ctrl_reg;
   logic [1:0]  underrun_reg;
   logic [1:0]  overflow_reg;
   logic        train_done_reg;
   logic        mbist_done_reg;
+  logic        train_ctrl_held_reg;
   logic [8:0]  lcp0_reg;
   logic [8:0]  lcs0_reg;
   logic [6:0]  beta0_reg;
@@ -137,7 +139,10 @@ module reg_file
         REG_TX_BETA0: beta0_reg <= wdata[6:0];
         REG_TX_BETA1: beta1_reg <= wdata[6:0];
         REG_TRAIN_CTRL: begin
-          train_port_reg <= wdata[4];
+          // port keeps its value while training runs
+          if (!train_busy) begin
+            train_port_reg <= wdata[4];
+          end
           lms_enable_reg <= wdata[8];
         end
         REG_TRAIN_K:  k_reg     <= wdata[2:0];
@@ -295,8 +300,24 @@ module reg_file
     end
   end
 
-  assign status_value = {1'b0, |mbist_fail, mbist_done_reg, mbist_busy,
-                         2'b00, train_done_reg, train_busy,
+  // A TRAIN_CTRL write without stop that would change port while training
+  // runs is held off and flagged.
+  assign port_change = write_train_ctrl && !wdata[1] && train_busy && (wdata[4] != train_port_reg);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      train_ctrl_held_reg <= 1'b0;
+    end else if (port_change) begin
+      train_ctrl_held_reg <= 1'b1;
+    end else if (write_status && wdata[10]) begin
+      train_ctrl_held_reg <= 1'b0;
+    end
+  end
+
+  // The done pulses come in the cycle in which busy falls and set the sticky
+  // bits one cycle later, so STATUS shows them at once.
+  assign status_value = {1'b0, |mbist_fail, mbist_done_reg || mbist_done, mbist_busy,
+                         1'b0, train_ctrl_held_reg, train_done_reg || train_done, train_busy,
                          3'b000, overflow_reg, underrun_reg, line_ready};
 
   // ---------------------------------------------------------------------------
@@ -330,6 +351,7 @@ module reg_file
       REG_TAP_DATA:          read_value = tap_rd_data;
       REG_MBIST_FAIL:        read_value = {5'd0, mbist_fail};
       REG_MBIST_DIAG:        read_value = mbist_diag;
+      REG_REVISION:          read_value = REVISION;
       default:               read_value = 16'd0;
     endcase
   end

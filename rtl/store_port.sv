@@ -12,6 +12,7 @@ module store_port (
   input  logic        req_we,
   input  logic [9:0]  req_word,
   input  logic [63:0] req_wdata,
+  input  logic [3:0]  req_wmask,
 
   output logic [63:0] rd_data,
 
@@ -19,6 +20,7 @@ module store_port (
   output logic        mem_we,
   output logic [8:0]  mem_addr,
   output logic [63:0] mem_wdata,
+  output logic [63:0] mem_wmask,
   input  logic [63:0] mem_rdata0,
   input  logic [63:0] mem_rdata1
 );
@@ -46,27 +48,28 @@ module store_port (
     .gclk        (wdata_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      mem_en <= '0;
-    end else begin
-      mem_en[0] <= req_en && !clear && !req_word[9];
-      mem_en[1] <= req_en && !clear && req_word[9];
-    end
+  // The request registers have no asynchronous clear, so that rst_n cannot
+  // change a memory input inside its hold window after a clock edge. Under
+  // rst_n the requests fall and mem_en clears at the next edge.
+  always_ff @(posedge clk) begin
+    mem_en[0] <= req_en && !clear && !req_word[9];
+    mem_en[1] <= req_en && !clear && req_word[9];
   end
 
-  always_ff @(posedge request_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      mem_we   <= 1'b0;
-      mem_addr <= '0;
-    end else begin
-      mem_we   <= req_we;
-      mem_addr <= req_word[8:0];
-    end
+  always_ff @(posedge request_clk) begin
+    mem_we   <= req_we;
+    mem_addr <= req_word[8:0];
   end
+
+  logic [3:0] lane_mask;
 
   always_ff @(posedge wdata_clk) begin
     mem_wdata <= req_wdata;
+    lane_mask <= req_wmask;
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_mask
+    assign mem_wmask[16*lane +: 16] = {16{lane_mask[lane]}};
   end
 
   // ---------------------------------------------------------------------------

@@ -195,17 +195,13 @@ module tap_store_ctrl
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      mem_en   <= 1'b0;
-      mem_we   <= 1'b0;
-      mem_addr <= '0;
-    end else begin
-      mem_en <= (state == S_SAVE || state == S_LOAD) && !clear;
-      mem_we <= state == S_SAVE;
-      if (state == S_SAVE || state == S_LOAD) begin
-        mem_addr <= {set, count[1:0]};
-      end
+  // No asynchronous clear on the request registers, so that rst_n cannot
+  // change a memory input inside its hold window and damage another set.
+  always_ff @(posedge clk) begin
+    mem_en <= (state == S_SAVE || state == S_LOAD) && !clear;
+    mem_we <= state == S_SAVE;
+    if (state == S_SAVE || state == S_LOAD) begin
+      mem_addr <= {set, count[1:0]};
     end
   end
 

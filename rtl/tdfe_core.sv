@@ -695,6 +695,7 @@ module tdfe_core
   logic        ref_we;
   logic [8:0]  ref_addr;
   logic [63:0] ref_wdata;
+  logic [63:0] ref_wmask;
   logic [63:0] ref_rdata [2];
   logic        tapstore_en;
   logic        tapstore_we;
@@ -707,6 +708,7 @@ module tdfe_core
     .rst_n             (rst_core_n),
     .scan_en           (scan_en),
     .clear             (train_clear),
+    .store_clear       (bist_hold),
     .rx0_valid         (align_valid[0]),
     .rx0_data          (align_data[0]),
     .rx0_keep          (align_keep[0]),
@@ -757,6 +759,7 @@ module tdfe_core
     .ref_mem_we        (ref_we),
     .ref_mem_addr      (ref_addr),
     .ref_mem_wdata     (ref_wdata),
+    .ref_mem_wmask     (ref_wmask),
     .ref0_mem_rdata    (ref_rdata[0]),
     .ref1_mem_rdata    (ref_rdata[1]),
     .tap_mem_en        (tapstore_en),
@@ -827,7 +830,7 @@ module tdfe_core
     .mem_we      (ref_we),
     .mem_addr    (ref_addr),
     .mem_wdata   (ref_wdata),
-    .mem_wmask   ({64{1'b1}}),
+    .mem_wmask   (ref_wmask),
     .mem_rdata   (ref_rdata[0]),
     .bist_hold   (bist_hold),
     .bist_en     (bist_en),
@@ -849,7 +852,7 @@ module tdfe_core
     .mem_we      (ref_we),
     .mem_addr    (ref_addr),
     .mem_wdata   (ref_wdata),
-    .mem_wmask   ({64{1'b1}}),
+    .mem_wmask   (ref_wmask),
     .mem_rdata   (ref_rdata[1]),
     .bist_hold   (bist_hold),
     .bist_en     (bist_en),

@@ -42,7 +42,11 @@ package tdfe_pkg;
   localparam logic [6:0] REG_MBIST_CTRL        = 7'h20;
   localparam logic [6:0] REG_MBIST_FAIL        = 7'h21;
   localparam logic [6:0] REG_MBIST_DIAG        = 7'h22;
+  localparam logic [6:0] REG_REVISION          = 7'h23;
 
   localparam logic [15:0] CHIP_ID = 16'h7DFE;
+
+  // Release 3, metal revision 0
+  localparam logic [15:0] REVISION = 16'h0300;
 
 endpackage

@@ -8,6 +8,7 @@ module train
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,
+  input  logic        store_clear,
   input  logic        scan_en,
 
   // Receive streams from rx_align
@@ -77,6 +78,7 @@ module train
   output logic        ref_mem_we,
   output logic [8:0]  ref_mem_addr,
   output logic [63:0] ref_mem_wdata,
+  output logic [63:0] ref_mem_wmask,
   input  logic [63:0] ref0_mem_rdata,
   input  logic [63:0] ref1_mem_rdata,
 
@@ -120,7 +122,8 @@ module train
   logic [63:0] reference_rdata;
 
   logic [11:0] ref_address;
-  logic [3:0][15:0] ref_pack;
+  logic [15:0] ref_sample;
+  logic [1:0]  ref_write_lane;
   logic        ref_write_pending;
   logic [9:0]  ref_write_word;
   logic        ref_accept;
@@ -170,6 +173,8 @@ module train
       status_done <= 1'b0;
       if (clear || cmd_stop) begin
         state <= S_IDLE;
+        // A stop that ends a run sets train_done, a training reset does not
+        status_done <= !clear && state != S_IDLE;
       end else begin
         case (state)
           S_IDLE: begin
@@ -264,7 +269,9 @@ module train
   // ---------------------------------------------------------------------------
   // Working tap access over SPI
   // ---------------------------------------------------------------------------
-  assign spi_tap_we = tap_data_we && state == S_IDLE && !clear;
+  // The working taps and the tap store belong to no port, so a reset of
+  // training leaves them running. Only MBIST stops the tap store.
+  assign spi_tap_we = tap_data_we && state == S_IDLE;
 
   always_comb begin
     tap_data_rdata = '0;
@@ -281,7 +288,7 @@ module train
   tap_store_ctrl u_tap_store (
     .clk             (clk),
     .rst_n           (rst_n),
-    .clear           (clear),
+    .clear           (store_clear),
     .scan_en         (scan_en),
     .cmd_save        (cmd_tap_save),
     .cmd_load        (cmd_tap_load),
@@ -318,11 +325,13 @@ module train
     .req_we     (average_we),
     .req_word   (average_req ? average_word : adapt_avg_word),
     .req_wdata  (average_wdata),
+    .req_wmask  (4'b1111),
     .rd_data    (average_rdata),
     .mem_en     (avg_mem_en),
     .mem_we     (avg_mem_we),
     .mem_addr   (avg_mem_addr),
     .mem_wdata  (avg_mem_wdata),
+    .mem_wmask  (),
     .mem_rdata0 (avg0_mem_rdata),
     .mem_rdata1 (avg1_mem_rdata)
   );
@@ -330,12 +339,14 @@ module train
   // ---------------------------------------------------------------------------
   // Reference writes
   // ---------------------------------------------------------------------------
-  // Samples are packed four to a word. LMS reads take the store at most every
-  // other cycle and reference samples come at most every third cycle, so a
-  // complete word is written before its first lane is overwritten.
+  // Every sample is written alone into its lane of the word, under the write
+  // mask, so that a load ending inside a word is stored in full. LMS reads
+  // take the store at most every other cycle and reference samples come at
+  // most every third cycle, so a write waits at most one cycle. A write still
+  // pending when training is reset waits for the end of the reset.
   assign ref_ready       = !clear;
   assign ref_accept      = ref_valid && !clear;
-  assign ref_write_grant = ref_write_pending && !adapt_ref_req;
+  assign ref_write_grant = ref_write_pending && !adapt_ref_req && !clear;
 
   logic address_clk;
 
@@ -359,42 +370,25 @@ module train
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ref_write_pending <= 1'b0;
-    end else if (clear) begin
+    end else if (ref_accept && !cmd_ref_restart) begin
+      ref_write_pending <= 1'b1;
+    end else if (ref_write_grant) begin
       ref_write_pending <= 1'b0;
-    end else begin
-      if (ref_accept && ref_address[1:0] == 2'd3 && !cmd_ref_restart) begin
-        ref_write_pending <= 1'b1;
-      end else if (ref_write_grant) begin
-        ref_write_pending <= 1'b0;
-      end
     end
   end
 
-  for (genvar lane = 0; lane < 4; lane++) begin : g_pack
-    logic pack_clk;
+  logic sample_clk;
 
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (ref_accept && ref_address[1:0] == 2'(lane)),
-      .test_enable (scan_en),
-      .gclk        (pack_clk)
-    );
-
-    always_ff @(posedge pack_clk) begin
-      ref_pack[lane] <= ref_data;
-    end
-  end
-
-  logic word_clk;
-
-  clock_gate u_word_gate (
+  clock_gate u_sample_gate (
     .clk         (clk),
-    .enable      (ref_accept && ref_address[1:0] == 2'd3),
+    .enable      (ref_accept),
     .test_enable (scan_en),
-    .gclk        (word_clk)
+    .gclk        (sample_clk)
   );
 
-  always_ff @(posedge word_clk) begin
+  always_ff @(posedge sample_clk) begin
+    ref_sample     <= ref_data;
+    ref_write_lane <= ref_address[1:0];
     ref_write_word <= ref_address[11:2];
   end
 
@@ -406,12 +400,14 @@ module train
     .req_en     (adapt_ref_req || ref_write_grant),
     .req_we     (!adapt_ref_req),
     .req_word   (adapt_ref_req ? adapt_ref_word : ref_write_word),
-    .req_wdata  ({ref_pack[3], ref_pack[2], ref_pack[1], ref_pack[0]}),
+    .req_wdata  ({4{ref_sample}}),
+    .req_wmask  (4'b0001 << ref_write_lane),
     .rd_data    (reference_rdata),
     .mem_en     (ref_mem_en),
     .mem_we     (ref_mem_we),
     .mem_addr   (ref_mem_addr),
     .mem_wdata  (ref_mem_wdata),
+    .mem_wmask  (ref_mem_wmask),
     .mem_rdata0 (ref0_mem_rdata),
     .mem_rdata1 (ref1_mem_rdata)
   );

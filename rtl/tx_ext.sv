@@ -123,11 +123,10 @@ module tx_ext (
 
   assign access_address = read_grant ? read_address : write_address;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      mem_en <= 3'b000;
-      mem_we <= 1'b0;
-    end else if (clear) begin
+  // No asynchronous clear on the request registers, so that rst_n cannot
+  // change a memory input inside its hold window after a clock edge.
+  always_ff @(posedge clk) begin
+    if (clear) begin
       mem_en <= 3'b000;
       mem_we <= 1'b0;
     end else begin
