@@ -65,10 +65,11 @@
   "bench": {
     "top": "ovada_tdfe_tb",
     "files": [
-      "tb/tdfe_tb_pkg.sv",
-      "tb/ovada_tdfe_tb.sv"
+      "build/bench/tb/tdfe_tb_pkg.sv",
+      "build/bench/tb/ovada_tdfe_tb.sv"
     ],
     "inc": [
+      "build/bench",
       "."
     ],
     "data": [
@@ -82,11 +83,11 @@
       "+test=rx_path",
       "+test=train",
       "+test=mbist +then=mbist_diag",
-      "+test=reset_line",
+      "+test=reset_line +then=tap_hold",
       "+test=reset_port",
-      "+test=reset_spi",
+      "+test=reset_spi +then=done_edges",
       "+test=dsp_greedy",
-      "+test=overlap_fullscale",
+      "+test=overlap_fullscale +then=lms_steps",
       "+test=workload",
       "+test=dft"
     ]

@@ -5,6 +5,7 @@
 
 import argparse
 import collections
+import math
 import os
 import pathlib
 import re
@@ -72,6 +73,7 @@ TILE_UM = 500.0
 BLOCK_UM = 20.0
 SEAL_SPACE_UM = 5.0
 SEALRING_OFFSET_UM = 45.0
+GRID_UM = 0.005
 
 
 def read_def(def_file):
@@ -123,6 +125,42 @@ def def_die(def_file, dbu):
     corners = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     scale = 1.0 / units / dbu
     return kdb.Box(*(int(int(value) * scale) for value in corners.groups()))
+
+
+def read_settings(path):
+    values = {}
+    for line in open(path):
+        match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
+        if match:
+            values[match.group(1)] = match.group(2)
+    return values
+
+
+def def_corner(def_file, settings_file, dbu):
+    """The southwest keep-out: keepout_share of the core's width and height, the core spanned by the rows."""
+    text = pathlib.Path(def_file).read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    site = re.search(r"^SITE\s+CoreSite\b.*?^\s*SIZE\s+\S+\s+BY\s+(\S+)",
+                     (PLATFORM / "lef" / "sg13g2_stdcell.lef").read_text(), re.MULTILINE | re.DOTALL)
+    rows = [(int(x), int(y), int(count) * int(step))
+            for x, y, count, step in re.findall(r"^ROW \S+ CoreSite (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0 ;",
+                                                text, re.MULTILINE)]
+    settings = read_settings(settings_file)
+    if not rows or not site or "keepout_share" not in settings:
+        raise SystemExit("no core rows, CoreSite height or keepout_share for the southwest corner")
+    left = min(x for x, _, _ in rows)
+    bottom = min(y for _, y, _ in rows)
+    right = max(x + width for x, _, width in rows)
+    top = max(y for _, y, _ in rows) + float(site.group(1)) * units
+    share = float(settings["keepout_share"])
+
+    # The box grows out to the kit's 5 nm grid. Fill fitted to an edge off
+    # that grid would land off it too.
+    grid = GRID_UM * units
+    corner = [math.floor(left / grid + 1e-6), math.floor(bottom / grid + 1e-6),
+              math.ceil((left + share * (right - left)) / grid - 1e-6),
+              math.ceil((bottom + share * (top - bottom)) / grid - 1e-6)]
+    return kdb.Box(*(int(round(value * grid / units / dbu)) for value in corner))
 
 
 def fill_cell(layout, name, layer, size, dbu):
@@ -218,6 +256,8 @@ def fill(layout, top, inside, blocks, pads, memories, seal, dbu):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of ovada_tdfe")
+    parser.add_argument("--empty-corner", metavar="SETTINGS",
+                        help="layout settings with keepout_share; leaves the southwest corner out of the fill")
     parser.add_argument("--work", required=True, help="folder for the seal ring")
     parser.add_argument("--output", required=True, help="chip GDS")
     parser.add_argument("--no-fill", action="store_true", help="leave the fill out, for a quick look")
@@ -261,8 +301,14 @@ def main():
     print(f"merge: seal ring added, {time.time() - started:.0f} s")
 
     if not arguments.no_fill:
+        # With the corner left out, the kit's 800 um density windows over it
+        # fall below their 25% minimum, so the corner is filled by default.
         offset = int(round(SEALRING_OFFSET_UM / dbu))
         inside = kdb.Region(die_box.enlarged(-offset, -offset))
+        if arguments.empty_corner:
+            corner = def_corner(arguments.def_file, arguments.empty_corner, dbu)
+            inside -= kdb.Region(corner)
+            print(f"merge: no fill in the corner {corner.to_dtype(dbu)}")
         fill(layout, top, inside, blocks, pads, memories, seal, dbu)
         print(f"merge: fill added, {time.time() - started:.0f} s")
 
