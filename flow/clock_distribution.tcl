@@ -137,6 +137,15 @@ set regions [dict create \
   north  [list [list $core_x0 $west_y1 $west_x1 $core_y1] [list $west_x1 $east_y1 $core_x1 $core_y1]] \
   afe    [list [list $core_x0 $notch_y $west_x1 $west_y0]] \
   east   [list [list $east_x1 $east_y0 $core_x1 $east_y1]]]
+
+# The middle column holds over a quarter of the registers on 1.2 mm of
+# height. As one region its tree took up to seven levels, so each half has
+# a driver of its own.
+set middle_rect [list $west_x1 $east_y0 $east_x0 $east_y1]
+set middle_y [expr {($east_y0 + $east_y1) / 2}]
+dict unset regions middle
+dict set regions middle_south [list [list $west_x1 $east_y0 $east_x0 $middle_y]]
+dict set regions middle_north [list [list $west_x1 $middle_y $east_x0 $east_y1]]
 foreach side {west east} {
   set index 0
   set boxes [set ${side}_boxes]
@@ -374,7 +383,7 @@ dict for {name loads} $region_loads {
 # spread evenly along it, because the clock root is an IR hot spot. Every
 # regional driver then sits two equal stages below the trunk's end: a branch
 # buffer for each group of regions, placed at the middle of its group.
-lassign [lindex [dict get $regions middle] 0] x0 y0 x1 y1
+lassign $middle_rect x0 y0 x1 y1
 set hub_x [expr {($x0 + $x1) / 2}]
 set hub_y [expr {($y0 + $y1) / 2}]
 lassign [pin_point [output_iterm $clock_pad]] pad_x pad_y
@@ -391,6 +400,13 @@ for {set index 1} {$index <= $clock_trunk_buffers} {incr index} {
   [output_iterm $buffer] connect $net
   lappend trunk_nets $net
   puts [format "clock: trunk buffer %d at %7.1f %7.1f" $index $x $y]
+}
+
+# The trunk ends at the centre of the middle column, so the middle regions'
+# drivers take the trunk's last net without a branch buffer of their own.
+foreach name $clock_trunk_regions {
+  [[lindex [dict get $region_drivers $name] 0] findITerm A] connect $net
+  puts [format "clock: region %-16s fed from the trunk's end" $name]
 }
 
 set branch_nets {}

@@ -150,6 +150,46 @@ dict for {name entry} $region_drivers {
 }
 set upsized [size_up_cells tree $clock_upsize_sizes $clock_upsize_gain]
 puts "clock: [llength $upsized] tree cells sized up"
+
+# Single-load tree cells
+# Where a branch of the tree builder's H-tree holds a single subtree, the
+# builder leaves a buffer whose only load is the next buffer of the tree.
+# Where its registers would still come within clock_skew_bound of the
+# latest register without it, that buffer only delays them and draws power,
+# so its load takes its input net and the buffer is removed. A buffer right
+# below a removed one is kept.
+lassign [arrival_spread [concat {*}[dict values $region_pins]]] low mean latest
+set collapse_bound [expr {$latest - $clock_skew_bound}]
+set removed_cells {}
+foreach entry [clock_cells_of tree] {
+  lassign $entry inst pins
+  set loads [lmap iterm [[[output_iterm $inst] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {set iterm} else continue
+  }]
+  if {[llength $loads] != 1 || ![string match clkbuf_* [[[lindex $loads 0] getInst] getName]]} continue
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [lsearch -exact $removed_cells [[$driver getInst] getName]] >= 0} continue
+  set name  [$inst getName]
+  set delay [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+  if {[lindex [arrival_spread $pins] 0] - $delay < $collapse_bound} continue
+  lappend removed_cells $name
+}
+foreach name $removed_cells {
+  set inst     [$block findInst $name]
+  set in_net   [[$inst findITerm A] getNet]
+  set dead_net [[output_iterm $inst] getNet]
+  foreach iterm [$dead_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  $inst setDoNotTouch 0
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $dead_net
+}
+puts "clock: [llength $removed_cells] single-load tree cells removed"
+estimate_parasitics $clock_estimate
 dict for {name pins} $region_pins {
   lassign [arrival_spread $pins] low mean high
   puts [format "clock: region %-16s registers %.3f %.3f %.3f on global routes" $name $low $mean $high]

@@ -133,5 +133,7 @@ set clock_branches           {
   east   {east east_channel_1 east_channel_2}
   north  {north}
   south  {south}
-  middle {middle}
 }
+# The two halves of the middle column take the trunk's last net, which ends
+# at its centre, without a branch buffer.
+set clock_trunk_regions      {middle_south middle_north}
