@@ -101,6 +101,11 @@ than the DSP bus carries them, so a stop loses nothing only while at least
 one port is between two bodies (section 10). A stop while both ports are
 inside their bodies can drop received samples and set STATUS.rx_overflow.
 
+The transmit FIFO carries the line through a stop, except in the first
+1.1 us after STATUS.line_ready rises, while the FIFO refills. A stop in that
+time can empty it. Both slots then carry 0 for up to 5 pairs, and the
+transmit streams of both ports resume delayed by as many pairs.
+
 4  AFE bus
 ==========
 
@@ -131,8 +136,9 @@ that moment, both slots carry 0. A core sample becomes
 x14 = sat14((x16 + 2) >>> 2).
 
 While the chip or the line domain is in reset, afe_tx_data and afe_tx_sel are
-0. The slot of a port in soft reset carries 0, and the other port runs on
-unchanged.
+0. The slot of a port in soft reset carries 0 once the samples already in
+the transmit FIFO when the reset takes effect have been sent, and the other
+port runs on unchanged.
 
 4.3  Timing at the pins
 -----------------------
@@ -211,9 +217,10 @@ bus. dsp_rx_valid is 1 for one DSP cycle per sample, dsp_rx_port gives the
 sample's port, and dsp_rx_data its value. When both ports have a sample
 waiting, the ports alternate. Each port's samples keep their order: samples
 0 to 4095 of every received body, with no gap marker between bodies. The
-first sample of a port after any reset is sample 0 of a body. The DSP cannot
-stall this bus. dsp_rx_data and dsp_rx_port carry no meaning while
-dsp_rx_valid is 0.
+first sample of a port after any reset is its first kept output
+(section 10): body sample 0 when RX_START is at most 320, and body sample
+4416 - RX_START above that. The DSP cannot stall this bus. dsp_rx_data and
+dsp_rx_port carry no meaning while dsp_rx_valid is 0.
 
 The two ports need 32.768 MS/s of the 39.17 MS/s that the bus carries. If a
 port's kept samples nevertheless find its output buffer full, the newest are
@@ -268,8 +275,10 @@ is never released, so the pin cannot share a line with other slaves without
 an external buffer.
 
 A read is fetched in the core domain during the turnaround, after the
-address is complete at edge 8. A read that finds the core clock stopped or
-the core in reset returns 0. A write takes effect in the core domain within
+address is complete at edge 8. A read returns the register when clk_core
+runs for at least 5 cycles between edges 8 and 14, and 0 when it runs for
+fewer than 4 or the core is in reset. A stop of section 3 only delays the
+fetch. A write takes effect in the core domain within
 5 core cycles after edge 32. Bits after the 32nd are ignored. A frame with
 fewer than 32 bits writes nothing. A read frame has its side effects once it
 reaches edge 8, so a cut-short read of COEF_DATA or TAP_DATA still advances
@@ -342,7 +351,7 @@ Addr   Name                Access  Reset   Fields
 0x20   MBIST_CTRL          WS      n/a     0: start MBIST
 0x21   MBIST_FAIL          RO      0       10:0 fail bit per memory (section 7.7)
 0x22   MBIST_DIAG          RO      0       first failing read, from release 1.1 (section 7.8)
-0x23   REVISION            RO      0x0201  release and metal revision, from release 2.1 (section 7.9)
+0x23   REVISION            RO      0x0300  release and metal revision, from release 2.1 (section 7.9)
 =====  ==================  ======  ======  ====================================================
 
 7.2  CTRL
@@ -402,7 +411,8 @@ follow.
 ====  ==========  ======  =====  ==============================================================
 Bit   Field       Access  Reset  Meaning
 ====  ==========  ======  =====  ==============================================================
-0     start       WS      0      start training (ignored while training or MBIST runs)
+0     start       WS      0      start training (ignored while training or MBIST runs or while
+                                 the training port is in soft reset)
 1     stop        WS      0      stop training, which wins over start in the same write
 4     port        RW      0      port that is trained
 8     lms_enable  RW      0      1 = average and then run LMS, 0 = average only
@@ -455,7 +465,8 @@ Bit   Field     Access  Action
 3:0   set       WO      tap set number for bits 4 and 5
 4     save      WO      store c_0 to c_(L-1) of the working taps in the set, the rest of the set as 0
 5     load      WO      set w_i = c_i << 8 from the set, for i < L
-8     apply0    WO      copy c_0 to c_(L-1) into the port 0 equalizer at its next body start
+8     apply0    WO      copy c_0 to c_(L-1), as they are when the command runs, into the port 0
+                        equalizer, which uses them from its next body start
 9     apply1    WO      the same for port 1
 ====  ========  ======  ============================================================================
 
@@ -539,11 +550,11 @@ it only after mbist_done is set.
 7.9  REVISION
 -------------
 
-REVISION reads 0x0201 from release 2.1 on: bits 15:8 give the release (2)
-and bits 7:0 its metal revision (1). It is read only, writes to it are
-ignored, and no reset changes it. Release 2.0 reads 0 at address 0x23, as
-at every unused address, so a host tells the releases apart by one read.
-A later metal revision changes the value in metal.
+REVISION gives the release in bits 15:8 and its metal revision in bits 7:0.
+Release 3.0 reads 0x0300 and release 2.1 reads 0x0201. It is read only,
+writes to it are ignored, and no reset changes it. Release 2.0 reads 0 at
+address 0x23, as at every unused address, so a host tells the releases
+apart by one read. A metal revision changes the value in metal.
 
 8  Datapath arithmetic
 ======================
@@ -609,9 +620,10 @@ complete. These periods do not set the status bit, and the first symbol's
 overlap has b = 0.
 
 The decision is taken in the core, ahead of the line by the depth of the
-transmit FIFO and the interpolator. A symbol completed at least 2 us before
-the boundary appears on afe_tx_data is always sent at that boundary. A
-symbol completed after that moment is never sent at it.
+transmit FIFO and the interpolator, which is at most 50 afe_rx_clk cycles.
+With afe_rx_clk at 44.16 MHz, a symbol completed at least 2 us before the
+boundary appears on afe_tx_data is therefore always sent at that boundary.
+A symbol completed after the decision is never sent at it.
 
 8.4  Interpolator
 -----------------
@@ -640,7 +652,8 @@ arrived. A line reset does not restart the decimator (section 13).
 --------------
 
 The equalizer of each port filters every decimator output, kept or not,
-with L taps c_i in signed Q2.14::
+except those that a line reset drops (section 13), with L taps c_i in
+signed Q2.14::
 
     y[n] = sat16((sum over i < L of c_i * x[n - i] + 2^13) >>> 14)
 
@@ -761,8 +774,9 @@ restarts the count at an arbitrary point of the line's period.
 --------------
 
 Training serves the port selected by TRAIN_CTRL.port and reads that port's
-decimator outputs, before its equalizer. A start sets train_busy, clears
-TRAIN_PASS_COUNT and TRAIN_ERROR, and proceeds as follows.
+decimator outputs, before its equalizer. A start sets train_busy and clears
+TRAIN_PASS_COUNT and TRAIN_ERROR, which soft resets and MBIST keep. Training
+then proceeds as follows.
 
 #. Training waits for the next body start of the port.
 #. It averages TRAIN_AVG_SYMBOLS consecutive bodies (section 8.7). This
@@ -773,12 +787,17 @@ TRAIN_PASS_COUNT and TRAIN_ERROR, and proceeds as follows.
 
 When training ends, train_busy falls and train_done is set. A stop ends
 training at once, at any step, and also sets train_done. Releases up to 2.0
-end training on a stop without setting train_done, against this rule, and
-release 2.1 sets it. A reset of training
-(rst_n, a soft reset of the training port, MBIST) ends it without setting
-train_done. TRAIN_K and TRAIN_AVG_SYMBOLS are read at each body start during
-averaging, lms_enable when averaging ends, TRAIN_MU at each step, and
-TRAIN_PASSES and TRAIN_THRESH at the end of each pass.
+end training on a stop without setting train_done, against this rule. A
+reset of training (rst_n, a soft reset of the training port, MBIST) ends it
+without setting train_done. A write that sets start and changes port is
+judged by the port before the write, so a start onto a port in soft reset
+begins training, which that reset ends in the next core cycle. TRAIN_K and TRAIN_AVG_SYMBOLS are read at the end of each
+averaged body, lms_enable when averaging ends, TRAIN_MU at each step, and
+TRAIN_PASSES and TRAIN_THRESH at the end of each pass. Averaging ends with
+the first body after which at least TRAIN_AVG_SYMBOLS bodies have been
+averaged. A count lowered to no more than the bodies already averaged
+therefore ends it with the body in progress, or with the next body if it is
+written between bodies.
 
 A line reset or an RX_START change during averaging leaves the average
 undefined, and training should then be restarted.
@@ -837,9 +856,9 @@ rst_n              everything, the SPI frame logic asynchronously      every por
 CTRL.line_reset    both sides of both FIFOs, the AFE capture and       AFE samples dropped, afe_tx_data 0, dsp_tx_ready low until
                    launch registers, the receive position counters     line_ready is 1 and for 8 DSP cycles after
                    of both ports
-CTRL.portP_reset   port P's transmit extension, interpolator,          port P's received samples dropped, its transmit slot 0,
-                   decimator, alignment, equalizer pipeline and DSP    dsp_tx_ready[P] low and for 8 DSP cycles after the release
-                   bus state, and training if TRAIN_CTRL.port = P
+CTRL.portP_reset   port P's transmit extension, interpolator,          port P's received samples dropped, its transmit slot 0 once
+                   decimator, alignment, equalizer pipeline and DSP    the transmit FIFO has drained (section 4.2), dsp_tx_ready[P]
+                   bus state, and training if TRAIN_CTRL.port = P      low and for 8 DSP cycles after the release
 SPI frame clear    bit counter and shift register, while spi_csn is    none
                    1 or rst_n is 0
 MBIST              both ports' datapaths and training, for the whole   dsp_tx_ready low, transmit slots 0, received samples
@@ -860,7 +879,9 @@ frame that sets its bit, and ends in the same way when the bit is written to
 crossed and been acknowledged, so it needs afe_rx_clk running to finish. The
 chip takes AFE samples again within 8 afe_rx_clk cycles after edge 32 of the
 frame that clears the bit. The resamplers, equalizers, alignment state and
-transmit ring are not reset by it. Up to 16 pairs held in the transmit FIFO
+transmit ring are not reset by it. Outputs still in the decimator pipeline
+when the reset takes effect, up to three per port, are dropped before the
+position counter and the equalizer. Up to 16 pairs held in the transmit FIFO
 are lost, and the transmit chain resumes where it stopped. The receive
 position counters restart at 0 with the first decimator output after the
 reset, so a body in progress is cut short and the DSP realigns through
@@ -935,7 +956,8 @@ both results are correct.
      - Mode change (section 12). Everything in flight is lost.
    * - MBIST start and training
      - Training ends without train_done.
-   * - Training start while MBIST or training runs
+   * - Training start while MBIST or training runs, or while the training
+       port is in soft reset
      - Ignored.
    * - Start and stop in one TRAIN_CTRL write
      - Stop wins.
