@@ -280,8 +280,9 @@ trace and its data traces should be matched in length, so that the windows
 hold at the AFE's pins as well.
 
 While the chip or its line domain is in reset, afe_tx_data and afe_tx_sel
-are 0. The slot of a port in soft reset carries 0, and the other port runs
-on unchanged.
+are 0. The slot of a port in soft reset carries 0 once the samples
+already in the transmit FIFO when the reset takes effect have been sent,
+and the other port runs on unchanged.
 
 5  DSP interface
 ================
@@ -488,8 +489,30 @@ change port while train_busy is 1, since release 2.0 writes it and leaves
 the result undefined.
 
 The release is read from REVISION at 0x23 (frame 0x2300_0000), which reads
-0x0201 on release 2.1. Release 2.0 parts read 0 there, as at any unused
-address, and STATUS bit 10 always reads 0 on them.
+0x0300 on release 3.0 and 0x0201 on release 2.1. Release 2.0 parts read 0
+there, as at any unused address, and STATUS bit 10 always reads 0 on them.
+
+Release 3.0 mends five faults of release 2.1 and earlier parts. Firmware
+that must also run on those parts can avoid each of them as the table
+shows.
+
+==========================================  ===============================================
+Fault up to release 2.1                     Workaround on those parts
+==========================================  ===============================================
+TAP_DATA writes and TAP_CMD commands are    Write the taps and send the command after the
+lost while the training port is in soft     reset or MBIST has ended.
+reset, and TAP_DATA writes while MBIST
+runs
+A reference load that ends inside a         Load the reference in multiples of 4 samples.
+four-sample word loses its last 1 to 3
+samples
+A TRAIN_MU write during LMS can give one    Change TRAIN_MU only while train_busy is 0.
+step two step sizes
+A STATUS read in the core cycle in which    Poll until train_done or mbist_done is 1.
+busy falls shows busy and done at 0
+rst_n during a tap set save can damage      Save the sets again after such a reset.
+another set
+==========================================  ===============================================
 
 8.4  Test mode and scan
 -----------------------
@@ -631,13 +654,18 @@ in the same memory it must repair or mask the first and run again.
 10  Southwest corner
 ====================
 
-The southwest corner of the core is held empty for the next revision's
-analog reference and line-driver bias. It spans 30% of the core's width and
+The southwest corner of the core is held for the next revision's analog
+reference and line-driver bias. It spans 30% of the core's width and
 height, snapped to the placement grid, and holds no cell, wire or supply
-shape. It carries the chip's metal and active fill, which is drawn anew
-with each layout. The rows and the core ring stop one band of 30.24 um
-further out. The AFE pads sit on the two edges beside it. Its place on the
-die follows.
+shape. It does carry the kit's fill on Activ, GatPoly and every metal, so
+the requirement that it stay empty on all layers is not met. The corner
+covers 60.3% of the kit's 800 um density window at (400, 400) um, and the
+window falls below the 25% minimum on Activ and Metal1 to Metal5 when the
+corner is left empty, whatever fill the rest of the window takes. The fill
+is drawn anew with each layout and can be removed with the corner's
+contents in the next revision. The rows and the core ring stop one band of
+30.24 um further out. The AFE pads sit on the two edges beside it. Its
+place on the die follows.
 
 ==============================  ================================================
 Quantity                        Value (die coordinates)
@@ -686,9 +714,11 @@ in build/views/. Releases 1.0 and 1.1 are built from commit 6dcda41, where
 the target eco-views collects release 1.1's set in build/eco/views/. Its
 abstract LEF is equal to release 1.0's, byte for byte. Release 2.0 is a new
 layout, with the same outline, pads and pin order. Release 2.1 is built
-from the main line, where make eco-views collects its set in
+from commit 935601f, where make eco-views collects its set in
 build/eco/views/. It changes only wires on Metal1 to Metal5, so its cells,
-pins and top metals are those of release 2.0. The views at the slow,
+pins and top metals are those of release 2.0. Release 3.0 is a new layout
+again, with the same outline, pads and pin order, and make views collects
+its set. The views at the slow,
 typical and fast corners use the kit's conditions below.
 
 ======  ==================  ==========================  ==================

@@ -201,8 +201,12 @@ a 10 um filler separates every supply pad from its neighbours.
 -----------------
 
 The core is L-shaped. Its southwest corner, 30% of the core's width and
-height, is empty on all layers and is held for the next revision's analog
-reference and line-driver bias. The core ring follows the L outline.
+height, is held for the next revision's analog reference and line-driver
+bias. It holds no cell, wire or supply shape, but it carries the kit's fill
+on Activ, GatPoly and every metal, because the kit's 800 um density windows
+over it fall below their 25% minimum when it is left empty (section 13.4).
+The requirement that it stay empty on all layers is therefore open. The
+core ring follows the L outline.
 
 The core is sized from the synthesized cell area. The cell area (with scan
 flops) is raised by 30% for the clock trees, hold buffers and timing repair,
@@ -1078,3 +1082,87 @@ gate X checks, the skew script against release 2.0's goals, the floorplan
 check, region density, memory wells and loads, and the comparison of the
 two GDS files on every layer but Metal1 to Metal5 and Via1 to Via4, fill
 included.
+
+13  Release 3.0
+===============
+
+Release 3.0 is a new layout built from the RTL, with release 2.1's
+function and the mends below, on release 2.0's floorplan, pads, pin order
+and flow. REVISION reads 0x0300. Release 2.1's patches and ECO scripts stay
+in the tree (``eco/``, ``flow/eco_metal.tcl``, ``scripts/eco_spares.py``,
+``signoff/ovada_tdfe_eco.toml``) and run at commit ``935601f``.
+
+13.1  Mends
+-----------
+
+Each fault below broke a rule of the Ovada-TDFE interface specification in
+every release up to 2.1. The table gives the section, the cause and the
+mend.
+
+=============================  ==========================================  ==========================================
+Fault (section)                Cause up to release 2.1                     Mend in release 3.0
+=============================  ==========================================  ==========================================
+TAP_DATA writes and TAP_CMD    the training port's soft reset and MBIST    the working taps and the tap store take no
+lost in the training port's    cleared the tap writes and the tap store    clear from a reset of training; MBIST
+soft reset, TAP_DATA in MBIST  (train.sv, tap_store_ctrl.sv)               alone stops the tap store
+(7.6, 11.2, 12, 14)
+Last 1 to 3 reference samples  samples were packed four to a word and      each sample is written into its lane under
+of a load lost (11.3, 14)      written only with lane 3                    the memory's bit mask; a write pending at
+                                                                           a reset of training waits for its end
+TRAIN_MU write inside an LMS   the three update groups read the live       TRAIN_MU is taken once per step with the
+step (8.8, 11.1)               register on consecutive cycles              error (lms_engine.sv)
+train_done and mbist_done one  the sticky bits were set one cycle after    STATUS shows the done pulse in the cycle
+cycle after busy falls (11.1,  the pulse (reg_file.sv)                     in which busy falls
+9.2 of the integration notes)
+rst_n changes memory inputs    the memories' enable, write enable and      these registers have no asynchronous
+inside their hold window (13)  address registers were cleared              clear; under rst_n the requests fall and
+                               asynchronously                              the enables clear at the next edge
+=============================  ==========================================  ==========================================
+
+The MBIST controller's registers still reach the memories' enables and
+BIST pins under an asynchronous clear. They change under rst_n only while
+MBIST runs, when every functional request is held at 0 and the march
+overwrites every memory, so the memory reset check (section 13.3) excuses
+them by name.
+
+13.2  Clock distribution
+------------------------
+
+On release 3.0's placement the tree builder gave the middle column's 2,400
+registers a tree of up to seven levels, and single-load buffers appeared in
+most regions. Routed, the mean insertion came to 2.255 ns and the clock
+network to 11.04 mW, over release 2.0's goals of 2.2 ns and 11.0 mW. The
+middle column is therefore fed as two regions of half its height, whose
+drivers take the trunk's last net at the column's centre without a branch
+buffer, and the clock tree stage removes a tree builder's buffer whose only
+load is another tree buffer where its registers stay within the 0.40 ns
+bound of the latest register. Every other stage of section 11.5 is
+unchanged.
+
+13.3  Verification
+------------------
+
+Three testbench runs are added to the locked testbench by
+``eco/release_3_0_tb.patch``, each after an existing run in the same
+simulation: tap_hold, lms_steps and done_edges. Each fails on release 2.1's
+RTL and passes on release 3.0's. The memory reset check
+(``scripts/memory_reset_check.py``) traces every memory's enable, write
+enable and address pins through the gate netlist to their registers and
+fails on an asynchronous clear; it runs on the stitched netlist in CI and
+on the final netlist at sign-off. The corner check
+(``scripts/check_corner_gds.py``) fails on any shape of any layer in the
+southwest corner of the chip GDS.
+
+13.4  Southwest corner
+----------------------
+
+The GDS merge can leave the corner out of the fill
+(``scripts/gds_merge.py --empty-corner``). The kit's density deck then
+fails the 800 um window at (400, 400) um, which the corner covers to 60.3%:
+13.7% Activ and 11.9% to 16.5% on Metal1 to Metal5 against 25%, and two
+neighbouring windows on Activ, Metal1 to Metal4. Denser fill within 800 um
+of the corner, with Metal2's fitted fill on Metal1, Metal4 and Metal5, fill
+inside the row fillers and 5 um Activ squares, left 10 of the 13 failing
+items. Covering 85% of every place where the kit's rules allow fill in that
+window would give at most 17.2% Activ and 22.9% Metal1, so the corner keeps
+its fill in release 3.0 and the item stays open.

@@ -7,7 +7,7 @@ Ovada-TDFE releases
 
 Ovada-TDFE is a two-port VDSL2 time-domain front-end chip in IHP SG13G2.
 It is one flat level, ``ovada_tdfe``, on a 2,880 um square die with 96 pads
-and eleven single-port SRAMs, and its core runs at 117.5 MHz. Two releases
+and eleven single-port SRAMs, and its core runs at 117.5 MHz. Three releases
 are all-layer databases built from the RTL, and two are changes made on the
 routed database of the release before them. A release is signed off only by
 a run of the installed sign-off command that ends ``SIGNOFF PASS`` with the
@@ -25,6 +25,8 @@ Release  Commit    Kind                                          Sign-off run  R
 2.0      43e8af3   all layers, new base with release 1.1's       15            43e8af3
                    function, gated clocks, planned distribution
 2.1      935601f   metal-only ECO on release 2.0's spare cells   17            935601f
+3.0      n/a       all layers, new base with release 2.1's       18 (record)   n/a
+                   function and five mends
 =======  ========  ============================================  ============  ===========
 
 Every figure below names the sign-off run that gave it. Setup and hold
@@ -565,7 +567,90 @@ ECO on it.
    make eco-views                          # hand-off views in build/eco/views
    make signoff SIGNOFF_FLAGS=--release    # both releases, as sign-off run 17
 
-6  Rebuilds and their limits
+6  Release 3.0
+==============
+
+6.1  Change
+-----------
+
+Release 3.0 is a new layout built from the RTL, with release 2.1's function
+and five mends of faults that every earlier release had against the
+Ovada-TDFE interface specification (Ovada-TDFE plan, section 13.1):
+
+- TAP_DATA writes and TAP_CMD save, load and apply are kept while the
+  training port is in soft reset, and TAP_DATA writes while MBIST runs.
+- A reference load that ends inside a four-sample word is stored in full.
+- TRAIN_MU is taken once per LMS step.
+- STATUS shows train_done and mbist_done in the core cycle in which their
+  busy bits fall.
+- rst_n no longer changes a memory's enable, write enable or address
+  inside its hold window, so a chip reset during a tap set save cannot
+  damage another set.
+
+REVISION reads 0x0300. The middle column's clock is fed as two regions
+from the trunk's end, and the clock tree stage removes single-load tree
+buffers where the skew bound allows (plan, section 13.2). The southwest
+corner holds no cell, wire or supply shape but carries the kit's fill,
+which its requirement to stay empty on all layers does not allow; the item
+is open (plan, section 13.4).
+
+6.2  Sign-off
+-------------
+
+Sign-off run 18 is ``make signoff-run SIGNOFF_FLAGS=--record`` on the build
+of commit ``a6ba7ea`` with the default thread counts, followed by the
+project's own checks on the same build. It ended ``SIGNOFF PASS
+ovada_tdfe: 29 passed`` (excerpt in ``runs/signoff18_report.txt``) and
+wrote release 3.0's figures to ``runs/signoff.csv``. Every own check passed
+but the corner check, whose failure stands in ``signoff/pending``. The
+release run, ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout
+of the release commit, is sign-off run 19.
+
+6.3  Figures
+------------
+
+The figures of release 3.0 are those of sign-off run 18, beside release
+2.1's from run 16. The last two rows are the project's new checks, which
+were also run on release 2.1's final netlist and GDS rebuilt at commit
+``935601f``.
+
+==================================  ===============  ======================  ========================
+Figure                              Goal or target   Release 2.1 (run 16)    Release 3.0 (run 18)
+==================================  ===============  ======================  ========================
+Core power                          at most 55.0 mW  43.82 mW                44.24 mW
+Clock network                       at most 11.0 mW  10.39 mW                10.90 mW
+clk_core skew, slow corner          at most 0.45 ns  0.381 ns                0.361 ns
+clk_core mean insertion, slow       at most 2.2 ns   2.186 ns                2.190 ns
+Setup slack, every mode and corner  met              +0.169 ns               +0.795 ns
+Hold slack, every mode and corner   met              +0.069 ns               +0.070 ns
+Power in all                        the workload     97.29 mW                97.71 mW
+Static IR drop, worst rail          1.6%             2.46 mV (0.205%)        2.58 mV (0.215%)
+Equivalence                         passes           equiv 6 of 6            equiv 6 of 6
+Memory inputs under rst_n           no async clear   40 registers            0 (14 MBIST excused)
+Southwest corner                    empty            196,410 fill shapes     196,748 fill shapes
+==================================  ===============  ======================  ========================
+
+6.4  Routed DEF
+---------------
+
+The routed DEF of release 3.0 is ``build/drv_eco/ovada_tdfe.def``, with the
+SHA-256 below from sign-off run 18.
+
+.. code-block:: text
+
+   b0bd6d2f246447816bdf0c588190c53e0c370f4abfe739d12f63619189494f3c
+
+6.5  Rebuild
+------------
+
+Release 3.0 is rebuilt from its commit with the default thread counts.
+
+.. code-block:: text
+
+   make views                              # hand-off views in build/views
+   make signoff SIGNOFF_FLAGS=--release    # as sign-off run 19
+
+7  Rebuilds and their limits
 ============================
 
 A rebuild whose routed DEF equals the recorded sum shows that the committed
