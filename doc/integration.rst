@@ -825,7 +825,14 @@ at the slow corner, 0.38 ns apart at most. Release 2.1, the metal-only
 revision of release 2.0, is signed off: sign-off run 17, the release run
 from a clean checkout of commit 935601f, ended SIGNOFF PASS with the
 release bars on both configurations, with the same power, skew and
-insertion (Ovada-TDFE releases, section 5).
+insertion (Ovada-TDFE releases, section 5). Release 3.0, a new layout with
+release 2.1's function and five mends, passed the command: sign-off run 19,
+the release run from a clean checkout of commit 8b57ecd, ended SIGNOFF PASS
+with the release bars. Its core draws 44.2 mW and its clock network
+10.9 mW under the power virus, and clk_core reaches the registers 2.19 ns
+after the pin on average, 0.36 ns apart at most. Its southwest corner
+carries the kit's fill, which the requirement does not allow (section 10),
+and that item is open (Ovada-TDFE releases, section 6).
 The items below are open against the plan, not
 against a sign-off limit.
 

@@ -25,7 +25,7 @@ Release  Commit    Kind                                          Sign-off run  R
 2.0      43e8af3   all layers, new base with release 1.1's       15            43e8af3
                    function, gated clocks, planned distribution
 2.1      935601f   metal-only ECO on release 2.0's spare cells   17            935601f
-3.0      n/a       all layers, new base with release 2.1's       18 (record)   n/a
+3.0      8b57ecd   all layers, new base with release 2.1's       19            8b57ecd
                    function and five mends
 =======  ========  ============================================  ============  ===========
 
@@ -602,9 +602,18 @@ of commit ``a6ba7ea`` with the default thread counts, followed by the
 project's own checks on the same build. It ended ``SIGNOFF PASS
 ovada_tdfe: 29 passed`` (excerpt in ``runs/signoff18_report.txt``) and
 wrote release 3.0's figures to ``runs/signoff.csv``. Every own check passed
-but the corner check, whose failure stands in ``signoff/pending``. The
-release run, ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout
-of the release commit, is sign-off run 19.
+but the corner check, whose failure stands in ``signoff/pending``.
+
+Sign-off run 19 is ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+checkout of commit ``8b57ecd`` with the default thread counts. It rebuilt
+run 18's routed DEF byte for byte, and the command ended as below, with the
+record check 21 of 21 (excerpt in ``runs/signoff19_report.txt``). The
+project's own checks of the same make passed with run 18's figures, but
+the corner check, so make ended at 2 after 46 minutes.
+
+.. code-block:: text
+
+   SIGNOFF PASS ovada_tdfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 6.3  Figures
 ------------
@@ -634,7 +643,7 @@ Southwest corner                    empty            196,410 fill shapes     196
 ---------------
 
 The routed DEF of release 3.0 is ``build/drv_eco/ovada_tdfe.def``, with the
-SHA-256 below from sign-off run 18.
+SHA-256 below from sign-off runs 18 and 19.
 
 .. code-block:: text
 
@@ -647,6 +656,7 @@ Release 3.0 is rebuilt from its commit with the default thread counts.
 
 .. code-block:: text
 
+   git checkout 8b57ecd
    make views                              # hand-off views in build/views
    make signoff SIGNOFF_FLAGS=--release    # as sign-off run 19
 

@@ -157,6 +157,13 @@ pins can kill the mutant. This rests on reading ``dsp_if.sv``,
 a reference write still pending when training is reset is stored after the
 reset at its old address, as a chip would that wrote it one cycle earlier.
 
+Sign-off run 19 is ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+checkout of commit ``8b57ecd``. It rebuilt run 18's routed DEF (SHA-256
+``b0bd6d2f...9494f3c``) and ended ``SIGNOFF PASS ovada_tdfe: 30 passed``
+with the release bars and the record check 21 of 21 (excerpt in
+``runs/signoff19_report.txt``). Its own checks gave run 18's figures, and
+the corner check failed as in run 18.
+
 5  Not checked
 ==============
 

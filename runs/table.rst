@@ -47,6 +47,7 @@ Run   Record                            Stage         WNS (ns)  TNS (ns)  Hold (
 31    14_release_2_1.rst                sign-off 16   +0.169    0         +0.069     n/a       0 deck      69,456    1.149
 32    14_release_2_1.rst                sign-off 17   +0.169    0         +0.069     n/a       0 deck      69,456    1.149
 33    15_release_3_0.rst                sign-off 18   +0.795    0         +0.070     n/a       0 deck      n/a       1.139
+34    15_release_3_0.rst                sign-off 19   +0.795    0         +0.070     n/a       0 deck      n/a       1.139
 ====  ================================  ============  ========  ========  =========  ========  ==========  ========  ===========
 
 Rows 6, 9, 10, 16 and 18 to 21 are whole sign-off runs, rows 19 and 21
@@ -111,4 +112,7 @@ each).
 Row 33 is release 3.0, a new layout built from the RTL: the command with
 ``--record`` on the build of commit a6ba7ea, which passed 29 checks and
 every goal and wrote the recorded figures; the corner check of the same
-build failed on the southwest corner's fill.
+build failed on the southwest corner's fill. Row 34 is the release run at
+commit 8b57ecd, which rebuilt row 33's routed DEF and ended SIGNOFF PASS
+with the release bars (30 checks, record 21 of 21); its corner check
+failed as row 33's.

@@ -23,16 +23,17 @@ picture is release 3.0's routed layout from sign-off run 18.
 
 ![Routed layout](doc/layout.png)
 
-**Release 3.0 passes the command with its figures recorded, and one item is
-open.** Sign-off run 18, `make signoff-run SIGNOFF_FLAGS=--record` on the
-build of commit `a6ba7ea`, ended `SIGNOFF PASS ovada_tdfe: 29 passed` and
-wrote the figures of `runs/signoff.csv`. Every own check of the same build
-passed but the corner check: the southwest corner carries the kit's fill,
-because the kit's density windows over it fail when it is left empty
-(`signoff/pending`). The release run with the release bars, from a clean
-checkout of the release commit, is recorded after it in the Ovada-TDFE
-releases document. Release 2.1 is commit `935601f`, signed off by sign-off
-run 17, and release 2.0 is commit `43e8af3`, signed off by run 15.
+**Release 3.0 is commit `8b57ecd`. Sign-off run 19 ended `SIGNOFF PASS
+ovada_tdfe: 30 passed` with the release bars, and one own check is open.**
+Run 19, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
+that commit, rebuilt run 18's routed DEF byte for byte, passed the record
+check 21 of 21, and ran every own check (46 minutes). All of them passed
+but the corner check: the southwest corner carries the kit's fill, because
+the kit's density windows over it fail when it is left empty
+(`signoff/pending`), so make ended at 2. The figures below are those of
+sign-off run 18 (`--record` on the build of commit `a6ba7ea`), which run 19
+gave again. Release 2.1 is commit `935601f`, signed off by sign-off run 17,
+and release 2.0 is commit `43e8af3`, signed off by run 15.
 
 ## 1 Targets and goals
 
@@ -148,9 +149,8 @@ the tree outside the build and CI, and run at commit `935601f` (`make
 eco-views`, `make signoff`). The commands that rebuild each release are in
 the Ovada-TDFE releases document.
 
-CI (`.ci/run` from a clean clone with an empty HOME) is recorded after the
-release commit. It passed at release 2.1's commit `935601f` in 14.7
-minutes on 3 cores.
+CI (`.ci/run` from a clean clone with an empty HOME) passed at commit
+`8b57ecd` in 18.4 minutes on 3 cores beside the release run.
 
 ## 4 Tools
 
