@@ -136,6 +136,22 @@ check-corner-gds: $(GDS_DIR)/ovada_tdfe.gds
 test-check-corner-gds:
 	PYTHON_EXE=$(KLAYOUT_PYTHON) tests/check_corner_gds_bad.sh $(CHECK_DIR)/corner_gds
 
+# The kit's extra rules, which a release leaves out, on the chip GDS's layers
+# from Metal4 up, with markers in the kit's cells listed apart; the same
+# check on small layouts that must fail, and the own TopMetal2 spacing deck
+# that sign-off runs (rules/wide_metal_spacing.drc) on such layouts too
+.PHONY: top-metal-drc test-top-metal-drc test-wide-metal-spacing
+KIT_GDS := $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/gds/*.gds)
+top-metal-drc: $(GDS_DIR)/ovada_tdfe.gds
+	$(KLAYOUT_PYTHON) scripts/top_metal_drc.py --gds $(GDS_DIR)/ovada_tdfe.gds --top ovada_tdfe \
+	  --work $(CHECK_DIR)/top_metal_drc --threads 4 $(foreach gds,$(KIT_GDS),--kit-gds $(gds))
+
+test-top-metal-drc:
+	PYTHON_EXE=$(KLAYOUT_PYTHON) tests/top_metal_drc_bad.sh $(CHECK_DIR)/top_metal_drc_test
+
+test-wide-metal-spacing:
+	PYTHON_EXE=$(KLAYOUT_PYTHON) tests/wide_metal_spacing_bad.sh $(CHECK_DIR)/wide_metal_spacing_test
+
 # Gcells over their adjusted capacity after the global route, by region
 congestion-map: $(ROUTE_DIR)/ovada_tdfe.odb
 	$(PYTHON) scripts/congestion_map.py --def $(ROUTE_DIR)/ovada_tdfe.def --report $(ROUTE_DIR)/congestion.rpt \
@@ -190,6 +206,7 @@ ci-early: scan-stitch
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(EARLY_DEF) --out $(SIGNOFF_DIR)/early
 
 ci: ci-function ci-flow ci-early memory-reset-check-stitched test-memory-reset-check test-check-corner-gds \
+    test-top-metal-drc test-wide-metal-spacing \
     test-check-floorplan test-ir-hotspots test-sram-models test-sram-models-bad test-enable-activity gate-xcheck test-gate-xcheck
 
 # ----------------------------------------------------------------------------
@@ -262,7 +279,7 @@ test-gate-xcheck:
 # target fails if any did.
 SIGNOFF_CHECKS := scan-sim reset-xcheck gate-xcheck skew-cts skew test-skew-report region-density check-floorplan congestion-map test-congestion-map \
                   memory-wells test-memory-wells memory-loads memory-reset-check test-memory-reset-check check-corner-gds \
-                  test-check-corner-gds
+                  test-check-corner-gds top-metal-drc test-top-metal-drc test-wide-metal-spacing
 
 signoff:
 	@test "$(BUILD)" = build || { echo "signoff: $(SIGNOFF_CONFIG) reads build/, run without BUILD"; exit 1; }
