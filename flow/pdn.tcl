@@ -22,6 +22,34 @@ set_voltage_domain -power VDD -ground VSS
 # pdngen draws the ring around the core's bounding box. Two strap pairs run
 # along the inner edges of the keep-out band, and the ring pieces outside the
 # corner are removed below, which leaves a ring on the L outline.
+#
+# A pair starts ring_spacing past the keep-out's edge, or ring_spacing past
+# the regular strap that would otherwise come nearer to it: the rule TM2.bR
+# asks 5 um beside a line wider than 5 um over a run of more than 50 um.
+proc pair_start {edge core0} {
+  global ring_spacing ring_width strap_width strap_pitch strap_offset
+  set low  [expr {$edge + $ring_spacing}]
+  set span [expr {2 * $ring_width + $ring_spacing}]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    set first [expr {int(floor(($low - $core0 - $strap_offset - $strap_width - $ring_spacing) / $strap_pitch))}]
+    for {set k $first} {$k <= $first + 2} {incr k} {
+      set center [expr {$core0 + $strap_offset + $k * $strap_pitch}]
+      set s0 [expr {$center - $strap_width / 2}]
+      set s1 [expr {$center + $strap_width / 2}]
+      if {$s1 + $ring_spacing > $low && $s0 - $ring_spacing < $low + $span} {
+        set low [expr {ceil(($s1 + $ring_spacing) * 200) / 200.0}]
+        set moved 1
+      }
+    }
+  }
+  return $low
+}
+set pair_x0 [pair_start $keepout_x1 $core_x0]
+set pair_y0 [pair_start $keepout_y1 $core_y0]
+puts "grid: keep-out strap pairs start at x = $pair_x0 and y = $pair_y0 um"
+
 define_pdn_grid -name core
 add_pdn_ring -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings $ring_spacing \
   -core_offsets $ring_offset
@@ -32,10 +60,10 @@ add_pdn_stripe -layer TopMetal2 -width $strap_width -pitch $strap_pitch -offset 
   -extend_to_core_ring
 
 add_pdn_stripe -layer TopMetal1 -width $ring_width -spacing $ring_spacing -pitch $core_width \
-  -offset [expr {$keepout_x1 - $core_x0 + $ring_spacing + $ring_width / 2}] -number_of_straps 1 \
+  -offset [expr {$pair_x0 - $core_x0 + $ring_width / 2}] -number_of_straps 1 \
   -extend_to_core_ring
 add_pdn_stripe -layer TopMetal2 -width $ring_width -spacing $ring_spacing -pitch $core_height \
-  -offset [expr {$keepout_y1 - $core_y0 + $ring_spacing + $ring_width / 2}] -number_of_straps 1 \
+  -offset [expr {$pair_y0 - $core_y0 + $ring_width / 2}] -number_of_straps 1 \
   -extend_to_core_ring
 add_pdn_connect -layers {Metal1 TopMetal1}
 add_pdn_connect -layers {TopMetal1 TopMetal2}
@@ -103,6 +131,7 @@ set top_lower [$tech findLayer TopMetal1]
 set top_upper [$tech findLayer TopMetal2]
 set feed_half [expr {round($pad_feed_width / 2 * $dbu)}]
 set feed_gap  [expr {round($pad_feed_spacing * $dbu)}]
+set feed_piece [expr {round($pad_feed_piece * $dbu)}]
 
 # Coordinates along the pad's edge (a) and toward the core (u)
 proc to_frame {side x0 y0 x1 y1} {
@@ -151,6 +180,21 @@ proc free_spans {a0 a1 blocked minimum} {
     }
   }
   return $result
+}
+
+# Equal pieces of a0..a1, each at most feed_piece wide and feed_gap apart,
+# on the 10 nm grid; the last piece takes the rounding.
+proc feed_pieces {a0 a1} {
+  global feed_piece feed_gap
+  set count [expr {int(ceil(double($a1 - $a0 + $feed_gap) / ($feed_piece + $feed_gap)))}]
+  set width [expr {($a1 - $a0 - ($count - 1) * $feed_gap) / $count / 10 * 10}]
+  set pieces {}
+  for {set i 0} {$i < $count} {incr i} {
+    set p0 [expr {$a0 + $i * ($width + $feed_gap)}]
+    set p1 [expr {$i == $count - 1 ? $a1 : $p0 + $width}]
+    lappend pieces [list $p0 $p1]
+  }
+  return $pieces
 }
 
 # Spans along the edge taken by shapes within a0..a1 by u0..u1
@@ -341,16 +385,22 @@ foreach pad [$block getInsts] {
     } else {
       set end $ring_u1
     }
-    set foreign {}
+    # The pieces keep feed_gap from every other straight shape on the layer,
+    # the net's own straps too: a gap between two pieces that ended on a
+    # strap would leave a sliver of space, and a strap that filled a gap
+    # would join two pieces into one plate.
+    set blockers {}
     foreach shape $wire_shapes {
       lassign $shape shape_net shape_layer rect
-      if {$shape_layer eq $layer && $shape_net ne $net_name} {
-        lappend foreign $rect
+      if {$shape_layer eq $layer} {
+        lappend blockers $rect
       }
     }
-    foreach span [free_spans $a0 $a1 [blocked_spans $side $foreign $a0 $a1 $start $end $feed_gap] $feed_gap] {
-      odb::dbSBox_create $swire $layer {*}[to_die $side {*}$span $start $end] STRIPE
-      lappend straps [list $layer {*}$span $start $end]
+    foreach span [free_spans $a0 $a1 [blocked_spans $side $blockers $a0 $a1 $start $end $feed_gap] $feed_gap] {
+      foreach piece [feed_pieces {*}$span] {
+        odb::dbSBox_create $swire $layer {*}[to_die $side {*}$piece $start $end] STRIPE
+        lappend straps [list $layer {*}$piece $start $end]
+      }
     }
   }
 

@@ -41,8 +41,12 @@ set frozen_core_height 2090.34
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
+# The top-metal rules bound these values: a line wider than 5 um keeps 5 um
+# to its neighbour over a run of more than 50 um (TM2.bR), and a plate wider
+# than 30 um in both directions needs slits (Slt.c), so each pad feed is
+# drawn as parallel pieces of at most pad_feed_piece, pad_feed_spacing apart.
 set ring_width         10.0
-set ring_spacing       4.0
+set ring_spacing       5.0
 set ring_offset        4.0
 set rail_width         0.44
 set strap_width        6.0
@@ -52,6 +56,7 @@ set sram_strap_width   2.0
 set sram_strap_pitch   20.0
 set pad_feed_width     65.0
 set pad_feed_spacing   5.0
+set pad_feed_piece     25.0
 set feed_via_cut       0.9
 set feed_via_pitch     1.96
 set feed_via_enclosure 0.55
