@@ -211,7 +211,7 @@ proc blocked_spans {side shapes a0 a1 u0 u1 margin} {
 
 # The cut array fills the overlap outside the pad, since sign-off reads no
 # cut inside a pad, and keeps clear of vias already there.
-proc add_via_array {swire side a0 a1 u0 u1} {
+proc add_via_array {swire side a0 a1 u0 u1 {draw 1}} {
   global block dbu top_lower top_upper via_boxes pad_u1 feed_via_cut feed_via_pitch feed_via_enclosure
   set u0 [tcl::mathfunc::max $u0 $pad_u1]
   set cut       [expr {round($feed_via_cut * $dbu)}]
@@ -223,6 +223,10 @@ proc add_via_array {swire side a0 a1 u0 u1} {
     set columns [expr {($x1 - $x0 - 2 * $enclosure - $cut) / $pitch + 1}]
     set rows    [expr {($y1 - $y0 - 2 * $enclosure - $cut) / $pitch + 1}]
     if {$columns < 1 || $rows < 1} {
+      continue
+    }
+    incr added [expr {$columns * $rows}]
+    if {!$draw} {
       continue
     }
     set name feed_via_${columns}_${rows}
@@ -248,7 +252,6 @@ proc add_via_array {swire side a0 a1 u0 u1} {
     set x [expr {($x0 + $x1) / 20 * 10}]
     set y [expr {($y0 + $y1) / 20 * 10}]
     odb::dbSBox_create $swire $via $x $y STRIPE
-    incr added [expr {$columns * $rows}]
   }
   return $added
 }
@@ -398,44 +401,98 @@ foreach pad [$block getInsts] {
     }
     foreach span [free_spans $a0 $a1 [blocked_spans $side $blockers $a0 $a1 $start $end $feed_gap] $feed_gap] {
       foreach piece [feed_pieces {*}$span] {
-        odb::dbSBox_create $swire $layer {*}[to_die $side {*}$piece $start $end] STRIPE
         lappend straps [list $layer {*}$piece $start $end]
       }
     }
   }
 
-  # Vias between the straps, and to the ring where only one strap reaches it
-  set cuts 0
-  foreach upper $straps {
-    lassign $upper layer u_a0 u_a1 u_start u_end
+  # Vias between the pieces of the two layers, and to the ring from the
+  # pieces of the other layer that cross it, beside the ring layer's pieces
+  # that reach it. The sign-off grid check does not count the pad's own pin
+  # as a join, so a piece that reaches the ring neither itself nor through
+  # the other layer's pieces is left out.
+  set via_pitch [expr {round($feed_via_pitch * $dbu)}]
+  set via_least [expr {2 * round($feed_via_enclosure * $dbu) + 20 + round($feed_via_cut * $dbu)}]
+  set reaching {}
+  foreach strap $straps {
+    lassign $strap layer b0 b1 v0 v1
+    if {$layer eq $ring_layer && $v1 >= $ring_u1} {
+      lappend reaching [list [expr {$b0 - $via_pitch}] [expr {$b1 + $via_pitch}]]
+    }
+  }
+  set joined {}
+  set ring_spans {}
+  for {set i 0} {$i < [llength $straps]} {incr i} {
+    lassign [lindex $straps $i] layer b0 b1 v0 v1
+    set spans {}
+    if {$layer eq $ring_layer} {
+      if {$v1 >= $ring_u1} {
+        lappend joined $i
+      }
+    } elseif {$v1 >= $ring_u1} {
+      foreach span [free_spans $b0 $b1 $reaching $via_least] {
+        if {[add_via_array $swire $side {*}$span $ring_u0 $ring_u1 0] > 0} {
+          lappend spans $span
+        }
+      }
+      if {$spans ne ""} {
+        lappend joined $i
+      }
+    }
+    lappend ring_spans $spans
+  }
+  set links {}
+  for {set i 0} {$i < [llength $straps]} {incr i} {
+    lassign [lindex $straps $i] layer u_a0 u_a1 u_start u_end
     if {$layer ne $top_upper} continue
-    foreach lower $straps {
-      lassign $lower layer l_a0 l_a1 l_start l_end
+    for {set j 0} {$j < [llength $straps]} {incr j} {
+      lassign [lindex $straps $j] layer l_a0 l_a1 l_start l_end
       if {$layer ne $top_lower} continue
       set v0 [tcl::mathfunc::max $u_start $l_start]
       set v1 [tcl::mathfunc::min $u_end $l_end]
       set b0 [tcl::mathfunc::max $u_a0 $l_a0]
       set b1 [tcl::mathfunc::min $u_a1 $l_a1]
-      if {$v1 > $v0 && $b1 > $b0} {
-        incr cuts [add_via_array $swire $side $b0 $b1 $v0 $v1]
+      if {$v1 > $v0 && $b1 > $b0 && [add_via_array $swire $side $b0 $b1 $v0 $v1 0] > 0} {
+        lappend links [list $i $j $b0 $b1 $v0 $v1]
       }
     }
   }
-  foreach strap $straps {
-    lassign $strap layer b0 b1 v0 v1
-    if {$layer ne $ring_layer && $v1 >= $ring_u1} {
-      set covered 0
-      foreach other $straps {
-        if {[lindex $other 0] eq $ring_layer && [lindex $other 4] >= $ring_u1} {
-          set covered 1
-        }
-      }
-      if {!$covered} {
-        incr cuts [add_via_array $swire $side $b0 $b1 $ring_u0 $ring_u1]
+  set grown 1
+  while {$grown} {
+    set grown 0
+    foreach link $links {
+      lassign $link i j
+      if {($i in $joined) != ($j in $joined)} {
+        lappend joined [expr {$i in $joined ? $j : $i}]
+        set grown 1
       }
     }
   }
-  puts "grid: [$pad getName] feeds $net_name from the $side edge with [llength $straps] straps and $cuts cuts"
+
+  set cuts 0
+  set left_out 0
+  for {set i 0} {$i < [llength $straps]} {incr i} {
+    lassign [lindex $straps $i] layer b0 b1 v0 v1
+    if {$i ni $joined} {
+      incr left_out
+      continue
+    }
+    odb::dbSBox_create $swire $layer {*}[to_die $side $b0 $b1 $v0 $v1] STRIPE
+    foreach span [lindex $ring_spans $i] {
+      incr cuts [add_via_array $swire $side {*}$span $ring_u0 $ring_u1]
+    }
+  }
+  foreach link $links {
+    lassign $link i j b0 b1 v0 v1
+    if {$i in $joined && $j in $joined} {
+      incr cuts [add_via_array $swire $side $b0 $b1 $v0 $v1]
+    }
+  }
+  set straps [lmap i $joined {lindex $straps $i}]
+  if {$straps eq ""} {
+    error "grid: no piece joins [$pad getName] to its ring"
+  }
+  puts "grid: [$pad getName] feeds $net_name from the $side edge with [llength $straps] pieces and $cuts cuts, $left_out pieces left out"
   incr feeds
 }
 if {$feeds != 12} {
