@@ -8,6 +8,8 @@ set -euo pipefail
 work=${1:?work folder}
 python=${PYTHON_EXE:?PYTHON_EXE names a Python with the klayout module}
 mkdir -p "$work"
+# KLayout takes a relative report path from the input's folder
+work=$(cd "$work" && pwd)
 cd "$(dirname "$0")/.."
 
 # One layout per case: two parallel TopMetal2 lines, the lower one at y = 0.
