@@ -32,7 +32,7 @@ include tools/tools.mk
 # A stage that fails leaves no database behind, so that it runs again.
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place clock-map ir-maps check-floorplan test-check-floorplan region-density congestion-map test-congestion-map memory-wells test-memory-wells picture picture-route doc-picture \
+.PHONY: all synth floorplan place clock-map ir-maps check-floorplan test-check-floorplan region-density congestion-map test-congestion-map memory-wells test-memory-wells picture picture-route doc-picture feed-picture \
         ci ci-function ci-flow ci-early signoff signoff-run views test-ir-hotspots clean FORCE
 all: place
 
@@ -82,6 +82,11 @@ picture-route: $(DRV_DIR)/ovada_tdfe.png
 # The README's picture of the routed layout, committed with this rule.
 doc-picture: $(DRV_DIR)/ovada_tdfe.odb scripts/layout_picture.tcl
 	DEF=$(DRV_DIR)/ovada_tdfe.def IMAGE=doc/layout.png RESOLUTION=4.5 $(PICTURE) scripts/layout_picture.tcl > $(DRV_DIR)/doc_picture.log 2>&1 || { tail -20 $(DRV_DIR)/doc_picture.log; exit 1; }
+
+# One supply pad's feed to the core ring (u_pad_vdd_s0), for the records
+feed-picture: $(DRV_DIR)/ovada_tdfe.odb scripts/layout_picture.tcl
+	DEF=$(DRV_DIR)/ovada_tdfe.def IMAGE=runs/pad_feed.png AREA="1690 250 1830 420" RESOLUTION=0.25 $(PICTURE) \
+	  scripts/layout_picture.tcl > $(DRV_DIR)/feed_picture.log 2>&1 || { tail -20 $(DRV_DIR)/feed_picture.log; exit 1; }
 
 $(PLACE_DIR)/ovada_tdfe.png $(DRV_DIR)/ovada_tdfe.png: %.png: %.odb scripts/layout_picture.tcl
 	DEF=$*.def IMAGE=$@ $(PICTURE) scripts/layout_picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }

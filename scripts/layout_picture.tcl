@@ -14,4 +14,9 @@ set resolution 2.0
 if {[info exists ::env(RESOLUTION)]} {
   set resolution $::env(RESOLUTION)
 }
-save_image -resolution $resolution $::env(IMAGE)
+# AREA, in microns as "x0 y0 x1 y1", clips the picture to a part of the die.
+if {[info exists ::env(AREA)]} {
+  save_image -area $::env(AREA) -resolution $resolution $::env(IMAGE)
+} else {
+  save_image -resolution $resolution $::env(IMAGE)
+}
