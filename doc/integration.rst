@@ -209,8 +209,10 @@ IOVSS   0 V      2 (east 1, south 1)           pad ring's I/O ground
 ======  =======  ============================  ===========================================================
 
 Each of the twelve core supply pads is joined to the core ring by straps of
-its own, 65 um wide, on TopMetal1 and TopMetal2. The core ring follows the
-L-shaped core outline on both layers. From it, straps of 6 um at a pitch of
+its own over a 65 um span, on TopMetal1 and TopMetal2, drawn as pieces of
+at most 25 um that keep 5 um apart, so that no top-metal plate needs slits.
+The core ring's VDD and VSS lines are 10 um wide and 5 um apart and follow
+the L-shaped core outline on both layers. From it, straps of 6 um at a pitch of
 100 um run over the whole core on TopMetal1 (vertical) and TopMetal2
 (horizontal). Metal5 straps over every memory reach the memories' Metal4
 supply pins, and Metal1 rails feed the cell rows. The IOVDD and IOVSS pads
@@ -717,8 +719,10 @@ layout, with the same outline, pads and pin order. Release 2.1 is built
 from commit 935601f, where make eco-views collects its set in
 build/eco/views/. It changes only wires on Metal1 to Metal5, so its cells,
 pins and top metals are those of release 2.0. Release 3.0 is a new layout
-again, with the same outline, pads and pin order, and make views collects
-its set. The views at the slow,
+again, with the same outline, pads and pin order. Release 3.1 is laid out
+again from release 3.0's RTL with the power grid's top metals mended: the
+same outline, pads and pin order, and the supply shapes of the abstract
+LEF change with the grid. make views collects its set. The views at the slow,
 typical and fast corners use the kit's conditions below.
 
 ======  ==================  ==========================  ==================
@@ -745,10 +749,13 @@ Each view, its target and its limits are listed below.
      - ovada_tdfe.gds
      - The whole chip with the kit's cell, pad and memory layouts, the bond
        pads, the kit's seal ring and metal and active fill.
-     - The design rule and density checks of sign-off run 6 passed. The
-       command does not look inside the kit's I/O cells, SRAMs and bond
-       pads; the Metal2 fill that enters the I/O cells was checked against
-       their shapes by the kit's back-end deck on the whole GDS.
+     - The design rule and density checks of sign-off run 20 passed, with
+       an own deck for TM2.bR. The kit's extra rules ran on the layers from
+       Metal4 up with no marker outside the kit's cells; on the lower
+       layers they are not run at this size. The command does not look
+       inside the kit's I/O cells, SRAMs and bond pads; the Metal2 fill that
+       enters the I/O cells was checked against their shapes by the kit's
+       back-end deck on release 1.0's whole GDS.
    * - Abstract
      - views
      - ovada_tdfe.lef
@@ -832,7 +839,12 @@ with the release bars. Its core draws 44.2 mW and its clock network
 10.9 mW under the power virus, and clk_core reaches the registers 2.19 ns
 after the pin on average, 0.36 ns apart at most. Its southwest corner
 carries the kit's fill, which the requirement does not allow (section 10),
-and that item is open (Ovada-TDFE releases, section 6).
+and that item is open (Ovada-TDFE releases, section 6). Release 3.1, the
+same function with the power grid's top metals under the kit's slit and
+wide-line rules, passed the command with its figures recorded: sign-off
+run 20 ended SIGNOFF PASS, with a core of 44.2 mW, a clock network of
+10.9 mW, 2.18 ns of mean insertion and 0.37 ns of skew. Its corner item
+is release 3.0's (Ovada-TDFE releases, section 7).
 The items below are open against the plan, not
 against a sign-off limit.
 

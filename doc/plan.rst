@@ -285,7 +285,10 @@ The grid uses TopMetal1 (vertical) and TopMetal2 (horizontal) straps over
 the whole core, and a ring on both layers around the L outline, fed from the
 twelve core supply pads. Metal5 straps run over every macro to reach its
 Metal4 supply pins, and Metal1 rails feed the rows. Signals use Metal1 to
-Metal5, and Metal5 is the only signal layer across the macros.
+Metal5, and Metal5 is the only signal layer across the macros. The top
+metals keep the kit's slit and wide-line rules without slits: no plate is
+30 um wide in both directions, and lines wider than 5 um keep 5 um apart
+over runs of more than 50 um (section 14).
 
 7  Budgets
 ==========
@@ -1166,3 +1169,34 @@ inside the row fillers and 5 um Activ squares, left 10 of the 13 failing
 items. Covering 85% of every place where the kit's rules allow fill in that
 window would give at most 17.2% Activ and 22.9% Metal1, so the corner keeps
 its fill in release 3.0 and the item stays open.
+
+14  Release 3.1
+===============
+
+Release 3.1 is release 3.0's RTL and flow with the power grid's top metals
+mended, laid out again from synthesis. REVISION still reads 0x0300, since
+the function is release 3.0's. Release 3.0's GDS broke two of the kit's
+rules that the sign-off command does not run at this size or does not
+see:
+
+- Slt.c.TM1 and Slt.c.TM2, no TopMetal1 or TopMetal2 plate wider than
+  30 um in both directions without slits: each supply pad's feed to the
+  core ring was one plate 65 um wide on both layers, 11 markers on
+  TopMetal1 and 12 on TopMetal2. The feed is now drawn as pieces of at
+  most 25 um, 5 um apart, which also keep 5 um from every other strap on
+  their layer. A piece that reaches its ring neither itself nor through
+  vias to a piece of the other layer is left out (two of them, on the VSS
+  pads whose TopMetal2 pieces stop short of the VDD ring).
+- TM2.bR, 5 um beside a TopMetal2 line wider than 5 um over a run of more
+  than 50 um: the core ring and the keep-out strap pairs ran VDD and VSS
+  4 um apart, three markers. The ring spacing is now 5 um, and each
+  keep-out pair starts 5 um past the keep-out's edge or past the nearest
+  regular strap, whichever is further.
+
+The kit's extra rule deck runs on the GDS's layers from Metal4 up as an
+own check (``scripts/top_metal_drc.py``, ``make top-metal-drc``), and an
+own KLayout deck that the sign-off command runs measures TM2.bR with
+shielding off (``rules/wide_metal_spacing.drc``), since the kit's main
+deck reads a 4 um gap between two 10 um lines over 1 mm as clean. Both
+were seen to fail on release 3.0's GDS and on small bad layouts.
+

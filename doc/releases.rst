@@ -7,7 +7,7 @@ Ovada-TDFE releases
 
 Ovada-TDFE is a two-port VDSL2 time-domain front-end chip in IHP SG13G2.
 It is one flat level, ``ovada_tdfe``, on a 2,880 um square die with 96 pads
-and eleven single-port SRAMs, and its core runs at 117.5 MHz. Three releases
+and eleven single-port SRAMs, and its core runs at 117.5 MHz. Four releases
 are all-layer databases built from the RTL, and two are changes made on the
 routed database of the release before them. A release is signed off only by
 a run of the installed sign-off command that ends ``SIGNOFF PASS`` with the
@@ -27,6 +27,9 @@ Release  Commit    Kind                                          Sign-off run  R
 2.1      935601f   metal-only ECO on release 2.0's spare cells   17            935601f
 3.0      8b57ecd   all layers, new base with release 2.1's       19            8b57ecd
                    function and five mends
+3.1      n/a       all layers, release 3.0's function with the   20 (record)   n/a
+                   top metals under the slit and wide-line
+                   rules
 =======  ========  ============================================  ============  ===========
 
 Every figure below names the sign-off run that gave it. Setup and hold
@@ -660,7 +663,74 @@ Release 3.0 is rebuilt from its commit with the default thread counts.
    make views                              # hand-off views in build/views
    make signoff SIGNOFF_FLAGS=--release    # as sign-off run 19
 
-7  Rebuilds and their limits
+7  Release 3.1
+==============
+
+7.1  Change
+-----------
+
+Release 3.1 is release 3.0's RTL and flow, laid out again from synthesis
+with the power grid's top metals mended (Ovada-TDFE plan, section 14).
+Release 3.0's GDS broke the kit's slit rules Slt.c.TM1 and Slt.c.TM2 at
+every supply pad's 65 um feed plate (23 markers) and its wide-line rule
+TM2.bR at the 4 um gaps of the ring and keep-out strap pairs (3 markers),
+which the command's drc check did not report: it leaves the kit's extra
+rules out at this size, and the kit's main deck measures TM2.bR with
+shielding on. Each feed is now drawn as pieces of at most 25 um, 5 um
+apart, and the ring and keep-out pairs keep 5 um. An own check runs the
+kit's extra rule deck on the GDS's layers from Metal4 up
+(``scripts/top_metal_drc.py``), and an own deck in the command's drc check
+measures TM2.bR with shielding off (``rules/wide_metal_spacing.drc``).
+REVISION still reads 0x0300.
+
+7.2  Sign-off
+-------------
+
+Sign-off run 20 is ``make signoff-run SIGNOFF_FLAGS=--record`` on the build
+of commit ``36a8149`` with the default thread counts, followed by the
+project's own checks on the same build. It ended ``SIGNOFF PASS
+ovada_tdfe: 29 passed`` (excerpt in ``runs/signoff20_report.txt``) and
+wrote release 3.1's figures to ``runs/signoff.csv``. Every own check passed
+but the corner check, whose failure stands in ``signoff/pending``, and the
+first run of the TM2.bR deck's test, which passed once its relative report
+path was mended; the top-metal check found no marker outside the kit's
+cells.
+
+7.3  Figures
+------------
+
+The figures of release 3.1 are those of sign-off run 20, beside release
+3.0's from run 18. The last two rows were taken on release 3.0's GDS
+rebuilt from commit ``5d248c0``, whose routed DEF is release 3.0's.
+
+==================================  ===============  ======================  ========================
+Figure                              Goal or target   Release 3.0 (run 18)    Release 3.1 (run 20)
+==================================  ===============  ======================  ========================
+Core power                          at most 55.0 mW  44.24 mW                44.21 mW
+Clock network                       at most 11.0 mW  10.90 mW                10.88 mW
+clk_core skew, slow corner          at most 0.45 ns  0.361 ns                0.371 ns
+clk_core mean insertion, slow       at most 2.2 ns   2.190 ns                2.182 ns
+Setup slack, every mode and corner  met              +0.795 ns               +0.253 ns
+Hold slack, every mode and corner   met              +0.070 ns               +0.071 ns
+Power in all                        the workload     97.71 mW                97.68 mW
+Static IR drop, worst rail          1.6%             2.58 mV (0.215%)        2.94 mV (0.245%)
+Equivalence                         passes           equiv 6 of 6            equiv 6 of 6
+Southwest corner                    empty            196,748 fill shapes     196,385 fill shapes
+Extra rules, Metal4 and up          no marker        23 (Slt.c.TM1, TM2)     0
+TM2.bR, own deck                    no marker        3                       0
+==================================  ===============  ======================  ========================
+
+7.4  Rebuild
+------------
+
+Release 3.1 is rebuilt from its commit with the default thread counts.
+
+.. code-block:: text
+
+   make views                              # hand-off views in build/views
+   make signoff SIGNOFF_FLAGS=--release    # the release run
+
+8  Rebuilds and their limits
 ============================
 
 A rebuild whose routed DEF equals the recorded sum shows that the committed

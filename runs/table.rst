@@ -48,6 +48,7 @@ Run   Record                            Stage         WNS (ns)  TNS (ns)  Hold (
 32    14_release_2_1.rst                sign-off 17   +0.169    0         +0.069     n/a       0 deck      69,456    1.149
 33    15_release_3_0.rst                sign-off 18   +0.795    0         +0.070     n/a       0 deck      n/a       1.139
 34    15_release_3_0.rst                sign-off 19   +0.795    0         +0.070     n/a       0 deck      n/a       1.139
+35    16_release_3_1.rst                sign-off 20   +0.253    0         +0.071     n/a       0 deck      n/a       1.138
 ====  ================================  ============  ========  ========  =========  ========  ==========  ========  ===========
 
 Rows 6, 9, 10, 16 and 18 to 21 are whole sign-off runs, rows 19 and 21
@@ -116,3 +117,10 @@ build failed on the southwest corner's fill. Row 34 is the release run at
 commit 8b57ecd, which rebuilt row 33's routed DEF and ended SIGNOFF PASS
 with the release bars (30 checks, record 21 of 21); its corner check
 failed as row 33's.
+
+Row 35 is release 3.1, release 3.0's function laid out again with the
+power grid's top metals under the kit's slit and wide-line rules: the
+command with ``--record`` on the build of commit 36a8149, which passed 29
+checks, the own TM2.bR deck among its drc items, and every goal and wrote
+the recorded figures. The top-metal check of the same build found no
+marker outside the kit's cells, and its corner check failed as row 33's.
