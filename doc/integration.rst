@@ -841,8 +841,9 @@ after the pin on average, 0.36 ns apart at most. Its southwest corner
 carries the kit's fill, which the requirement does not allow (section 10),
 and that item is open (Ovada-TDFE releases, section 6). Release 3.1, the
 same function with the power grid's top metals under the kit's slit and
-wide-line rules, passed the command with its figures recorded: sign-off
-run 20 ended SIGNOFF PASS, with a core of 44.2 mW, a clock network of
+wide-line rules, passed the command: sign-off run 21, the release run from
+a clean checkout of commit 2217eee, ended SIGNOFF PASS with the release
+bars, with a core of 44.2 mW, a clock network of
 10.9 mW, 2.18 ns of mean insertion and 0.37 ns of skew. Its corner item
 is release 3.0's (Ovada-TDFE releases, section 7).
 The items below are open against the plan, not

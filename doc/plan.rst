@@ -1185,8 +1185,8 @@ see:
   TopMetal1 and 12 on TopMetal2. The feed is now drawn as pieces of at
   most 25 um, 5 um apart, which also keep 5 um from every other strap on
   their layer. A piece that reaches its ring neither itself nor through
-  vias to a piece of the other layer is left out (two of them, on the VSS
-  pads whose TopMetal2 pieces stop short of the VDD ring).
+  vias to a piece of the other layer is left out (two of them, on the two VSS
+  pads whose pieces on the ring's layer stop short of the VDD ring).
 - TM2.bR, 5 um beside a TopMetal2 line wider than 5 um over a run of more
   than 50 um: the core ring and the keep-out strap pairs ran VDD and VSS
   4 um apart, three markers. The ring spacing is now 5 um, and each

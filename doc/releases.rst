@@ -27,7 +27,7 @@ Release  Commit    Kind                                          Sign-off run  R
 2.1      935601f   metal-only ECO on release 2.0's spare cells   17            935601f
 3.0      8b57ecd   all layers, new base with release 2.1's       19            8b57ecd
                    function and five mends
-3.1      n/a       all layers, release 3.0's function with the   20 (record)   n/a
+3.1      2217eee   all layers, release 3.0's function with the   21            2217eee
                    top metals under the slit and wide-line
                    rules
 =======  ========  ============================================  ============  ===========
@@ -696,6 +696,19 @@ first run of the TM2.bR deck's test, which passed once its relative report
 path was mended; the top-metal check found no marker outside the kit's
 cells.
 
+Sign-off run 21 is ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+checkout of commit ``2217eee`` with the default thread counts. It rebuilt
+run 20's routed DEF byte for byte, and the command ended as below, with
+the record check 21 of 21 (excerpt in ``runs/signoff21_report.txt``). Its
+checkout had no locked limits beside it to compare, so the lock check was
+not applicable there; it passed in run 20. The project's own checks of the
+same make passed with run 20's figures, but the corner check, so make
+ended at 2 after 101 minutes.
+
+.. code-block:: text
+
+   SIGNOFF PASS ovada_tdfe: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
 7.3  Figures
 ------------
 
@@ -720,15 +733,26 @@ Extra rules, Metal4 and up          no marker        23 (Slt.c.TM1, TM2)     0
 TM2.bR, own deck                    no marker        3                       0
 ==================================  ===============  ======================  ========================
 
-7.4  Rebuild
+7.4  Routed DEF
+---------------
+
+The routed DEF of release 3.1 is ``build/drv_eco/ovada_tdfe.def``, with the
+SHA-256 below from sign-off runs 20 and 21.
+
+.. code-block:: text
+
+   e6951c5451b401144cbbff5bf1957cf65bbc3b655a12dfc5ccb4746eb8839406
+
+7.5  Rebuild
 ------------
 
 Release 3.1 is rebuilt from its commit with the default thread counts.
 
 .. code-block:: text
 
+   git checkout 2217eee
    make views                              # hand-off views in build/views
-   make signoff SIGNOFF_FLAGS=--release    # the release run
+   make signoff SIGNOFF_FLAGS=--release    # as sign-off run 21
 
 8  Rebuilds and their limits
 ============================

@@ -149,7 +149,10 @@ not traced to one change (maps in ``runs/ir_vdd_release_3_1.png`` and
 ``runs/ir_vss_release_3_1.png``). The
 surviving mutants are release 3.0's: ``rtl/tx_ring_reader.sv`` line 260,
 the scan output multiplexer's tie, and the control mutant
-``rtl/train.sv`` line 348 (run record *Release 3.0: five mends on a new layout*, section 4). The bench
+``rtl/train.sv`` line 348 (run record *Release 3.0: five mends on a new layout*, section 4). By the design's own bench
+alone, which binds at a release, the control draw is 18 of 20 (90%, and
+the check passed): the inverted clock gate enable of u_interp1 (``rtl/interp.sv``
+line 248) is caught only by the extra testbench ``tests/gating_tb.sv``. The bench
 took 73 s of simulation in run 20, beside the top-metal check on three
 other cores.
 
@@ -159,6 +162,19 @@ counted 196,385 fill shapes in the southwest corner, as in release 3.0
 its first case, because KLayout takes a relative report path from the
 input's folder; the test now makes its folder absolute, and run again on
 the same build it passed all six cases.
+
+Sign-off run 21 is ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+checkout of commit ``2217eee`` with the default thread counts, 101 minutes
+beside CI on three other cores. It rebuilt run 20's routed DEF byte for
+byte (SHA-256 ``e6951c54...b8839406``) and ended as below, with the record
+check 21 of 21 (excerpt in ``runs/signoff21_report.txt``). Its checkout had
+no locked limits beside it, so the lock check was not applicable; it
+passed in run 20. Its own checks gave run 20's figures, and every one
+passed but the corner check, so make ended at 2.
+
+.. code-block:: text
+
+   SIGNOFF PASS ovada_tdfe: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 4  Not checked
 ==============

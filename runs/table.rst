@@ -49,6 +49,7 @@ Run   Record                            Stage         WNS (ns)  TNS (ns)  Hold (
 33    15_release_3_0.rst                sign-off 18   +0.795    0         +0.070     n/a       0 deck      n/a       1.139
 34    15_release_3_0.rst                sign-off 19   +0.795    0         +0.070     n/a       0 deck      n/a       1.139
 35    16_release_3_1.rst                sign-off 20   +0.253    0         +0.071     n/a       0 deck      n/a       1.138
+36    16_release_3_1.rst                sign-off 21   +0.253    0         +0.071     n/a       0 deck      n/a       1.138
 ====  ================================  ============  ========  ========  =========  ========  ==========  ========  ===========
 
 Rows 6, 9, 10, 16 and 18 to 21 are whole sign-off runs, rows 19 and 21
@@ -124,3 +125,7 @@ command with ``--record`` on the build of commit 36a8149, which passed 29
 checks, the own TM2.bR deck among its drc items, and every goal and wrote
 the recorded figures. The top-metal check of the same build found no
 marker outside the kit's cells, and its corner check failed as row 33's.
+Row 36 is the release run at commit 2217eee, which rebuilt row 35's routed
+DEF and ended SIGNOFF PASS with the release bars (29 checks, record 21 of
+21, the lock check not applicable in its checkout); its corner check
+failed as row 33's.

@@ -28,22 +28,23 @@ layout from sign-off run 20.
 
 ![Routed layout](doc/layout.png)
 
-**Release 3.1 passes the command with its figures recorded, and one item is
-open.** Sign-off run 20, `make signoff-run SIGNOFF_FLAGS=--record` on the
-build of commit `36a8149`, ended `SIGNOFF PASS ovada_tdfe: 29 passed` and
-wrote the figures of `runs/signoff.csv`. Every own check of the same build
-passed but the corner check and the first run of the TM2.bR deck's test,
-which passed once its relative report path was mended. The southwest
-corner carries the kit's fill,
-because the kit's density windows over it fail when it is left empty
-(`signoff/pending`). The new top-metal check (the kit's extra rules on the
-layers from Metal4 up) and the own TM2.bR deck that the command runs find
-nothing on release 3.1's GDS; on release 3.0's they found 23 slit markers
-and 3 wide-line markers. The release run with the release bars, from a
-clean checkout of the release commit, is recorded after it in the
-Ovada-TDFE releases document. Release 3.0 is commit `8b57ecd`, signed off
-by sign-off run 19, release 2.1 is commit `935601f`, signed off by run 17,
-and release 2.0 is commit `43e8af3`, signed off by run 15.
+**Release 3.1 is commit `2217eee`. Sign-off run 21 ended `SIGNOFF PASS
+ovada_tdfe: 29 passed` with the release bars, and one own check is open.**
+Run 21, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
+that commit, rebuilt run 20's routed DEF byte for byte, passed the record
+check 21 of 21, and ran every own check. All of them passed but the corner
+check: the southwest corner carries the kit's fill, because the kit's
+density windows over it fail when it is left empty (`signoff/pending`), so
+make ended at 2. Its checkout had no locked limits beside it to compare,
+so the command's lock check was not applicable there; it passed in run 20
+(3 of 3). The new top-metal check (the kit's extra rules on the layers
+from Metal4 up) and the own TM2.bR deck that the command runs find nothing
+on release 3.1's GDS; on release 3.0's they found 23 slit markers and 3
+wide-line markers. The figures below are those of sign-off run 20
+(`--record` on the build of commit `36a8149`), which run 21 gave again.
+Release 3.0 is commit `8b57ecd`, signed off by sign-off run 19, release
+2.1 is commit `935601f`, signed off by run 17, and release 2.0 is commit
+`43e8af3`, signed off by run 15.
 
 ## 1 Targets and goals
 
@@ -176,7 +177,7 @@ eco-views`, `make signoff`). The commands that rebuild each release are in
 the Ovada-TDFE releases document.
 
 CI (`.ci/run` from a clean clone with an empty HOME) passed at commit
-`8b57ecd` in 18.4 minutes on 3 cores beside the release run.
+`2217eee` in 29.4 minutes on 3 cores beside the release run.
 
 ## 4 Tools
 
